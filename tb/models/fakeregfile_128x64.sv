@@ -1,0 +1,33 @@
+// -----------------------------------------------------------------------------
+// fakeregfile_128x64.sv : simulation model of the 128x64 1R1W register file
+// -----------------------------------------------------------------------------
+
+// The kit's own model has the ports of a single-port RAM; this one has the
+// macro's real pins. A read of the row written in the same cycle returns the old word.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  // Write with bit mask
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Registered read
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule
