@@ -1,0 +1,118 @@
+============================
+Haskovo-SF Design Review
+============================
+
+1 Method
+========
+
+The plan was reviewed against the requirements before design work, in three independent reads by
+readers who had no part in it: ordinary operation, limits with errors and mode changes, and budgets.
+Each read worked concrete cases through the plan and reported only faults it could show. A second review
+of the revised plan settled four further cases. The plan was fixed as given below, and each row names the
+test or run that covers the fix. Results stand in runs/ and the README, not here.
+
+2 First review
+==============
+
+The faults of the first review are listed in the following table.
+
+=====  ========================================  ========  ========================================  ================================
+ID     Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ================================
+DR-01  Stage D had no place for a BISnp or a     serious   Stage D never waits. It records opcode,   pipeline model,
+       release when the queue was full. With               mask and release flag in the lookup's     test=backpressure (host without
+       16-sharer victims the egress drains a               entry, the ports take flagged entries     credits, req_out held off),
+       quarter of the messages that arrive, and            oldest first, and the crossbar holds a    test=workload peak window
+       a dropped message leaves its entry                  message until all its target queues have
+       pending forever.                                    taken it.
+DR-02  Three requests A, B, C to one line. B     serious   A replay skips the line compare. New      pipeline model (three requests
+       replays after A retires, matches the                requests compare against all live         to one line), test=collisions
+       parked C and parks behind it, while C               entries, parked ones included. The wake
+       waits for B. Both wait forever.                     flag is held until the replay issues.
+DR-03  The BI tag held bank and entry only, so   serious   The BI tag holds slice, bank and entry.   test=flows (tag of each BISnp),
+       two slices could send host 5 the same               A BIRsp naming another slice or no        test=stray
+       tag, and a BIRsp could release the wrong            pending bit is dropped and counted.
+       slice's request.
+DR-04  ``rst_n`` alone in mid-traffic left       serious   ``rst_n`` is the coherence-domain reset.  test=resets (host models reset
+       hosts with old BISnps and credits. A                The switch resets the port stacks and     with it, request, BIRsp and
+       late BIRsp cleared a new entry's bit,               the memory side with it. BIRsps are       credit in the first cycle after
+       and the initialization forgot cached                ignored during reset and initialization,  initialization)
+       lines.                                              credits restart.
+DR-05  MBIST could start at any time from two    serious   A start is accepted only while the slice  test=mbist (start refused in
+       owners. It overwrote queued BISnps, left            is quiescent, the array is initialized    traffic, APB and TAP together,
+       march patterns in the ways, and two                 again after the run, and one owner at a   traffic after a run)
+       simultaneous starts were ambiguous.                 time is readable from APB and the TAP.
+DR-06  A double-bit error that reads as I lets   serious   A DED way leaves the hit vector and       test=ecc (single and double
+       victim choice overwrite a shared line               victim choice, is logged and raises the   errors planted in the SRAM
+       with no BISnpInv. A corrected error in              interrupt. Recovery is ``rst_n``. Every   model)
+       an unchosen way was never rewritten.                corrected way is rewritten in W.
+DR-07  An APB read of a clk register during      serious   A reset-or-initializing flag reaches      test=resets (APB during
+       ``rst_n`` never completed, and a                    pclk and such accesses end at once with   ``rst_n``, ``prst_n`` during a
+       handshake cut by one reset replayed a               ``apb_pslverr``. Either reset clears      handshake)
+       BIST start afterwards.                              both ends of each handshake.
+DR-08  Four 42 um macro pin edges facing one     serious   Two rows of four unrotated macros, MY     ``sf_bank`` floorplan and
+       column need 168 um in a 137 um outline,             and R0 pairs across two 14 um pin         placement run with its picture,
+       and rotated macros put their M4 stripes             channels. SRAM block about 103 x 92 um,   CI floorplan check
+       parallel to M5.                                     tracker band about 45 um.
+DR-09  A 40 um spine offered 1,458 M4 and M6     serious   Spine 48 um, die about 290 x 330 um,      ``sf_slice`` global route
+       tracks for 900 signals, and an egress               egress SRAMs at the spine's ends, at      (overflow and congestion map)
+       SRAM mid-spine left about 590 tracks for            most about 320 signals over one, release
+       at least 630 signals.                               buses merged near the banks.
+DR-10  One feed point per bump gives the top     serious   Each bump is a 16 um pad fed along the    sign-off IR of ``sf_slice`` with
+       about 3.3% at 1.25 times peak, over its             M9 straps under its full width. M8 and    the bump feed points
+       share and over the whole limit.                     M9 straps are at least 1.6 um.
+DR-11  Stages I and D were about 65 and 70 ps    minor     The replay candidate is registered on     placed timing of ``sf_bank`` at
+       long at SS in LVT (replay choice among              wake, the victim entry is allocated in W  SS
+       32 entries, popcount and victim mux).               from registers, and a further stage may
+                                                           be added with the stall widened.
+DR-12  A synchronized ``trst_n`` release         minor     ``trst_n`` is used asynchronously in the  test=tap, also on the final
+       ignores TMS for two TCK edges, and                  unscanned TAP. The TAP is called          netlist
+       SAMPLE/PRELOAD and EXTEST cannot meet               1149.1-compatible and its instructions
+       1149.1 without a boundary register.                 are listed.
+=====  ========================================  ========  ========================================  ================================
+
+The first review also checked the following without finding a fault: the one-cycle tracker match, the
+R stage, the free-entry rule against deadlock (pipeline model), the same-set stall, the partition latency
+(test=latency), the request rate of four banks (test=workload), the partition outline at 53%, the pin
+counts, the port budgets against the floorplan, and the planned clock insertion of 530 ps. The run
+test=random compares random traffic over all request classes with the reference model.
+
+3 Second review
+===============
+
+The cases settled by the second review are listed below.
+
+=====  ========================================  ========  ========================================  ================================
+ID     Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ================================
+SR-1   An MBIST after traffic erases the         serious   A start is accepted only while fresh (no  test=mbist (start after one
+       directory while hosts still hold lines              request since ``rst_n``). A later run     request is refused, start close
+       it recorded, so those lines are no                  needs a coherence-domain reset first.     to a transfer)
+       longer tracked.                                     The start decision and a ``req_in``
+                                                           transfer must exclude each other.
+SR-2   Under steady traffic to one set, new      serious   Set hold. New requests for a set with a   pipeline model, test=collisions
+       requests take each freed way and a                  parked set waiter stay in the input
+       parked set waiter can starve.                       queue, and woken set waiters are served
+                                                           oldest first.
+SR-3   The request port carries one request a    serious   ``sf_bank`` activity comes from a window  test=workload (both windows),
+       cycle while four banks at full rate take            in which bank 0 alone takes every         sign-off IR of both levels
+       two, so the peak window cannot hold                 request, a lookup every second cycle.
+       every bank at back-to-back lookups, and             The top's comes from the peak window
+       its activity understates the partitions'            with the egress SRAMs writing every
+       power and IR drop.                                  cycle, and each bank copy counts at the
+                                                           full rate.
+SR-4   With the further stage that DR-11 allows  serious   One free entry for each lookup whose      pipeline model,
+       (write at t+5), two earlier lookups can             victim is not yet allocated, plus the     test=backpressure (tracker full)
+       still need a victim entry at issue, and             request's own needs: 3 for a new request
+       a fixed rule of 3 and 2 free entries                and 2 for a replay (4 and 3 with the
+       lets W find none.                                   write at t+5).
+=====  ========================================  ========  ========================================  ================================
+
+4 Protocol model findings
+=========================
+
+.. note::
+
+   Reserved for the findings of the message model and the pipeline model. Each finding is entered here
+   with its counterexample, the fix, and the test that the counterexample became, when ``make model``
+   has run. No finding is recorded yet.

@@ -1,0 +1,15 @@
+==========
+Haskovo-SF
+==========
+
+Haskovo-SF is a CXL 3.0 back-invalidate snoop filter slice in ASAP7 at 900 MHz. Its documents are listed
+below.
+
+==================================  ==========================================================================
+Document                            Content
+==================================  ==========================================================================
+Haskovo-SF Specification            function, pipeline, floorplan and clocking, sizes, power grid, test
+Haskovo-SF Interface Specification  ports, words, states, ordering, registers, MBIST, resets, TAP, performance
+Haskovo-SF Integration Notes        coherence-domain reset, credits, clocks, pins, boundary timing, views
+Haskovo-SF Design Review            faults found in the plan, their fixes and the runs that cover them
+==================================  ==========================================================================
