@@ -17,9 +17,18 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [128];
+  string       path;
 
-  // Write with bit mask
+  initial path = sram_fault_pkg::squeeze($sformatf("%m"));
+
+  // Planted flips, then write with bit mask
   always_ff @(posedge wclk) begin
+    for (int index = sram_fault_pkg::pending.size() - 1; index >= 0; index--) begin
+      if (sram_fault_pkg::ends_with(path, sram_fault_pkg::pending[index].instance_key)) begin
+        memory[sram_fault_pkg::pending[index].address] ^= sram_fault_pkg::pending[index].mask;
+        sram_fault_pkg::pending.delete(index);
+      end
+    end
     if (wen_in)
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end

@@ -1,0 +1,85 @@
+// -----------------------------------------------------------------------------
+// sf_release_arbiter.sv : release buffers and round-robin onto req_out
+// -----------------------------------------------------------------------------
+
+module sf_release_arbiter
+  import sf_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic [BANKS-1:0]          rel_valid,
+  input  logic [BANKS*REQ_BITS-1:0] rel_data,
+  output logic [BANKS-1:0]          rel_credit,
+
+  output logic                      req_out_valid,
+  input  logic                      req_out_ready,
+  output logic [REQ_BITS-1:0]       req_out_data
+);
+
+  logic [BANKS-1:0]    head_valid;
+  logic [REQ_BITS-1:0] head_data [BANKS];
+  logic [BANKS-1:0]    grant;
+  logic [BANKS-1:0]    pop;
+  logic                output_ready;
+  logic                output_push;
+  logic [REQ_BITS-1:0] output_data;
+
+  // ---------------------------------------------------------------------------
+  // Per-bank buffers
+  // ---------------------------------------------------------------------------
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_buffer
+    sf_release_buffer u_release_buffer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .rel_valid  (rel_valid[bank]),
+      .rel_data   (rel_data[bank*REQ_BITS +: REQ_BITS]),
+      .rel_credit (rel_credit[bank]),
+      .head_valid (head_valid[bank]),
+      .head_data  (head_data[bank]),
+      .pop        (pop[bank])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Round-robin merge
+  // ---------------------------------------------------------------------------
+
+  sf_round_robin u_round_robin (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (head_valid),
+    .advance (output_push),
+    .grant   (grant)
+  );
+
+  assign output_push = output_ready && |head_valid;
+  assign pop         = output_ready ? grant : 4'b0000;
+
+  // AND-OR merge, so that pairs of buses can be joined near the banks
+  always_comb begin
+    output_data = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      output_data = output_data | (head_data[bank] & {REQ_BITS{grant[bank]}});
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+
+  sf_skid_buffer #(
+    .WIDTH (REQ_BITS)
+  ) u_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .accept    (1'b1),
+    .in_valid  (output_push),
+    .in_ready  (output_ready),
+    .in_data   (output_data),
+    .out_valid (req_out_valid),
+    .out_ready (req_out_ready),
+    .out_data  (req_out_data)
+  );
+
+endmodule
