@@ -1,0 +1,140 @@
+# -----------------------------------------------------------------------------
+# checks.tcl : stops on bad constraints, macros or supplies
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# Reads the SDC into a log of its own and stops on any warning or error of
+# the timer, such as an object or a command that matched nothing.
+proc read_constraints {sdc_file log_file} {
+  if {![file exists $sdc_file]} {
+    flow_error "constraints $sdc_file not found"
+  }
+  log_begin $log_file
+  read_sdc $sdc_file
+  log_end
+  set stream [open $log_file]
+  set faults {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\[(WARNING|ERROR) STA-} $line]} {
+      lappend faults $line
+    }
+  }
+  close $stream
+  if {[llength $faults] > 0} {
+    flow_error "constraints in $sdc_file:\n[join $faults \n]"
+  }
+}
+
+# Runs check_setup into a report and stops on any item it lists, but for
+# those that match an allowed pair of patterns, heading then item. Tool
+# messages in the report are shown and not counted.
+proc check_constraints {report_file allowed} {
+  check_setup -verbose > $report_file
+  set stream  [open $report_file]
+  set heading ""
+  set faults  {}
+  while {[gets $stream line] >= 0} {
+    if {[string match {\[*} $line]} {
+      puts "Note: $line"
+      continue
+    }
+    if {[regexp {^Warning: (.*)$} $line -> heading]} {
+      continue
+    }
+    set item [string trim $line]
+    if {$item eq ""} {
+      continue
+    }
+    set pass 0
+    foreach {heading_pattern item_pattern} $allowed {
+      if {[string match $heading_pattern $heading] && [string match $item_pattern $item]} {
+        set pass 1
+      }
+    }
+    if {!$pass} {
+      lappend faults "$heading $item"
+    }
+  }
+  close $stream
+  if {[llength $faults] > 0} {
+    flow_error "[llength $faults] constraint faults, see $report_file:\n[join [lrange $faults 0 19] \n]"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+
+proc check_supplies {nets} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type || [$net getName] ni $nets} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    flow_error "[llength $faults] supply pins unconnected:\n[join [lrange $faults 0 19] \n]"
+  }
+  foreach net $nets {
+    if {![check_power_grid -net $net]} {
+      flow_error "power grid of $net is not connected"
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# orientations: master name to the orientations allowed for it
+proc check_macros {orientations} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set grid   [[[ord::get_db] getTech] getManufacturingGrid]
+  set faults {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend macros $inst
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box    [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {![dict exists $orientations $master] || [$inst getOrient] ni [dict get $orientations $master]} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    flow_error "illegal macro placement:\n[join $faults \n]"
+  }
+}

@@ -1,0 +1,98 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : sf_slice layout settings
+# -----------------------------------------------------------------------------
+
+set design_name sf_slice
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline, south to north: strip, banks 2 and 3, spine, banks 0 and 1, strip
+set core_margin       1.08      ;# core to die on every side
+set grid_x            0.432     ;# site (0.054) and M5 track (0.048) in step
+set grid_y            2.16      ;# row (0.27) and M4 track (0.048) in step
+set bank_master       sf_bank
+set bank_channel      11.664    ;# plain channel between the banks of a row
+set spine_height      48.0
+set strip_min_height  4.32
+set strip_density     0.45      ;# port registers and their logic over the strip
+set macro_halo        0.54      ;# rows kept clear around banks and SRAMs
+set macro_grid_halo   0.27      ;# inside the row halo, so edge rails reach a strap
+
+# Bank to place: instance, row (0 south, 1 north), column (0 west, 1 east), orientation
+set bank_slots {
+  u_bank0  1 0 R0
+  u_bank1  1 1 R0
+  u_bank2  0 0 MX
+  u_bank3  0 1 MX
+}
+
+# Egress SRAMs at the spine ends, pins toward the crossbar
+set egress_master     fakeregfile_128x64
+set egress_channel    10.8      ;# logic channel on each SRAM's pin side
+set router_width      30.24     ;# request router and release arbiter, west end
+set control_width     30.24     ;# MBIST, APB and TAP, east end
+set egress_slots {
+  2  {west 0}
+  0  {west 1}
+  1  {east 0}
+  3  {east 1}
+}
+
+# Taps
+set tap_master        TAPCELL_ASAP7_75t_L
+set tap_distance      24.0      ;# taps in checkerboard, one per well every 24 um
+
+# Pins of host ports 0-3 and 8-11 over the west banks, 4-7 and 12-15 over
+# the east banks, request west and control east at the spine
+set host_pin_layers   {M5 M7}
+set side_pin_layers   {M4 M6}
+set request_pins      {req_in_* req_out_*}
+set control_pins      {clk rst_n pclk prst_n test_mode scan_en scan_in* scan_out* apb_* irq tck trst_n tms tdi tdo}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width        0.018
+set strap_m5_width    0.216
+set strap_m5_pitch    6.048
+set strap_m6_width    0.288
+set strap_m6_pitch    6.48
+set strap_m7_width    0.544
+set strap_m7_pitch    10.8      ;# one VDD and one VSS strap per pitch
+set strap_m8_width    2.0
+set strap_m8_pitch    12.5
+set strap_m9_width    4.0
+set bump_pitch        50.0      ;# between bumps of one net
+set bump_pad          16.0
+set bump_points       9         ;# feed points along the M9 strap under a pad
+set egress_m5_width   0.216
+set egress_m5_pitch   4.32
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_enable       scan_en
+set scan_chains       {clk {32 33 34 35 36} pclk {37}}
+set scan_sync_first   {*sync.stage1*}
+set scan_band         4.32
+set scan_max_length   1000
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set routing_layers    M2-M7
+set place_density     0.55
+set timing_corner     SS
+
+# Items of check_setup that are not faults, heading then item. The
+# asynchronous resets are bounded by set_max_delay and have no input delay.
+set constraint_allowed {
+  {*missing set_input_delay*}  rst_n
+  {*missing set_input_delay*}  prst_n
+  {*missing set_input_delay*}  trst_n
+}
