@@ -1,0 +1,53 @@
+# -----------------------------------------------------------------------------
+# Makefile : Haskovo-SF build, test and sign-off
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+BUILD        ?= build
+THREADS      ?= 4
+LEVELS       := sf_bank sf_slice
+
+export TMPDIR := /tmp
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/layout.mk
+-include tb/tb.mk
+-include model/murphi/model.mk
+
+# -----------------------------------------------------------------------------
+# Main targets
+# -----------------------------------------------------------------------------
+
+.PHONY: all test ci signoff lock-check early clean
+
+all: place-sf_bank place-sf_slice
+
+# Checks run on every landing; the test command of the README
+test: ci
+
+ci: lock-check
+	scripts/ci_checks.sh
+
+lock-check:
+	signoff lock
+
+# -----------------------------------------------------------------------------
+# Sign-off, one level at a time, banks first
+# -----------------------------------------------------------------------------
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff: all
+	signoff run signoff/sf_bank.toml  --out $(SIGNOFF_OUT)/sf_bank
+	signoff run signoff/sf_slice.toml --out $(SIGNOFF_OUT)/sf_slice
+
+early: place-sf_bank synth-sf_slice
+	signoff run signoff/sf_bank.toml  --early $(BUILD)/sf_bank/place.def --out $(SIGNOFF_OUT)/sf_bank.early
+	signoff run signoff/sf_slice.toml --early $(BUILD)/sf_slice/synth.v  --out $(SIGNOFF_OUT)/sf_slice.early
+
+clean:
+	rm -rf $(BUILD)/*

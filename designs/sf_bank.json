@@ -1,0 +1,92 @@
+{
+  "top": "sf_bank",
+  "files": [
+    "rtl/sf_pkg.sv",
+    "rtl/sf_age_order.sv",
+    "rtl/sf_oldest.sv",
+    "rtl/sf_clock_gate.sv",
+    "rtl/sf_bist_collar.sv",
+    "rtl/sf_way_ram.sv",
+    "rtl/sf_input_queue.sv",
+    "rtl/sf_tracker.sv",
+    "rtl/sf_issue.sv",
+    "rtl/sf_lookup.sv",
+    "rtl/sf_decide.sv",
+    "rtl/sf_write.sv",
+    "rtl/sf_response.sv",
+    "rtl/sf_bank_ports.sv",
+    "rtl/sf_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sf_tb",
+    "files": [
+      "rtl/sf_sync.sv",
+      "rtl/sf_reset_sync.sv",
+      "rtl/sf_event_sync.sv",
+      "rtl/sf_apb_registers.sv",
+      "rtl/sf_core_registers.sv",
+      "rtl/sf_mbist.sv",
+      "rtl/sf_tap.sv",
+      "rtl/sf_tap_link.sv",
+      "rtl/sf_ctrl.sv",
+      "rtl/sf_skid_buffer.sv",
+      "rtl/sf_round_robin.sv",
+      "rtl/sf_request_router.sv",
+      "rtl/sf_release_buffer.sv",
+      "rtl/sf_release_arbiter.sv",
+      "rtl/sf_message_buffer.sv",
+      "rtl/sf_egress_picker.sv",
+      "rtl/sf_crossbar.sv",
+      "rtl/sf_egress_ram.sv",
+      "rtl/sf_egress_queue.sv",
+      "rtl/sf_bist_stage.sv",
+      "rtl/sf_bisnp_output.sv",
+      "rtl/sf_birsp_return.sv",
+      "rtl/sf_slice.sv",
+      "tb/models/sram_fault_pkg.sv",
+      "model/sf_reference_model.sv",
+      "tb/sf_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=flows"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sf_reference_model.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_req_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "flow": {
+    "config": "flow/sf_bank/settings.tcl",
+    "sdc": [
+      "constraints/sf_bank.sdc",
+      "constraints/sf_bank.func.sdc",
+      "constraints/sf_bank.shift.sdc",
+      "constraints/sf_bank.mbist.sdc"
+    ]
+  }
+}
