@@ -86,3 +86,11 @@ equivalence_check = cd $$(realpath $(1)) && status=0 && \
 
 LAYOUT_RUN := $(LAYOUT_TOOL) -exit -no_init -no_splash
 SIMULATE   := $(SIMULATOR) sim
+
+# -----------------------------------------------------------------------------
+# Project checks: four-state reset check and scan flush
+# -----------------------------------------------------------------------------
+
+# The check scripts fill in {top} and {files}. Cell timing is off, since the
+# netlists carry no delays.
+CHECK_SIMULATE := $(SIMULATE) -nospecify --threads 1 --build-threads 1 --top {top} -f {files}
