@@ -17,6 +17,7 @@ include flow/synth.mk
 include flow/layout.mk
 -include tb/tb.mk
 -include model/murphi/model.mk
+include tests/checks.mk
 
 # -----------------------------------------------------------------------------
 # Main targets
