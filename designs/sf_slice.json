@@ -80,11 +80,26 @@
     "files": [
       "tb/models/sram_fault_pkg.sv",
       "model/sf_reference_model.sv",
-      "tb/sf_tb.sv"
+      "tb/sf_check_pkg.sv",
+      "tb/sf_host_pkg.sv",
+      "tb/sf_tb.sv",
+      "tb/sf_tb_apb.sv",
+      "tb/sf_tb_tap.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=flows"
+      "+test=flows",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=collisions",
+      "+test=backpressure",
+      "+test=stray",
+      "+test=resets",
+      "+test=ecc",
+      "+test=mbist",
+      "+test=tap",
+      "+test=latency",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,22 @@
+// -----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_L.sv : behavioural integrated clock gate
+// -----------------------------------------------------------------------------
+
+// Only for the project's own simulations; the kit's cell model is used at sign-off.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

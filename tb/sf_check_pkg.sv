@@ -1,0 +1,398 @@
+// -----------------------------------------------------------------------------
+// sf_check_pkg.sv : request scoreboard, snoop matching and run state
+// -----------------------------------------------------------------------------
+
+package sf_check_pkg;
+
+  import sf_reference_model::*;
+
+  // ---------------------------------------------------------------------------
+  // Run state and reporting
+  // ---------------------------------------------------------------------------
+
+  localparam int TRACKER_DEPTH = 32;
+  localparam int ERROR_LIMIT   = 40;
+
+  longint cycle;
+  int     error_count;
+  string  test_name;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("ERROR t=%0t cycle %0d: %s", $realtime, cycle, message);
+    if (error_count == ERROR_LIMIT)
+      $display("ERROR further errors not shown");
+  endfunction
+
+  function automatic void check(input bit condition, input string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Random numbers (xorshift64*, independent of the simulator)
+  // ---------------------------------------------------------------------------
+
+  longint unsigned random_state;
+
+  function automatic void random_seed(input int seed);
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
+    if (random_state == 0)
+      random_state = 64'h1;
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return 32'((random_state * 64'h2545_f491_4f6c_dd1d) >> 32);
+  endfunction
+
+  // Uniform in low..high
+  function automatic int random_range(input int low, input int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit random_chance(input int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Request words
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] slice_id;
+
+  function automatic line_t make_line(input int bank, input int set, input longint tag);
+    return {34'(tag), 8'(set), 2'(bank), slice_id};
+  endfunction
+
+  // Encoding of a class, chosen at random among the legal ones
+  function automatic logic [9:0] class_code(input request_class_e request_class);
+    logic [3:0] opcode;
+    logic [2:0] snp_type;
+    logic [1:0] meta_value;
+    case (request_class)
+      RD_SHARED: begin
+        opcode     = random_chance(50) ? MEM_RD : MEM_RD_DATA;
+        snp_type   = SNP_DATA;
+        meta_value = META_SHARED;
+      end
+      RD_OWN: begin
+        opcode     = random_chance(50) ? MEM_RD : MEM_INV;
+        snp_type   = SNP_INV;
+        meta_value = META_ANY;
+      end
+      RD_CUR: begin
+        opcode     = MEM_RD;
+        snp_type   = SNP_CUR;
+        meta_value = META_INVALID;
+      end
+      INVALIDATE: begin
+        opcode     = random_chance(50) ? MEM_INV : MEM_INV_NT;
+        snp_type   = SNP_INV;
+        meta_value = META_INVALID;
+      end
+      CLEAN_EVICT: begin
+        opcode     = MEM_CLN_EVCT;
+        snp_type   = SNP_NO_OP;
+        meta_value = META_INVALID;
+      end
+      default: begin
+        opcode     = 4'(random32());
+        snp_type   = 3'(random32());
+        meta_value = 2'(random32());
+      end
+    endcase
+    return {meta_value, 1'b0, snp_type, opcode};
+  endfunction
+
+  // Every field not named is random and must pass through unchanged
+  function automatic logic [95:0] make_request(input request_class_e request_class, input line_t line, input int host);
+    logic [95:0] word;
+    logic [9:0]  code;
+    word = {random32(), random32(), random32()};
+    do begin
+      code = class_code(request_class);
+    end while (request_class == NO_OP && classify({86'b0, code}) != NO_OP);
+    word[3:0]   = code[3:0];
+    word[6:4]   = code[6:4];
+    word[10:9]  = code[9:8];
+    word[72:27] = line;
+    word[76:73] = 4'(host);
+    return word;
+  endfunction
+
+  function automatic string request_text(input logic [95:0] word);
+    return $sformatf("%s host %0d line %012h", class_name(classify(word)), request_source(word), request_line(word));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard records
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    int             seq;
+    logic [95:0]    word;
+    line_t          line;
+    int             host;
+    request_class_e request_class;
+    bit             exact;
+    logic [3:0]     opcode;
+    logic [15:0]    expected;
+    logic [15:0]    received;
+    logic [15:0]    answered;
+    bit             tag_known;
+    logic [11:0]    tag;
+    bit             granted;
+    bit             clouded;
+    longint         accept_cycle;
+  } record_t;
+
+  typedef struct {
+    line_t      line;
+    logic [3:0] opcode;
+    int         count;
+  } live_tag_t;
+
+  // Requests wait as descriptors; the word is made when it is first offered
+  typedef struct {
+    request_class_e request_class;
+    line_t          line;
+    int             host;
+  } pending_request_t;
+
+  record_t     records     [int];
+  int          line_order  [line_t][$];
+  live_tag_t   live_tags   [int];
+  pending_request_t request_queue [$];
+
+  typedef struct {
+    longint      cycle;
+    int          port;
+    logic [3:0]  opcode;
+    line_t       line;
+    logic [11:0] tag;
+  } snoop_event_t;
+
+  snoop_event_t snoop_log [$];
+  bit           log_snoops;
+
+  int     next_seq;
+  int     accepted_count;
+  longint last_accept_cycle;
+  int     early_snoops;
+  int     released_count;
+  int     snoop_count;
+  int     unmatched_snoops;
+  longint last_release_cycle [int];
+
+  // Driver and release knobs
+  int in_valid_percent;
+  int out_ready_percent;
+
+  function automatic void scoreboard_reset();
+    records.delete();
+    line_order.delete();
+    live_tags.delete();
+    request_queue.delete();
+    last_release_cycle.delete();
+    directory_reset();
+    copies_reset();
+  endfunction
+
+  function automatic int outstanding();
+    return records.num();
+  endfunction
+
+  function automatic void push_request(input request_class_e request_class, input line_t line, input int host);
+    request_queue.push_back('{request_class: request_class, line: line, host: host});
+  endfunction
+
+  // Records of a set that just turned loose lose their predictions
+  function automatic void loosen_set(input int key);
+    foreach (records[seq]) begin
+      if (line_set_key(records[seq].line) == key && records[seq].exact) begin
+        records[seq].exact    = 1'b0;
+        records[seq].expected = records[seq].received;
+      end
+    end
+  endfunction
+
+  function automatic void accept(input logic [95:0] word);
+    record_t record;
+    action_t action;
+    bit      exact;
+    bit      turned_loose;
+    action = apply_request(word, exact, turned_loose);
+    if (turned_loose)
+      loosen_set(line_set_key(request_line(word)));
+    record.seq           = next_seq;
+    record.word          = word;
+    record.line          = request_line(word);
+    record.host          = request_source(word);
+    record.request_class = classify(word);
+    record.exact         = exact;
+    record.opcode        = action.opcode;
+    record.expected      = exact ? action.targets : 16'h0;
+    record.received      = '0;
+    record.answered      = '0;
+    record.tag_known     = 1'b0;
+    record.tag           = '0;
+    record.granted       = 1'b0;
+    record.clouded       = 1'b0;
+    record.accept_cycle  = cycle;
+    records[next_seq]    = record;
+    line_order[record.line].push_back(next_seq);
+    next_seq++;
+    accepted_count++;
+    last_accept_cycle = cycle;
+  endfunction
+
+  function automatic void grant_record(input int seq);
+    string message;
+    if (records[seq].granted)
+      return;
+    records[seq].granted = 1'b1;
+    message = grant(records[seq].word, records[seq].clouded);
+    if (message != "")
+      fail(message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Release on req_out
+  // ---------------------------------------------------------------------------
+
+  function automatic void release_request(input logic [95:0] word);
+    line_t line;
+    int    seq;
+    int    found;
+    line  = request_line(word);
+    found = -1;
+    if (!line_order.exists(line) || line_order[line].size() == 0) begin
+      fail($sformatf("req_out carries %s (%024h) with no such request outstanding", request_text(word), word));
+      return;
+    end
+    for (int index = 0; index < line_order[line].size(); index++) begin
+      if (found < 0 && records[line_order[line][index]].word == word)
+        found = index;
+    end
+    if (found < 0) begin
+      fail($sformatf("req_out word %024h does not match the oldest request of its line %024h", word, records[line_order[line][0]].word));
+      found = 0;
+    end else if (found != 0) begin
+      fail($sformatf("req_out carries %s ahead of an earlier request to the same line (%s)", request_text(word), request_text(records[line_order[line][0]].word)));
+    end
+    seq = line_order[line][found];
+    if (records[seq].exact) begin
+      check(records[seq].received == records[seq].expected,
+            $sformatf("%s released with BISnp targets %04h delivered of %04h expected", request_text(word), records[seq].received, records[seq].expected));
+      check(records[seq].answered == records[seq].expected,
+            $sformatf("%s released before BIRsps from %04h", request_text(word), records[seq].expected & ~records[seq].answered));
+    end
+    grant_record(seq);
+    line_order[line].delete(found);
+    if (line_order[line].size() == 0)
+      line_order.delete(line);
+    records.delete(seq);
+    released_count++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // BISnp arrival and answer
+  // ---------------------------------------------------------------------------
+
+  // Returns the record the BISnp belongs to, or -1 for a victim or a loose line
+  function automatic int snoop_arrived(input int port, input line_t line, input logic [3:0] opcode, input logic [11:0] tag);
+    int          seq;
+    int          position;
+    int          key;
+    logic [15:0] own;
+    own = 16'(1) << port;
+    snoop_count++;
+    if (log_snoops)
+      snoop_log.push_back('{cycle: cycle, port: port, opcode: opcode, line: line, tag: tag});
+
+    // BI tag layout
+    check(tag[1:0] == line[1:0], $sformatf("BISnp port %0d tag %03h: slice field %0d, line slice %0d", port, tag, tag[1:0], line[1:0]));
+    check(tag[3:2] == line[3:2], $sformatf("BISnp port %0d tag %03h: bank field %0d, line bank %0d", port, tag, tag[3:2], line[3:2]));
+    check(tag[11:10] == 2'b00, $sformatf("BISnp port %0d tag %03h: bits [11:10] not zero", port, tag));
+    check(int'(tag[9:4]) < TRACKER_DEPTH, $sformatf("BISnp port %0d tag %03h: entry %0d beyond the tracker", port, tag, tag[9:4]));
+    check(opcode == BISNP_CUR || opcode == BISNP_DATA || opcode == BISNP_INV, $sformatf("BISnp port %0d opcode %0h undefined", port, opcode));
+
+    // An entry carries one message until every answer is back
+    key = int'(tag[9:2]);
+    if (live_tags.exists(key)) begin
+      check(live_tags[key].line == line && live_tags[key].opcode == opcode,
+            $sformatf("BISnp port %0d tag %03h reuses a live entry (%s %012h outstanding, now %s %012h)",
+                      port, tag, snoop_name(live_tags[key].opcode), live_tags[key].line, snoop_name(opcode), line));
+      live_tags[key].count++;
+    end else begin
+      live_tags[key] = '{line: line, opcode: opcode, count: 1};
+    end
+
+    // Earliest request of the line still expecting this port
+    seq      = -1;
+    position = -1;
+    if (line_order.exists(line)) begin
+      for (int index = 0; index < line_order[line].size(); index++) begin
+        if (seq < 0 && records[line_order[line][index]].exact && (records[line_order[line][index]].expected & ~records[line_order[line][index]].received & own) != '0) begin
+          seq      = line_order[line][index];
+          position = index;
+        end
+      end
+    end
+
+    if (seq >= 0) begin
+      records[seq].received |= own;
+      check(opcode == records[seq].opcode,
+            $sformatf("%s: port %0d got %s, expected %s", request_text(records[seq].word), port, snoop_name(opcode), snoop_name(records[seq].opcode)));
+      if (records[seq].tag_known)
+        check(records[seq].tag == tag, $sformatf("%s: BISnp tags differ between ports (%03h, %03h)", request_text(records[seq].word), records[seq].tag, tag));
+      records[seq].tag_known = 1'b1;
+      records[seq].tag       = tag;
+      if (position > 0)
+        early_snoops++;
+      for (int index = 0; index < position; index++) begin
+        int earlier;
+        earlier = line_order[line][index];
+        if (records[earlier].exact)
+          check(records[earlier].answered == records[earlier].expected,
+                $sformatf("BISnp for %s sent before every BIRsp of the earlier %s had arrived", request_text(records[seq].word), request_text(records[earlier].word)));
+        grant_record(earlier);
+      end
+      snoop(line, port, opcode, 1'b0);
+    end else begin
+      unmatched_snoops++;
+      if (set_is_exact(line))
+        fail($sformatf("unexpected %s to port %0d for line %012h (tag %03h)", snoop_name(opcode), port, line, tag));
+      if (line_order.exists(line)) begin
+        for (int index = 0; index < line_order[line].size(); index++) begin
+          int other;
+          other = line_order[line][index];
+          if (records[other].host == port && !records[other].granted &&
+              (records[other].request_class == RD_SHARED || records[other].request_class == RD_OWN))
+            records[other].clouded = 1'b1;
+        end
+      end
+      snoop(line, port, opcode, 1'b0);
+    end
+    return seq;
+  endfunction
+
+  function automatic void snoop_answered(input int seq, input int port, input logic [11:0] tag);
+    int key;
+    key = int'(tag[9:2]);
+    if (live_tags.exists(key)) begin
+      live_tags[key].count--;
+      if (live_tags[key].count <= 0)
+        live_tags.delete(key);
+    end
+    if (seq >= 0 && records.exists(seq))
+      records[seq].answered |= 16'(1) << port;
+  endfunction
+
+endpackage

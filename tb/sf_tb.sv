@@ -1,0 +1,1861 @@
+// -----------------------------------------------------------------------------
+// sf_tb.sv : self-checking top-level testbench of the slice
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module sf_tb;
+
+  import sf_reference_model::*;
+  import sf_check_pkg::*;
+  import sf_host_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map and limits
+  // ---------------------------------------------------------------------------
+
+  localparam logic [11:0] ADDRESS_ID               = 12'h000;
+  localparam logic [11:0] ADDRESS_CONFIG           = 12'h004;
+  localparam logic [11:0] ADDRESS_CORE_STATUS      = 12'h008;
+  localparam logic [11:0] ADDRESS_IRQ_STATUS       = 12'h00C;
+  localparam logic [11:0] ADDRESS_IRQ_ENABLE       = 12'h010;
+  localparam logic [11:0] ADDRESS_BIST_STATUS      = 12'h020;
+  localparam logic [11:0] ADDRESS_BIST_CONTROL     = 12'h024;
+  localparam logic [11:0] ADDRESS_BIST_FAIL_BANKS  = 12'h028;
+  localparam logic [11:0] ADDRESS_BIST_FAIL_EGRESS = 12'h02C;
+  localparam logic [11:0] ADDRESS_CE_COUNT         = 12'h030;
+  localparam logic [11:0] ADDRESS_DED_COUNT        = 12'h034;
+  localparam logic [11:0] ADDRESS_DED_LOCATION     = 12'h038;
+  localparam logic [11:0] ADDRESS_STRAY_COUNT      = 12'h03C;
+
+  localparam logic [31:0] ID_VALUE     = 32'h5346_0100;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0808_0420;
+  localparam logic [31:0] IDCODE_VALUE = 32'h0534_6001;
+
+  localparam logic [3:0] IR_EXTEST      = 4'b0000;
+  localparam logic [3:0] IR_SAMPLE      = 4'b0001;
+  localparam logic [3:0] IR_IDCODE      = 4'b0010;
+  localparam logic [3:0] IR_BIST_START  = 4'b1000;
+  localparam logic [3:0] IR_BIST_RESULT = 4'b1001;
+  localparam logic [3:0] IR_BYPASS      = 4'b1111;
+
+  localparam int BIST_STATUS_BUSY        = 0;
+  localparam int BIST_STATUS_DONE        = 1;
+  localparam int BIST_STATUS_FAIL        = 2;
+  localparam int BIST_STATUS_OWNER       = 3;
+  localparam int BIST_STATUS_FRESH       = 5;
+  localparam int BIST_STATUS_APB_REFUSED = 6;
+  localparam int BIST_STATUS_TAP_REFUSED = 7;
+  localparam int BIST_STATUS_IDLE        = 8;
+
+  // Array initialization is 256 cycles; a few more cover the reset pipeline
+  localparam int INIT_CYCLES       = 256;
+  localparam int INIT_SLACK        = 24;
+  localparam int MARCH_CYCLES      = 10 * 256;
+  localparam int BIST_SLACK        = 96;
+  localparam int RESET_GRACE       = 3;
+  localparam int LATENCY_IN_OFFSET  = 2;
+  localparam int LATENCY_OUT_OFFSET = 4;
+  localparam int BANK_LATENCY_LIMIT = 10;
+
+  localparam int PHASE_RESET = 0;
+  localparam int PHASE_INIT  = 1;
+  localparam int PHASE_RUN   = 2;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  real  period_ns;
+  logic clk;
+  logic pclk;
+  logic tck;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk  = 1'b0;
+    pclk = 1'b0;
+    tck  = 1'b0;
+  end
+
+  initial begin
+    #0.2;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.37;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial begin
+    #3.71;
+    forever #20.0 tck = ~tck;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slice
+  // ---------------------------------------------------------------------------
+
+  logic           rst_n;
+  logic           prst_n;
+  logic           trst_n;
+  logic           test_mode;
+  logic           scan_en;
+  logic [37:0]    scan_in;
+  wire  [37:0]    scan_out;
+  logic           req_in_valid;
+  wire            req_in_ready;
+  logic [95:0]    req_in_data;
+  wire            req_out_valid;
+  logic           req_out_ready;
+  wire  [95:0]    req_out_data;
+  wire  [15:0]    bisnp_valid;
+  wire  [1023:0]  bisnp_data;
+  logic [15:0]    bisnp_credit;
+  logic [15:0]    birsp_valid;
+  logic [383:0]   birsp_data;
+  wire  [15:0]    birsp_credit;
+  wire            apb_psel;
+  wire            apb_penable;
+  wire            apb_pwrite;
+  wire  [11:0]    apb_paddr;
+  wire  [31:0]    apb_pwdata;
+  wire  [31:0]    apb_prdata;
+  wire            apb_pready;
+  wire            apb_pslverr;
+  wire            irq;
+  wire            tms;
+  wire            tdi;
+  wire            tdo;
+
+  sf_slice dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .prst_n        (prst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .req_in_valid  (req_in_valid),
+    .req_in_ready  (req_in_ready),
+    .req_in_data   (req_in_data),
+    .req_out_valid (req_out_valid),
+    .req_out_ready (req_out_ready),
+    .req_out_data  (req_out_data),
+    .bisnp_valid   (bisnp_valid),
+    .bisnp_data    (bisnp_data),
+    .bisnp_credit  (bisnp_credit),
+    .birsp_valid   (birsp_valid),
+    .birsp_data    (birsp_data),
+    .birsp_credit  (birsp_credit),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo)
+  );
+
+  sf_tb_apb u_apb (
+    .pclk        (pclk),
+    .prst_n      (prst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  sf_tb_tap u_tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Cycle engine state
+  // ---------------------------------------------------------------------------
+
+  bit          core_reset_request;
+  int          phase;
+  int          reset_age;
+  int          init_age;
+  int          init_length;
+  bit          presenting;
+  logic [95:0] presented_word;
+  bit          out_waiting;
+  logic [95:0] out_waiting_data;
+  logic        last_ready;
+  longint      ready_fall_cycle;
+  bit          bist_running;
+  int          bist_length;
+  bit          junk_birsps;
+  int          extra_credits [HOSTS];
+  longint      first_run_cycle;
+  int          irq_expected;
+
+  // Test selection
+  int          run_seed;
+  bit          test_started;
+  bit          test_finished;
+  int          test_runs;
+
+  // Counters the registers must match at the end of a run
+  int expected_strays;
+  int expected_ce;
+  int expected_ded;
+
+  initial begin
+    rst_n              = 1'b0;
+    prst_n             = 1'b0;
+    trst_n             = 1'b0;
+    test_mode          = 1'b0;
+    scan_en            = 1'b0;
+    scan_in            = '0;
+    req_in_valid       = 1'b0;
+    req_in_data        = '0;
+    req_out_ready      = 1'b0;
+    bisnp_credit       = '0;
+    birsp_valid        = '0;
+    birsp_data         = '0;
+    core_reset_request = 1'b1;
+    phase              = PHASE_RESET;
+    reset_age          = 0;
+    init_age           = 0;
+    init_length        = 0;
+    presenting         = 1'b0;
+    presented_word     = '0;
+    out_waiting        = 1'b0;
+    out_waiting_data   = '0;
+    last_ready         = 1'b0;
+    ready_fall_cycle   = -1;
+    bist_running       = 1'b0;
+    bist_length        = 0;
+    junk_birsps        = 1'b0;
+    first_run_cycle    = -1;
+    irq_expected       = 0;
+    run_seed           = 1;
+    test_started       = 1'b0;
+    test_finished      = 1'b0;
+    test_runs          = 0;
+    expected_strays    = 0;
+    expected_ce        = 0;
+    expected_ded       = 0;
+    foreach (extra_credits[port])
+      extra_credits[port] = 0;
+    cycle              = 0;
+    error_count        = 0;
+    next_seq           = 0;
+    last_accept_cycle  = -1;
+    accepted_count     = 0;
+    released_count     = 0;
+    snoop_count        = 0;
+    unmatched_snoops   = 0;
+    early_snoops       = 0;
+    log_snoops         = 1'b0;
+    bisnp_total        = 0;
+    birsp_total        = 0;
+    strays_sent        = 0;
+    credit_latency     = -1;
+    in_valid_percent   = 100;
+    out_ready_percent  = 100;
+    foreach (snoops_at_port[port])
+      snoops_at_port[port] = 0;
+    scoreboard_reset();
+    hosts_reset();
+    hosts_default_behaviour();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cycle engine: sample on the falling edge, then drive for the next rising edge
+  // ---------------------------------------------------------------------------
+
+  // Every top output is registered, so the values seen at the falling edge are
+  // the ones the next rising edge acts on.
+  always @(negedge clk) begin
+    logic        ready;
+    logic        out_valid;
+    logic [95:0] out_data;
+    logic [15:0] snoop_valid;
+    logic [15:0] credit_pulses;
+    logic [15:0] drive_birsp_valid;
+    logic [383:0] drive_birsp_data;
+    logic [15:0] drive_bisnp_credit;
+    bit          release_now;
+
+    cycle++;
+    ready         = req_in_ready;
+    out_valid     = req_out_valid;
+    out_data      = req_out_data;
+    snoop_valid   = bisnp_valid;
+    credit_pulses = birsp_credit;
+
+    // Reset edges
+    if (core_reset_request && rst_n) begin
+      rst_n       = 1'b0;
+      phase       = PHASE_RESET;
+      reset_age   = 0;
+      presenting  = 1'b0;
+      out_waiting = 1'b0;
+      scoreboard_reset();
+      hosts_reset();
+      foreach (extra_credits[port])
+        extra_credits[port] = 0;
+    end else if (!core_reset_request && !rst_n) begin
+      rst_n    = 1'b1;
+      phase    = PHASE_INIT;
+      init_age = 0;
+    end
+
+    // Quiet ports during reset and initialization
+    if (phase == PHASE_RESET) begin
+      reset_age++;
+    end else if (phase == PHASE_INIT) begin
+      init_age++;
+      if (ready === 1'b1) begin
+        phase           = PHASE_RUN;
+        init_length     = init_age;
+        first_run_cycle = cycle;
+        check(init_age >= INIT_CYCLES, $sformatf("req_in_ready rose %0d cycles after rst_n, before the array was initialized", init_age));
+        check(init_age <= INIT_CYCLES + INIT_SLACK, $sformatf("req_in_ready rose only %0d cycles after rst_n", init_age));
+      end
+    end
+    if (phase != PHASE_RUN && (phase == PHASE_INIT || reset_age > RESET_GRACE)) begin
+      check(ready === 1'b0, "req_in_ready high during reset or initialization");
+      check(out_valid === 1'b0, "req_out_valid high during reset or initialization");
+      check(snoop_valid === 16'h0, $sformatf("bisnp_valid %04h during reset or initialization", snoop_valid));
+      check(credit_pulses === 16'h0, $sformatf("birsp_credit %04h during reset or initialization", credit_pulses));
+    end
+
+    drive_birsp_valid  = '0;
+    drive_birsp_data   = {12{32'(random32())}};
+    drive_bisnp_credit = '0;
+
+    if (phase == PHASE_RUN) begin
+      check(!$isunknown(ready), "req_in_ready unknown");
+      check(!$isunknown(out_valid), "req_out_valid unknown");
+      check(!$isunknown(snoop_valid), "bisnp_valid unknown");
+      check(!$isunknown(credit_pulses), "birsp_credit unknown");
+
+      // Ready history, for MBIST
+      if (last_ready === 1'b1 && ready === 1'b0)
+        ready_fall_cycle = cycle;
+      if (bist_running) begin
+        check(out_valid === 1'b0, "req_out_valid high during MBIST");
+        check(snoop_valid === 16'h0, "bisnp_valid high during MBIST");
+        check(credit_pulses === 16'h0, "birsp_credit high during MBIST");
+        if (ready === 1'b1) begin
+          bist_running = 1'b0;
+          bist_length  = int'(cycle - ready_fall_cycle);
+        end
+      end
+
+      // BISnp and BIRsp credits
+      for (int port = 0; port < HOSTS; port++) begin
+        if (snoop_valid[port]) begin
+          check(!$isunknown(bisnp_data[64 * port +: 64]), $sformatf("bisnp_data of port %0d unknown", port));
+          observe_bisnp(port, bisnp_data[64 * port +: 64]);
+        end
+      end
+      observe_birsp_credits(credit_pulses);
+
+      // Release side: valid is held with its word until taken
+      if (out_waiting)
+        check(out_valid === 1'b1 && out_data === out_waiting_data, "req_out_valid or req_out_data changed before req_out_ready");
+      req_out_ready = random_chance(out_ready_percent);
+      release_now   = out_valid && req_out_ready;
+      if (out_valid)
+        check(!$isunknown(out_data), "req_out_data unknown");
+      if (release_now)
+        release_request(out_data);
+      out_waiting      = out_valid && !req_out_ready;
+      out_waiting_data = out_data;
+
+      drive(drive_birsp_valid, drive_birsp_data, drive_bisnp_credit);
+
+      // Request side
+      if (request_queue.size() != 0 && (presenting || random_chance(in_valid_percent))) begin
+        if (!presenting)
+          presented_word = make_request(request_queue[0].request_class, request_queue[0].line, request_queue[0].host);
+        req_in_valid = 1'b1;
+        req_in_data  = presented_word;
+        if (ready) begin
+          accept(presented_word);
+          void'(request_queue.pop_front());
+          presenting = 1'b0;
+        end else begin
+          presenting = 1'b1;
+        end
+      end else begin
+        req_in_valid = 1'b0;
+        req_in_data  = {random32(), random32(), random32()};
+      end
+    end else begin
+      req_out_ready = random_chance(50);
+      req_in_valid  = 1'b0;
+      req_in_data   = {random32(), random32(), random32()};
+      if (junk_birsps && (phase == PHASE_RESET || init_age < INIT_CYCLES - 32)) begin
+        drive_birsp_valid = 16'(random32());
+        drive_birsp_data  = {12{random32()}};
+      end
+    end
+    birsp_valid  = drive_birsp_valid;
+    birsp_data   = drive_birsp_data;
+    bisnp_credit = drive_bisnp_credit;
+    last_ready   = ready;
+  end
+
+  // ---------------------------------------------------------------------------
+  // irq follows IRQ_STATUS and IRQ_ENABLE as the testbench set them
+  // ---------------------------------------------------------------------------
+
+  always @(negedge pclk) begin
+    #2;
+    if (prst_n === 1'b1 && irq_expected >= 0)
+      check(irq === 1'(irq_expected), $sformatf("irq is %b, expected %0d", irq, irq_expected));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Helpers for scenarios
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(input int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  function automatic bit traffic_quiet();
+    return request_queue.size() == 0 && outstanding() == 0 && !presenting && hosts_quiet();
+  endfunction
+
+  task automatic show_outstanding();
+    int shown;
+    shown = 0;
+    foreach (records[seq]) begin
+      if (shown < 12)
+        $display("  outstanding #%0d %s accepted cycle %0d expected %04h received %04h answered %04h",
+                 seq, request_text(records[seq].word), records[seq].accept_cycle,
+                 records[seq].expected, records[seq].received, records[seq].answered);
+      shown++;
+    end
+    for (int port = 0; port < HOSTS; port++)
+      if (inbox[port].size() != 0 || credits_owed[port] != 0)
+        $display("  host %0d: %0d BISnps unanswered, %0d credits owed, slice credits %0d", port, inbox[port].size(), credits_owed[port], slice_credits[port]);
+  endtask
+
+  // Every accepted request out, every BISnp answered, every credit back; a
+  // victim's BISnps can follow the release of the request that evicted it,
+  // so the ports must stay quiet for a while. One process serves every caller.
+  bit    drain_pending;
+  int    drain_limit;
+  string drain_what;
+
+  initial begin
+    drain_pending = 1'b0;
+    drain_limit   = 0;
+    drain_what    = "";
+  end
+
+  always begin
+    int waited;
+    int quiet;
+    @(posedge clk);
+    if (drain_pending) begin
+      waited = 0;
+      quiet  = 0;
+      while (quiet < 48 && waited <= drain_limit) begin
+        @(posedge clk);
+        quiet = traffic_quiet() ? quiet + 1 : 0;
+        waited++;
+      end
+      if (waited > drain_limit) begin
+        fail($sformatf("%s: traffic not drained after %0d cycles (%0d requests outstanding, %0d queued)", drain_what, drain_limit, outstanding(), request_queue.size()));
+        show_outstanding();
+      end else begin
+        for (int port = 0; port < HOSTS; port++)
+          if (slice_credits[port] != BISNP_CREDITS + extra_credits[port])
+            fail($sformatf("%s: port %0d ends with %0d BISnp credits at the slice, expected %0d", drain_what, port, slice_credits[port], BISNP_CREDITS + extra_credits[port]));
+      end
+      drain_pending = 1'b0;
+    end
+  end
+
+  task automatic drain(input int limit, input string what);
+    drain_limit   = limit;
+    drain_what    = what;
+    drain_pending = 1'b1;
+    while (drain_pending)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_run(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (phase != PHASE_RUN) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: req_in_ready did not rise within %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Coherence-domain reset: the host stacks and memory side are reset with it
+  task automatic core_reset(input int cycles);
+    core_reset_request = 1'b1;
+    wait_cycles(cycles);
+    core_reset_request = 1'b0;
+    wait_run(INIT_CYCLES + 200, "core reset");
+    wait_core_ready("core reset");
+  endtask
+
+  // The ready flag reaches pclk through a synchronizer
+  task automatic wait_core_ready(input string what);
+    logic [31:0] status;
+    logic        slave_error;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      u_apb.read(ADDRESS_CORE_STATUS, status, slave_error);
+      if (status[0] === 1'b1)
+        return;
+    end
+    fail($sformatf("%s: CORE_STATUS core_ready stayed low", what));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic slave_error;
+    u_apb.read(address, data, slave_error);
+    check(slave_error === 1'b0, $sformatf("read of %03h gave pslverr", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic slave_error;
+    u_apb.write(address, data, slave_error);
+    check(slave_error === 1'b0, $sformatf("write of %03h gave pslverr", address));
+  endtask
+
+  // Register counters against what the run caused
+  task automatic check_counters(input string what);
+    u_apb.expect_read(ADDRESS_STRAY_COUNT, 32'hffff_ffff, 32'(expected_strays), {what, ": STRAY_COUNT"});
+    u_apb.expect_read(ADDRESS_CE_COUNT, 32'hffff_ffff, 32'(expected_ce), {what, ": CE_COUNT"});
+    u_apb.expect_read(ADDRESS_DED_COUNT, 32'hffff_ffff, 32'(expected_ded), {what, ": DED_COUNT"});
+  endtask
+
+  // Idle bit of BIST_STATUS once traffic is drained, and nothing busy
+  task automatic check_idle(input string what);
+    logic [31:0] status;
+    apb_read(ADDRESS_BIST_STATUS, status);
+    check(status[BIST_STATUS_IDLE] === 1'b1, $sformatf("%s: BIST_STATUS idle bit low with traffic drained (%08h)", what, status));
+    check(status[BIST_STATUS_BUSY] === 1'b0, $sformatf("%s: BIST_STATUS busy (%08h)", what, status));
+    check(status[31:9] === '0, $sformatf("%s: BIST_STATUS reserved bits set (%08h)", what, status));
+  endtask
+
+  function automatic line_t any_line(input int bank, input int set, input int tag);
+    return make_line(bank, set, longint'(tag) * 64'h1_0001 + 7);
+  endfunction
+
+  // Queues one request
+  task automatic send(input request_class_e request_class, input line_t line, input int host);
+    push_request(request_class, line, host);
+  endtask
+
+  task automatic wait_accepted(input int limit);
+    int waited;
+    waited = 0;
+    while (request_queue.size() != 0 || presenting) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("requests not accepted in time");
+        return;
+      end
+    end
+  endtask
+
+  task automatic snoop_log_clear();
+    snoop_log.delete();
+    log_snoops = 1'b1;
+  endtask
+
+  // BISnps of the log for one line: ports and one opcode
+  function automatic logic [15:0] logged_ports(input line_t line, input logic [3:0] opcode);
+    logic [15:0] ports;
+    ports = '0;
+    foreach (snoop_log[index])
+      if (snoop_log[index].line == line && snoop_log[index].opcode == opcode)
+        ports |= 16'(1) << snoop_log[index].port;
+    return ports;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Random traffic
+  // ---------------------------------------------------------------------------
+
+  function automatic request_class_e random_class();
+    int draw;
+    draw = random_range(0, 99);
+    if (draw < 34)
+      return RD_SHARED;
+    if (draw < 58)
+      return RD_OWN;
+    if (draw < 68)
+      return RD_CUR;
+    if (draw < 77)
+      return INVALIDATE;
+    if (draw < 93)
+      return CLEAN_EVICT;
+    return NO_OP;
+  endfunction
+
+  // Keeps the queue topped up with requests to the given lines
+  task automatic random_traffic(input line_t lines [$], input int count, input int host_low, input int host_high, input int queue_limit);
+    int sent;
+    sent = 0;
+    while (sent < count) begin
+      if (request_queue.size() < queue_limit) begin
+        send(random_class(), lines[random_range(0, lines.size() - 1)], random_range(host_low, host_high));
+        sent++;
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // Traffic beside a scenario; a reset of the coherence domain cuts it short
+  bit background_busy;
+  int background_generation;
+
+  initial begin
+    background_busy       = 1'b0;
+    background_generation = 0;
+  end
+
+  task automatic background_traffic(input line_t lines [$], input int count);
+    int generation;
+    background_generation++;
+    generation      = background_generation;
+    background_busy = 1'b1;
+    fork
+      begin
+        for (int sent = 0; sent < count && generation == background_generation; sent++) begin
+          while (request_queue.size() >= 6 && generation == background_generation)
+            @(posedge clk);
+          if (generation == background_generation)
+            send(random_class(), lines[random_range(0, lines.size() - 1)], random_range(0, 15));
+        end
+        if (generation == background_generation)
+          background_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_generation++;
+    background_busy = 1'b0;
+  endtask
+
+  task automatic wait_background();
+    while (background_busy)
+      @(posedge clk);
+  endtask
+
+  // Lines in separate sets: no eviction, exact prediction
+  function automatic void exact_lines(input int count, input int first_set, ref line_t lines [$]);
+    for (int index = 0; index < count; index++)
+      lines.push_back(any_line(index % 4, (first_set + index) % 256, 100 + index));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register map: values, read-only writes, unmapped addresses, RW1C
+  // ---------------------------------------------------------------------------
+
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic        slave_error;
+    logic [11:0] unmapped [$];
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+
+    u_apb.expect_read(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID");
+    u_apb.expect_read(ADDRESS_CONFIG, 32'hffff_ffff, CONFIG_VALUE, "CONFIG");
+    u_apb.expect_read(ADDRESS_CORE_STATUS, 32'hffff_ffff, 32'h1, "CORE_STATUS");
+
+    // Read-only registers ignore writes without an error
+    apb_write(ADDRESS_ID, 32'h0);
+    apb_write(ADDRESS_CONFIG, 32'h0);
+    apb_write(ADDRESS_CORE_STATUS, 32'h0);
+    apb_write(ADDRESS_STRAY_COUNT, 32'h1234);
+    apb_write(ADDRESS_BIST_FAIL_BANKS, 32'hffff_ffff);
+    u_apb.expect_read(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+    u_apb.expect_read(ADDRESS_CONFIG, 32'hffff_ffff, CONFIG_VALUE, "CONFIG after a write");
+    u_apb.expect_read(ADDRESS_CORE_STATUS, 32'hffff_ffff, 32'h1, "CORE_STATUS after a write");
+    u_apb.expect_read(ADDRESS_STRAY_COUNT, 32'hffff_ffff, 32'h0, "STRAY_COUNT after a write");
+    u_apb.expect_read(ADDRESS_BIST_FAIL_BANKS, 32'hffff_ffff, 32'h0, "BIST_FAIL_BANKS after a write");
+
+    // Unmapped addresses answer with an error
+    foreach (unmapped[index]) begin
+      u_apb.read(unmapped[index], data, slave_error);
+      check(slave_error === 1'b1, $sformatf("read of unmapped %03h gave no pslverr", unmapped[index]));
+      u_apb.write(unmapped[index], 32'hffff_ffff, slave_error);
+      check(slave_error === 1'b1, $sformatf("write of unmapped %03h gave no pslverr", unmapped[index]));
+    end
+
+    // IRQ_ENABLE holds three bits; IRQ_STATUS clears only where a 1 is written
+    apb_write(ADDRESS_IRQ_ENABLE, 32'hffff_fff8);
+    u_apb.expect_read(ADDRESS_IRQ_ENABLE, 32'hffff_ffff, 32'h0, "IRQ_ENABLE upper bits");
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0005);
+    u_apb.expect_read(ADDRESS_IRQ_ENABLE, 32'hffff_ffff, 32'h5, "IRQ_ENABLE");
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0000);
+    u_apb.expect_read(ADDRESS_IRQ_ENABLE, 32'hffff_ffff, 32'h0, "IRQ_ENABLE cleared");
+    apb_write(ADDRESS_IRQ_STATUS, 32'hffff_ffff);
+    u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'hffff_ffff, 32'h0, "IRQ_STATUS");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // flows: every class in every reachable state, then random traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_flows();
+    request_class_e classes [$];
+    line_t          lines   [$];
+    classes = '{RD_SHARED, RD_OWN, RD_CUR, INVALIDATE, CLEAN_EVICT, NO_OP};
+
+    check_register_map();
+
+    // Five starting points per class: miss, S without and with the requester,
+    // M held by another host and M held by the requester
+    for (int round = 0; round < 4; round++) begin
+      for (int item = 0; item < classes.size() * 5; item++) begin
+        line_t line;
+        int    class_index;
+        int    start;
+        int    requester;
+        int    other;
+        int    probe;
+        class_index = item / 5;
+        start       = item % 5;
+        line        = any_line(item % 4, 16 + item / 4, 9000 + item);
+        requester   = item % 16;
+        other       = (requester + 3) % 16;
+        probe       = (requester + 7) % 16;
+        case (round)
+          0: begin
+            if (start == 1) begin
+              send(RD_SHARED, line, other);
+              send(RD_SHARED, line, (other + 1) % 16);
+            end else if (start == 2) begin
+              send(RD_SHARED, line, other);
+              send(RD_SHARED, line, requester);
+            end else if (start == 3) begin
+              send(RD_OWN, line, other);
+            end else if (start == 4) begin
+              send(RD_OWN, line, requester);
+            end
+          end
+          1: send(classes[class_index], line, requester);
+          2: send(RD_CUR, line, probe);
+          default: send(RD_OWN, line, probe);
+        endcase
+      end
+      drain(4000, $sformatf("flows round %0d", round));
+    end
+    $display("NOTE flows: %0d directed requests, %0d BISnps matched to predictions", accepted_count, snoop_count);
+
+    // Random traffic on lines in separate sets, checked against the model
+    exact_lines(20, 100, lines);
+    for (int port = 0; port < HOSTS; port++) begin
+      delay_low[port]  = 0;
+      delay_high[port] = 12;
+    end
+    in_valid_percent  = 85;
+    out_ready_percent = 90;
+    random_traffic(lines, 3000, 0, 15, 8);
+    drain(6000, "flows random");
+    in_valid_percent  = 100;
+    out_ready_percent = 100;
+    check(unmatched_snoops == 0, $sformatf("flows: %0d BISnps matched no prediction", unmatched_snoops));
+    check_counters("flows");
+    check_idle("flows");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random: long traffic over few lines, some sets evicting
+  // ---------------------------------------------------------------------------
+
+  task automatic test_random(input int seed);
+    line_t lines [$];
+    exact_lines(10, 40, lines);
+    for (int index = 0; index < 11; index++)
+      lines.push_back(any_line(seed % 4, 200, 500 + index));
+    for (int index = 0; index < 10; index++)
+      lines.push_back(any_line((seed + 1) % 4, 201, 700 + index));
+    for (int round = 0; round < 4; round++) begin
+      for (int port = 0; port < HOSTS; port++) begin
+        delay_low[port]  = random_range(0, 4);
+        delay_high[port] = delay_low[port] + random_range(0, 40);
+      end
+      in_valid_percent  = random_range(40, 100);
+      out_ready_percent = random_range(50, 100);
+      answer_percent    = random_range(30, 100);
+      random_traffic(lines, 2500, 0, 15, 10);
+      drain(20000, $sformatf("random round %0d", round));
+    end
+    in_valid_percent  = 100;
+    out_ready_percent = 100;
+    answer_percent    = 100;
+    $display("NOTE random: %0d requests, %0d BISnps, %0d victim or loose BISnps, %0d host copies left unjudged",
+             accepted_count, snoop_count, unmatched_snoops, unknown_count);
+    check_counters("random");
+    check_idle("random");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // collisions: one line, one set, victims and the starved set waiter
+  // ---------------------------------------------------------------------------
+
+  task automatic test_collisions();
+    line_t       lines [$];
+    line_t       set_lines [$];
+    line_t       ninth;
+    line_t       tenth;
+    line_t       contended [$];
+    line_t       starved;
+    int          starved_seq;
+    logic [15:0] mask;
+    longint      start_cycle;
+
+    // Bursts of six requests to one line, back to back
+    for (int index = 0; index < 6; index++)
+      lines.push_back(any_line(index % 4, 60 + index, 300 + index));
+    for (int port = 0; port < HOSTS; port++) begin
+      delay_low[port]  = 2;
+      delay_high[port] = 30;
+    end
+    for (int round = 0; round < 30; round++) begin
+      line_t line;
+      line = lines[random_range(0, lines.size() - 1)];
+      for (int index = 0; index < 6; index++)
+        send(random_class(), line, random_range(0, 15));
+      wait_cycles(random_range(0, 20));
+    end
+    drain(20000, "collisions same line");
+
+    // A chain parked behind a slow BIRsp: A, B, C and D replay in order
+    send(RD_OWN, lines[0], 14);
+    drain(2000, "collisions chain setup");
+    hold_answers[14] = 1'b1;
+    send(RD_OWN, lines[0], 1);
+    send(RD_SHARED, lines[0], 2);
+    send(RD_OWN, lines[0], 3);
+    send(RD_CUR, lines[0], 4);
+    send(INVALIDATE, lines[0], 5);
+    wait_cycles(400);
+    check(outstanding() == 5, $sformatf("collisions chain: %0d of 5 requests outstanding while the first BIRsp is held", outstanding()));
+    hold_answers[14] = 1'b0;
+    drain(4000, "collisions chain");
+
+    // Eight lines in one set with 2..9 sharers; the ninth evicts the fewest
+    for (int index = 0; index < 8; index++) begin
+      set_lines.push_back(any_line(1, 77, 400 + index));
+      for (int host = 0; host < index + 2; host++)
+        send(RD_SHARED, set_lines[index], (host + index) % 16);
+    end
+    drain(4000, "collisions set fill");
+    snoop_log_clear();
+    ninth = any_line(1, 77, 408);
+    send(RD_SHARED, ninth, 0);
+    drain(4000, "collisions ninth line");
+    mask = 16'h0003;
+    check(logged_ports(set_lines[0], BISNP_INV) == mask,
+          $sformatf("collisions: victim BISnpInv of the fewest-sharer line went to %04h, expected %04h", logged_ports(set_lines[0], BISNP_INV), mask));
+    check(snoop_log.size() == 2, $sformatf("collisions: %0d BISnps for one eviction of a 2-sharer line", snoop_log.size()));
+
+    // The new line has one sharer now and is the next victim
+    snoop_log_clear();
+    tenth = any_line(1, 77, 409);
+    send(RD_SHARED, tenth, 5);
+    drain(4000, "collisions tenth line");
+    check(logged_ports(ninth, BISNP_INV) == 16'h0001,
+          $sformatf("collisions: second victim BISnpInv went to %04h for the one-sharer line, expected 0001", logged_ports(ninth, BISNP_INV)));
+
+    // A request to a victim line while its BISnpInv is unanswered waits for it
+    snoop_log_clear();
+    hold_answers[5] = 1'b1;
+    send(RD_SHARED, any_line(1, 77, 410), 6);
+    wait_cycles(200);
+    check(logged_ports(tenth, BISNP_INV) == 16'h0020, "collisions: the one-sharer line was not the victim");
+    send(RD_OWN, tenth, 9);
+    wait_cycles(300);
+    check(outstanding() >= 1, "collisions: request to a victim line left before the victim's BIRsp");
+    hold_answers[5] = 1'b0;
+    drain(4000, "collisions victim line");
+    log_snoops = 1'b0;
+
+    // Set starvation: eight held ways, a ninth line R, and steady contention
+    for (int index = 0; index < 8; index++) begin
+      contended.push_back(any_line(2, 90, 600 + index));
+      send(RD_OWN, contended[index], 15);
+    end
+    drain(4000, "collisions starvation setup");
+    hold_answers[15] = 1'b1;
+    for (int index = 0; index < 8; index++)
+      send(RD_OWN, contended[index], 1 + index);
+    start_cycle = cycle;
+    while (inbox[15].size() < 8 && cycle - start_cycle < 2000)
+      @(posedge clk);
+    check(inbox[15].size() == 8, "collisions: the eight ways were not all held");
+    starved     = any_line(2, 90, 700);
+    starved_seq = next_seq;
+    send(RD_SHARED, starved, 0);
+    for (int port = 1; port < 15; port++) begin
+      delay_low[port]  = 10;
+      delay_high[port] = 60;
+    end
+    fork
+      begin
+        wait_cycles(300);
+        hold_answers[15] = 1'b0;
+      end
+      begin
+        int sent;
+        sent = 0;
+        while (starved_seq >= next_seq || records.exists(starved_seq) || sent < 100) begin
+          if (request_queue.size() < 4) begin
+            send(random_chance(70) ? RD_OWN : RD_SHARED, contended[random_range(0, 7)], random_range(1, 14));
+            sent++;
+          end
+          @(posedge clk);
+          if (cycle - start_cycle > 6000)
+            break;
+        end
+        check(!records.exists(starved_seq) && starved_seq < next_seq,
+              "collisions: the ninth line starved while its set was contended");
+        $display("NOTE collisions: starved line done after %0d cycles, %0d contending requests sent", cycle - start_cycle, sent);
+      end
+    join
+    drain(20000, "collisions starvation");
+    check_counters("collisions");
+    check_idle("collisions");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // backpressure: a host without BISnp credits, a stalled req_out
+  // ---------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    line_t  shared_lines [$];
+    line_t  free_lines   [$];
+    int     released_before;
+    int     stuck;
+    longint start_cycle;
+
+    for (int index = 0; index < 40; index++)
+      shared_lines.push_back(any_line(index % 4, 10 + index, 800 + index));
+    exact_lines(16, 150, free_lines);
+
+    // Host 5 shares every line of the first group
+    foreach (shared_lines[index])
+      send(RD_SHARED, shared_lines[index], 5);
+    drain(4000, "backpressure setup");
+
+    // Host 5 keeps its credits: 8 BISnps reach it, the rest queue in egress
+    hold_credits[5] = 1'b1;
+    stuck = 0;
+    foreach (shared_lines[index]) begin
+      if (index < 38) begin
+        send(RD_OWN, shared_lines[index], 6 + index % 8);
+        stuck++;
+      end
+    end
+    wait_cycles(200);
+    check(snoops_at_port[5] == 8, $sformatf("backpressure: %0d BISnps reached host 5 on eight credits", snoops_at_port[5]));
+    released_before = released_count;
+    start_cycle     = cycle;
+    random_traffic(free_lines, 1500, 0, 4, 6);
+    while (cycle - start_cycle < 3000)
+      @(posedge clk);
+    check(released_count - released_before >= 1200,
+          $sformatf("backpressure: only %0d other requests completed while host 5 held its credits", released_count - released_before));
+    check(snoops_at_port[5] == 8, $sformatf("backpressure: %0d BISnps reached host 5 without new credits", snoops_at_port[5]));
+    hold_credits[5] = 1'b0;
+    drain(8000, "backpressure credits");
+    check(snoops_at_port[5] == stuck, $sformatf("backpressure: host 5 got %0d BISnps, expected %0d", snoops_at_port[5], stuck));
+
+    // req_out held low: the slice fills up, stops taking requests, loses nothing
+    out_ready_percent = 0;
+    start_cycle       = cycle;
+    background_traffic(free_lines, 400);
+    wait_cycles(3000);
+    check(request_queue.size() != 0 || presenting, "backpressure: req_in kept accepting with req_out stalled for 3000 cycles");
+    $display("NOTE backpressure: %0d requests taken while req_out was stalled", accepted_count);
+    out_ready_percent = 100;
+    wait_background();
+    drain(8000, "backpressure release");
+    out_ready_percent = 100;
+    $display("NOTE backpressure: BISnp sent while an earlier request of its line waited for req_out: %0d times", early_snoops);
+    check_counters("backpressure");
+    check_idle("backpressure");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // stray: BIRsps that match nothing are dropped, counted and credited
+  // ---------------------------------------------------------------------------
+
+  task automatic test_stray();
+    line_t       line;
+    logic [11:0] tag;
+    logic [11:0] stray_tag;
+    line_t       lines [$];
+
+    // Random traffic first: every BISnp's tag is checked
+    exact_lines(24, 20, lines);
+    random_traffic(lines, 800, 0, 15, 6);
+    drain(8000, "stray warm-up");
+
+    line = any_line(2, 33, 1234);
+    send(RD_OWN, line, 4);
+    drain(2000, "stray setup");
+    hold_answers[4] = 1'b1;
+    send(RD_OWN, line, 9);
+    while (inbox[4].size() == 0)
+      @(posedge clk);
+    tag = inbox[4][0].tag;
+    wait_cycles(20);
+
+    // Wrong slice, reserved bits, entry beyond the tracker, wrong port, wrong bank, idle entry
+    stray_tag = tag;
+    stray_tag[1:0] = tag[1:0] ^ 2'b01;
+    stray_queue[4].push_back({8'h00, stray_tag, 4'h0});
+    stray_tag = tag;
+    stray_tag[11:10] = 2'b01;
+    stray_queue[4].push_back({8'h00, stray_tag, 4'h0});
+    stray_tag = tag;
+    stray_tag[11:10] = 2'b10;
+    stray_queue[4].push_back({8'h00, stray_tag, 4'h0});
+    stray_tag = tag;
+    stray_tag[9:4] = 6'd40;
+    stray_queue[4].push_back({8'h00, stray_tag, 4'h0});
+    stray_queue[6].push_back({8'h5a, tag, 4'h0});
+    stray_tag = tag;
+    stray_tag[3:2] = tag[3:2] ^ 2'b11;
+    stray_queue[4].push_back({8'h00, stray_tag, 4'h0});
+    stray_tag = tag;
+    stray_tag[9:4] = tag[9:4] ^ 6'd1;
+    stray_queue[4].push_back({8'h00, stray_tag, 4'h1});
+    expected_strays += 7;
+    wait_cycles(40);
+    check(outstanding() == 1, "stray: a dropped BIRsp released the request");
+
+    // Sixteen at once, one per port
+    for (int port = 0; port < HOSTS; port++) begin
+      stray_tag = tag;
+      stray_tag[1:0] = tag[1:0] ^ 2'b10;
+      stray_queue[port].push_back({8'(port), stray_tag, 4'(port)});
+    end
+    expected_strays += 16;
+    wait_cycles(40);
+    check(outstanding() == 1, "stray: sixteen dropped BIRsps released the request");
+    u_apb.expect_read(ADDRESS_STRAY_COUNT, 32'hffff_ffff, 32'(expected_strays), "stray: STRAY_COUNT while held");
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h100, 32'h000, "stray: BIST_STATUS idle with a request in the tracker");
+
+    // The genuine answer, then the same answer again
+    hold_answers[4] = 1'b0;
+    drain(2000, "stray release");
+    stray_queue[4].push_back({8'hff, tag, 4'h2});
+    expected_strays += 1;
+    wait_cycles(20);
+    drain(2000, "stray duplicate");
+    check_counters("stray");
+    check_idle("stray");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_resets();
+    line_t       lines [$];
+    logic [31:0] data;
+    logic        slave_error;
+    line_t       probe;
+    logic [63:0] captured;
+    logic [3:0]  ir_captured;
+    int          snoops_before;
+
+    exact_lines(16, 30, lines);
+    for (int port = 0; port < HOSTS; port++) begin
+      delay_low[port]  = 2;
+      delay_high[port] = 40;
+    end
+
+    // rst_n mid-traffic, with an APB access cut by it
+    for (int round = 0; round < 3; round++) begin
+      background_traffic(lines, 400);
+      wait_cycles(random_range(150, 400));
+      fork
+        begin
+          u_apb.read(ADDRESS_CE_COUNT, data, slave_error);
+          check(!u_apb.aborted, "resets: APB read cut by rst_n did not complete");
+          if (slave_error)
+            check(data === 32'h0, "resets: APB error response with nonzero prdata");
+        end
+        begin
+          wait_pclk(2);
+          core_reset_request = 1'b1;
+        end
+      join
+      stop_background();
+      request_queue.delete();
+      wait_cycles(10);
+      junk_birsps = 1'b1;
+
+      // Clock-domain registers answer at once with an error
+      u_apb.read(ADDRESS_BIST_STATUS, data, slave_error);
+      check(slave_error === 1'b1 && data === 32'h0 && u_apb.wait_states == 0,
+            $sformatf("resets: BIST_STATUS during rst_n gave error %b data %08h after %0d wait states", slave_error, data, u_apb.wait_states));
+      u_apb.expect_read(ADDRESS_CORE_STATUS, 32'h1, 32'h0, "resets: CORE_STATUS during rst_n");
+      u_apb.expect_read(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "resets: ID during rst_n");
+      core_reset_request = 1'b0;
+      wait_cycles(60);
+      u_apb.read(ADDRESS_STRAY_COUNT, data, slave_error);
+      check(slave_error === 1'b1 && data === 32'h0 && u_apb.wait_states == 0,
+            $sformatf("resets: STRAY_COUNT during initialization gave error %b data %08h after %0d wait states", slave_error, data, u_apb.wait_states));
+
+      // Request, BIRsp and credit all in the first cycle after initialization
+      probe = lines[round];
+      send(RD_OWN, probe, 3);
+      stray_queue[7].push_back({8'h00, 2'b00, 6'd3, probe[3:2], probe[1:0], 4'h0});
+      credits_owed[0]  = 1;
+      extra_credits[0] = 1;
+      while (phase != PHASE_RUN)
+        @(posedge clk);
+      junk_birsps = 1'b0;
+      check(last_accept_cycle == first_run_cycle, "resets: request in the first cycle after initialization not taken");
+
+      // APB access in the first pclk cycle after initialization
+      u_apb.read(ADDRESS_STRAY_COUNT, data, slave_error);
+      check(!u_apb.aborted, "resets: first APB access after initialization did not complete");
+      if (slave_error)
+        check(data === 32'h0, "resets: APB error response with nonzero prdata");
+      expected_strays = 1;
+      expected_ce     = 0;
+      expected_ded    = 0;
+      drain(2000, "resets first cycle");
+
+      // The extra credit counts: nine BISnps reach host 0 while it holds them all
+      hold_credits[0] = 1'b1;
+      snoops_before   = snoops_at_port[0];
+      for (int index = 0; index < 10; index++) begin
+        send(RD_SHARED, lines[6 + index], 0);
+        send(RD_OWN, lines[6 + index], 1);
+      end
+      wait_cycles(300);
+      check(snoops_at_port[0] - snoops_before == 9,
+            $sformatf("resets: %0d BISnps reached host 0 on eight credits and the one returned in the first cycle", snoops_at_port[0] - snoops_before));
+      hold_credits[0] = 1'b0;
+      drain(4000, "resets credits");
+      check_counters("resets rst_n");
+    end
+
+    // prst_n mid-handshake while traffic runs on
+    background_traffic(lines, 600);
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0007);
+    u_apb.expect_read(ADDRESS_IRQ_ENABLE, 32'hffff_ffff, 32'h7, "resets: IRQ_ENABLE");
+    fork
+      u_apb.read(ADDRESS_STRAY_COUNT, data, slave_error);
+      begin
+        @(posedge apb_penable);
+        @(negedge pclk);
+        prst_n = 1'b0;
+      end
+    join
+    check(u_apb.aborted, "resets: APB access completed although prst_n cut it");
+    wait_pclk(6);
+    @(negedge pclk);
+    prst_n = 1'b1;
+    u_apb.expect_read(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "resets: first access after prst_n");
+    u_apb.expect_read(ADDRESS_IRQ_ENABLE, 32'hffff_ffff, 32'h0, "resets: IRQ_ENABLE after prst_n");
+    u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'hffff_ffff, 32'h0, "resets: IRQ_STATUS after prst_n");
+    u_apb.expect_read(ADDRESS_STRAY_COUNT, 32'hffff_ffff, 32'(expected_strays), "resets: clk register after prst_n");
+    wait_background();
+    drain(8000, "resets prst_n");
+
+    // trst_n mid-shift: the TAP restarts with IDCODE, traffic is untouched
+    background_traffic(lines, 400);
+    u_tap.shift_ir(IR_BYPASS, ir_captured);
+
+    // Shift-DR, twelve bits in, then trst_n between two edges
+    u_tap.walk(15, 64'h0001, 64'h7ff8, captured);
+    @(negedge tck);
+    #7;
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    #9;
+    trst_n = 1'b1;
+    u_tap.shift_dr_from_reset(32, captured);
+    check(captured[31:0] === IDCODE_VALUE, $sformatf("resets: IDCODE after trst_n reads %08h", captured[31:0]));
+    wait_background();
+    drain(8000, "resets trst_n");
+    check_counters("resets");
+    check_idle("resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ecc: single-bit errors corrected and rewritten, double-bit errors excluded
+  // ---------------------------------------------------------------------------
+
+  function automatic string way_key(input int bank, input int way);
+    return $sformatf("u_bank%0d.g_way[%0d].u_way_ram.u_macro", bank, way);
+  endfunction
+
+  task automatic irq_wait(input bit level, input string what);
+    int waited;
+    irq_expected = -1;
+    waited = 0;
+    while (irq !== level && waited < 200) begin
+      @(posedge pclk);
+      waited++;
+    end
+    check(irq === level, $sformatf("%s: irq did not go %0d", what, level));
+    irq_expected = int'(level);
+  endtask
+
+  task automatic test_ecc();
+    line_t       line;
+    line_t       held;
+    line_t       fillers [$];
+    int          set;
+
+    u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'hffff_ffff, 32'h0, "ecc: IRQ_STATUS at the start");
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0001);
+
+    // One corrected bit in every way of the set: the sharers survive
+    line = any_line(1, 33, 2000);
+    send(RD_SHARED, line, 1);
+    send(RD_SHARED, line, 5);
+    drain(2000, "ecc setup");
+    sram_fault_pkg::plant(way_key(1, 0), 33, 64'h1 << 37);
+    for (int way = 1; way < 8; way++)
+      sram_fault_pkg::plant(way_key(1, way), 33, 64'h1 << (way * 7 + 3));
+    wait_cycles(4);
+    send(RD_OWN, line, 9);
+    drain(2000, "ecc corrected lookup");
+    expected_ce = 1;
+    u_apb.expect_read(ADDRESS_CE_COUNT, 32'hffff_ffff, 32'h1, "ecc: CE_COUNT after one corrected lookup");
+    u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'h7, 32'h4, "ecc: IRQ_STATUS ce");
+    check(irq === 1'b0, "ecc: irq high for a ce that is not enabled");
+    irq_expected = -1;
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0004);
+    irq_wait(1'b1, "ecc: ce enabled");
+    irq_expected = -1;
+    apb_write(ADDRESS_IRQ_STATUS, 32'h0000_0004);
+    irq_wait(1'b0, "ecc: ce cleared");
+    u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'h7, 32'h0, "ecc: IRQ_STATUS after clear");
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_0001);
+
+    // The rewrite removed every error: the next lookup of the set is clean
+    send(RD_CUR, line, 2);
+    send(RD_SHARED, any_line(1, 33, 2001), 3);
+    drain(2000, "ecc rewritten");
+    check_counters("ecc after rewrite");
+
+    // A check bit and a data bit of an invalid word
+    sram_fault_pkg::plant(way_key(3, 4), 140, 64'h1 << 55);
+    sram_fault_pkg::plant(way_key(3, 6), 140, 64'h1 << 34);
+    wait_cycles(4);
+    send(RD_SHARED, any_line(3, 140, 2002), 3);
+    drain(2000, "ecc check bit");
+    expected_ce = 2;
+    check_counters("ecc check bit");
+
+    // Double-bit error in the way that holds an owned line: it misses
+    set  = 66;
+    held = any_line(2, set, 3000);
+    send(RD_OWN, held, 7);
+    drain(2000, "ecc owned line");
+    sram_fault_pkg::plant(way_key(2, 0), set, (64'h1 << 40) | (64'h1 << 41));
+    wait_cycles(4);
+    make_loose(held);
+    forget_line(held);
+    snoop_log_clear();
+    irq_expected = -1;
+    send(RD_OWN, held, 3);
+    drain(2000, "ecc uncorrectable lookup");
+    expected_ded = 1;
+    check(snoop_log.size() == 0, $sformatf("ecc: %0d BISnps sent for a line whose way has a double-bit error", snoop_log.size()));
+    check_counters("ecc uncorrectable");
+    u_apb.expect_read(ADDRESS_DED_LOCATION, 32'h8000_37ff, 32'h8000_0000 | (32'd2 << 12) | (32'd0 << 8) | 32'(set), "ecc: DED_LOCATION");
+    irq_wait(1'b1, "ecc: ded enabled");
+    u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'h1, 32'h1, "ecc: IRQ_STATUS ded");
+    irq_expected = -1;
+    apb_write(ADDRESS_IRQ_STATUS, 32'h0000_0001);
+    irq_wait(1'b0, "ecc: ded cleared");
+
+    // Every later lookup of the set raises ded again
+    irq_expected = -1;
+
+    // The bad way is never rewritten or chosen: every lookup of the set sees it
+    send(RD_CUR, held, 4);
+    drain(2000, "ecc second lookup");
+    check(logged_ports(held, BISNP_CUR) == 16'h0008, $sformatf("ecc: BISnpCur after the reallocation went to %04h, expected 0008", logged_ports(held, BISNP_CUR)));
+    expected_ded = 2;
+    for (int index = 0; index < 6; index++) begin
+      fillers.push_back(any_line(2, set, 3100 + index));
+      send(RD_SHARED, fillers[index], 10);
+      send(RD_SHARED, fillers[index], 11);
+      drain(2000, "ecc fill");
+      expected_ded += 2;
+    end
+    snoop_log_clear();
+    send(RD_SHARED, any_line(2, set, 3200), 12);
+    drain(2000, "ecc eviction beside the bad way");
+    expected_ded += 1;
+    check(logged_ports(held, BISNP_INV) == 16'h0008,
+          $sformatf("ecc: the one-sharer line was not evicted beside the excluded way (BISnpInv to %04h)", logged_ports(held, BISNP_INV)));
+    check_counters("ecc exclusion");
+    log_snoops = 1'b0;
+
+    // A double-bit error in an invalid way: never chosen, so it stays and
+    // every later lookup of the set reports it again
+    sram_fault_pkg::plant(way_key(0, 0), 77, 64'h3);
+    wait_cycles(4);
+    for (int index = 0; index < 3; index++) begin
+      line_t line_in_set;
+      line_in_set = any_line(0, 77, 3300 + index);
+      send(RD_SHARED, line_in_set, 2 + index);
+      drain(2000, "ecc invalid way");
+      expected_ded++;
+    end
+    check_counters("ecc exclusion of an invalid way");
+    u_apb.expect_read(ADDRESS_DED_LOCATION, 32'h8000_37ff, 32'h8000_0000 | 32'd77, "ecc: DED_LOCATION of the invalid way");
+
+    // Recovery is a reset of the coherence domain
+    core_reset(20);
+    expected_ce     = 0;
+    expected_ded    = 0;
+    expected_strays = 0;
+    check_counters("ecc after rst_n");
+    u_apb.expect_read(ADDRESS_DED_LOCATION, 32'h8000_0000, 32'h0, "ecc: DED_LOCATION after rst_n");
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    apb_write(ADDRESS_IRQ_STATUS, 32'h7);
+    irq_wait(1'b0, "ecc: end");
+    u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'h7, 32'h0, "ecc: IRQ_STATUS at the end");
+    send(RD_OWN, held, 2);
+    send(RD_SHARED, held, 6);
+    drain(2000, "ecc after reset");
+    check_idle("ecc");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // mbist
+  // ---------------------------------------------------------------------------
+
+  function automatic string egress_key(input int index);
+    return $sformatf("g_egress[%0d].u_egress_ram.u_macro", index);
+  endfunction
+
+  task automatic bist_status(output logic [31:0] status);
+    apb_read(ADDRESS_BIST_STATUS, status);
+  endtask
+
+  function automatic logic [31:0] status_value(input bit busy, input bit done, input bit failed, input int owner,
+                                               input bit fresh, input bit apb_refused, input bit tap_refused, input bit idle);
+    logic [31:0] value;
+    value = '0;
+    value[BIST_STATUS_BUSY]        = busy;
+    value[BIST_STATUS_DONE]        = done;
+    value[BIST_STATUS_FAIL]        = failed;
+    value[BIST_STATUS_OWNER +: 2]  = 2'(owner);
+    value[BIST_STATUS_FRESH]       = fresh;
+    value[BIST_STATUS_APB_REFUSED] = apb_refused;
+    value[BIST_STATUS_TAP_REFUSED] = tap_refused;
+    value[BIST_STATUS_IDLE]        = idle;
+    return value;
+  endfunction
+
+  // Wait for req_in_ready to fall after a start, then for the end of the run
+  task automatic bist_run(input longint start_wait, input bit plant, input string what);
+    while (ready_fall_cycle < start_wait && cycle - start_wait < 2000)
+      @(posedge clk);
+    check(ready_fall_cycle >= start_wait, $sformatf("%s: req_in_ready did not fall after the start", what));
+    bist_running = 1'b1;
+    if (plant) begin
+      while (cycle < ready_fall_cycle + 600)
+        @(posedge clk);
+      sram_fault_pkg::plant(way_key(3, 5), 200, 64'h1 << 17);
+      sram_fault_pkg::plant(egress_key(2), 100, 64'h1 << 40);
+    end
+    while (bist_running && cycle - start_wait < MARCH_CYCLES + INIT_CYCLES + 2000)
+      @(posedge clk);
+    check(!bist_running, $sformatf("%s: MBIST did not end", what));
+    wait_core_ready(what);
+    check(bist_length >= MARCH_CYCLES + INIT_CYCLES,
+          $sformatf("%s: req_in_ready low for %0d cycles, March C- and initialization need %0d", what, bist_length, MARCH_CYCLES + INIT_CYCLES));
+    check(bist_length <= MARCH_CYCLES + INIT_CYCLES + BIST_SLACK,
+          $sformatf("%s: req_in_ready low for %0d cycles", what, bist_length));
+    $display("NOTE %s: req_in_ready low for %0d cycles", what, bist_length);
+  endtask
+
+  task automatic tap_bist_result(output logic [44:0] result);
+    logic [3:0]  ir_captured;
+    logic [63:0] captured;
+    u_tap.shift_ir(IR_BIST_RESULT, ir_captured);
+    u_tap.shift_dr(45, 64'h0, captured);
+    result = captured[44:0];
+  endtask
+
+  task automatic tap_start();
+    logic [3:0]  ir_captured;
+    logic [63:0] captured;
+    u_tap.shift_ir(IR_BIST_START, ir_captured);
+    u_tap.shift_dr(1, 64'h1, captured);
+  endtask
+
+  task automatic test_mbist();
+    logic [44:0] result;
+    logic        slave_error;
+    line_t       lines [$];
+    longint      mark;
+
+    exact_lines(12, 70, lines);
+
+    // APB start on a fresh slice, with planted faults
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 0, 0, 0, 1, 0, 0, 1), "mbist: status after reset");
+    mark = cycle;
+    apb_write(ADDRESS_BIST_CONTROL, 32'h1);
+    bist_run(mark, 1'b1, "mbist APB");
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 1, 1, 1, 0, 0, 1), "mbist: status after the APB run");
+    u_apb.expect_read(ADDRESS_BIST_FAIL_BANKS, 32'hffff_ffff, 32'h1 << (8 * 3 + 5), "mbist: BIST_FAIL_BANKS");
+    u_apb.expect_read(ADDRESS_BIST_FAIL_EGRESS, 32'hffff_ffff, 32'h4, "mbist: BIST_FAIL_EGRESS");
+    u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'h7, 32'h2, "mbist: IRQ_STATUS bist_done");
+    u_apb.expect_read(ADDRESS_BIST_CONTROL, 32'hffff_ffff, 32'h0, "mbist: BIST_CONTROL reads 0");
+    tap_bist_result(result);
+    check(result === {4'h4, 32'h1 << (8 * 3 + 5), 9'(status_value(0, 1, 1, 1, 1, 0, 0, 1))},
+          $sformatf("mbist: BIST_RESULT %012h after the APB run", result));
+    tap_bist_result(result);
+    check(result === {4'h4, 32'h1 << (8 * 3 + 5), 9'(status_value(0, 1, 1, 1, 1, 0, 0, 1))},
+          $sformatf("mbist: BIST_RESULT %012h when read a second time after the APB run", result));
+
+    // Traffic after the run, then a start that must be refused
+    for (int index = 0; index < 12; index++) begin
+      send(RD_OWN, lines[index], index);
+      send(RD_SHARED, lines[index], index + 1);
+    end
+    drain(4000, "mbist traffic after run");
+    mark = ready_fall_cycle;
+    apb_write(ADDRESS_BIST_CONTROL, 32'h1);
+    tap_start();
+    wait_cycles(400);
+    check(ready_fall_cycle == mark, "mbist: a refused start lowered req_in_ready");
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 1, 1, 0, 1, 1, 1), "mbist: status after refused starts");
+    send(RD_CUR, lines[0], 3);
+    drain(2000, "mbist traffic after refusal");
+
+    // rst_n clears the result; a TAP start runs through trst_n; APB is refused meanwhile
+    core_reset(20);
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 0, 0, 0, 1, 0, 0, 1), "mbist: status after rst_n");
+    u_apb.expect_read(ADDRESS_BIST_FAIL_BANKS, 32'hffff_ffff, 32'h0, "mbist: BIST_FAIL_BANKS after rst_n");
+    mark = cycle;
+    tap_start();
+    fork
+      bist_run(mark, 1'b0, "mbist TAP");
+      begin
+        wait_cycles(400);
+        apb_write(ADDRESS_BIST_CONTROL, 32'h1);
+        u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(1, 0, 0, 2, 1, 1, 0, 1), "mbist: status during the TAP run");
+        @(negedge tck);
+        trst_n = 1'b0;
+        @(negedge tck);
+        trst_n = 1'b1;
+      end
+    join
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 0, 2, 1, 1, 0, 1), "mbist: status after the TAP run");
+    tap_bist_result(result);
+    check(result === {4'h0, 32'h0, 9'(status_value(0, 1, 0, 2, 1, 1, 0, 1))}, $sformatf("mbist: BIST_RESULT %012h after the TAP run", result));
+
+    // APB and TAP starts together: APB owns the run
+    core_reset(20);
+    begin
+      logic [3:0]  ir_captured;
+      logic [63:0] captured;
+      u_tap.shift_ir(IR_BIST_START, ir_captured);
+
+      // Shift a 1 and wait in Pause-DR; Update-DR follows the APB start
+      u_tap.walk(5, 64'b01001, 64'b01000, captured);
+      mark = cycle;
+      fork
+        u_apb.write(ADDRESS_BIST_CONTROL, 32'h1, slave_error);
+        begin
+          @(posedge apb_penable);
+          u_tap.walk(3, 64'b011, 64'b000, captured);
+        end
+      join
+    end
+    bist_run(mark, 1'b0, "mbist APB with TAP");
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 0, 1, 1, 0, 1, 1), "mbist: status after simultaneous starts");
+
+    // Traffic after the run sees initialized ways
+    for (int index = 0; index < 12; index++) begin
+      send(RD_SHARED, lines[index], index);
+      send(RD_OWN, lines[index], 15 - index);
+    end
+    drain(4000, "mbist traffic at the end");
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 0, 1, 0, 0, 1, 1), "mbist: status at the end");
+    check_counters("mbist");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tap: IDCODE, BYPASS, IR capture, BIST_RESULT
+  // ---------------------------------------------------------------------------
+
+  task automatic test_tap();
+    logic [63:0] captured;
+    logic [3:0]  ir_captured;
+    logic [63:0] pattern;
+    logic [3:0]  bypass_codes [6];
+    logic [31:0] status;
+    bypass_codes = '{IR_EXTEST, IR_SAMPLE, IR_BYPASS, 4'b0101, 4'b1110, 4'b0011};
+    pattern      = 64'hd3a5_96c3_5a0f_e117;
+
+    // IDCODE straight after Test-Logic-Reset, 32 bits long
+    u_tap.shift_dr_from_reset(40, captured);
+    check(captured[31:0] === IDCODE_VALUE, $sformatf("tap: IDCODE after reset reads %08h", captured[31:0]));
+    u_tap.shift_dr(40, pattern, captured);
+    check(captured[31:0] === IDCODE_VALUE, $sformatf("tap: IDCODE after a shift reads %08h", captured[31:0]));
+    check(captured[39:32] === pattern[7:0], $sformatf("tap: IDCODE register is not 32 bits long (%02h after it)", captured[39:32]));
+
+    // Every bypass instruction: capture 0001, one-bit register
+    foreach (bypass_codes[index]) begin
+      u_tap.shift_ir(bypass_codes[index], ir_captured);
+      check(ir_captured === 4'b0001, $sformatf("tap: IR captured %04b", ir_captured));
+      u_tap.shift_dr(16, pattern >> index, captured);
+      check(captured[0] === 1'b0, $sformatf("tap: bypass register of IR %04b captured 1", bypass_codes[index]));
+      check(captured[15:1] === 15'(pattern >> index), $sformatf("tap: IR %04b is not a one-bit bypass (%04h)", bypass_codes[index], captured[15:0]));
+    end
+
+    // IDCODE by instruction, then Test-Logic-Reset by TMS restores it
+    u_tap.shift_ir(IR_IDCODE, ir_captured);
+    u_tap.shift_dr(32, 64'h0, captured);
+    check(captured[31:0] === IDCODE_VALUE, $sformatf("tap: IDCODE instruction reads %08h", captured[31:0]));
+    u_tap.shift_ir(IR_BYPASS, ir_captured);
+    u_tap.reset_by_tms();
+    u_tap.shift_dr(32, 64'h0, captured);
+    check(captured[31:0] === IDCODE_VALUE, $sformatf("tap: IDCODE after a TMS reset reads %08h", captured[31:0]));
+
+    // BIST_RESULT matches the APB view; 45 bits long
+    apb_read(ADDRESS_BIST_STATUS, status);
+    u_tap.shift_ir(IR_BIST_RESULT, ir_captured);
+    u_tap.shift_dr(53, pattern, captured);
+    check(captured[44:0] === {4'h0, 32'h0, status[8:0]}, $sformatf("tap: BIST_RESULT %012h, APB status %03h", captured[44:0], status[8:0]));
+    check(captured[52:45] === pattern[7:0], "tap: BIST_RESULT register is not 45 bits long");
+    check(status[8:0] === status_value(0, 0, 0, 0, 1, 0, 0, 1), $sformatf("tap: BIST_STATUS %03h after reset", status[8:0]));
+
+    // BIST_START shifted with 0 starts nothing; its register is one bit
+    u_tap.shift_ir(IR_BIST_START, ir_captured);
+    u_tap.shift_dr(9, 64'h0f0, captured);
+    check(captured[8:1] === 8'hf0, $sformatf("tap: BIST_START register is not one bit long (%03h)", captured[8:0]));
+    wait_cycles(200);
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 0, 0, 0, 1, 0, 0, 1), "tap: BIST_START with 0");
+    check(ready_fall_cycle < 0, "tap: req_in_ready fell after BIST_START with 0");
+    u_tap.reset_by_tms();
+    check_counters("tap");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // latency: req_in to BISnp at the ports, less the top's fixed stages
+  // ---------------------------------------------------------------------------
+
+  task automatic measure_snoop(input request_class_e request_class, input line_t line, input int host, output int total);
+    longint accepted;
+    longint seen;
+    int     previous;
+    previous = bisnp_total;
+    send(request_class, line, host);
+    wait_accepted(100);
+    accepted = last_accept_cycle;
+    while (bisnp_total == previous && cycle - accepted < 200)
+      @(posedge clk);
+    check(bisnp_total != previous, $sformatf("latency: no BISnp for %s", class_name(request_class)));
+    seen = cycle;
+    for (int port = 0; port < HOSTS; port++)
+      if (last_snoop_cycle[port] > accepted && last_snoop_cycle[port] < seen)
+        seen = last_snoop_cycle[port];
+    total = int'(seen - accepted - 1);
+    drain(2000, "latency");
+  endtask
+
+  task automatic test_latency();
+    int total;
+    int worst;
+    worst = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      line_t line;
+      line = any_line(bank, 20 + bank, 4000 + bank);
+      send(RD_SHARED, line, 1);
+      send(RD_SHARED, line, 2);
+      drain(2000, "latency setup");
+      wait_cycles(bank);
+      measure_snoop(RD_OWN, line, 3, total);
+      worst = total > worst ? total : worst;
+      measure_snoop(RD_CUR, line, 5, total);
+      worst = total > worst ? total : worst;
+      measure_snoop(RD_SHARED, line, 4, total);
+      worst = total > worst ? total : worst;
+    end
+    $display("FIGURE latency_top_cycles %0d", worst);
+    $display("FIGURE latency_bank_cycles %0d", worst - LATENCY_IN_OFFSET - LATENCY_OUT_OFFSET);
+    check(worst - LATENCY_IN_OFFSET - LATENCY_OUT_OFFSET <= BANK_LATENCY_LIMIT,
+          $sformatf("latency: %0d cycles from the partition input register to snp_valid, limit %0d", worst - LATENCY_IN_OFFSET - LATENCY_OUT_OFFSET, BANK_LATENCY_LIMIT));
+    check_counters("latency");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: throughput, bank saturation and peak windows
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int     previous;
+    longint start_cycle;
+    int     rate;
+    int     sets_per_bank;
+    int     snoops_before;
+    int     peak_cycles;
+
+    // Throughput: one request per cycle over four banks, no back-invalidation
+    for (int index = 0; index < 1200; index++)
+      send(RD_SHARED, any_line(index % 4, (index / 4) % 256, 5000 + index / 1024), index % 16);
+    wait_cycles(100);
+    previous      = accepted_count;
+    start_cycle = cycle;
+    wait_cycles(1000);
+    rate = accepted_count - previous;
+    $display("FIGURE req_per_kcycle %0d", rate);
+    check(rate >= 950, $sformatf("workload: %0d requests per 1000 cycles, at least 950 required", rate));
+    drain(4000, "workload throughput");
+
+    // Bank 0 alone: one lookup every second cycle
+    for (int index = 0; index < 1200; index++)
+      send(RD_CUR, any_line(0, index % 256, 6000), 1);
+    wait_cycles(100);
+    previous = accepted_count;
+    $display("FIGURE bank_peak_start_ns %0d", longint'($realtime));
+    wait_cycles(1000);
+    $display("FIGURE bank_peak_end_ns %0d", longint'($realtime));
+    rate = accepted_count - previous;
+    $display("FIGURE bank0_req_per_kcycle %0d", rate);
+    check(rate >= 450, $sformatf("workload: bank 0 took %0d requests per 1000 cycles, one lookup every second cycle gives 500", rate));
+    drain(4000, "workload bank saturation");
+
+    // Peak: sets full of 16-sharer lines, then a miss into each evicts one
+    sets_per_bank = 12;
+    for (int port = 0; port < HOSTS; port++) begin
+      delay_low[port]  = 0;
+      delay_high[port] = 0;
+    end
+    for (int index = 0; index < 8 * HOSTS * sets_per_bank * 4; index++)
+      send(RD_SHARED, any_line(index % 4, 128 + (index / 4) % sets_per_bank, 7000 + index / (4 * sets_per_bank * HOSTS)), (index / (4 * sets_per_bank)) % HOSTS);
+    drain(40000, "workload peak build");
+    snoops_before = bisnp_total;
+    start_cycle   = cycle;
+    $display("FIGURE peak_start_ns %0d", longint'($realtime));
+    for (int index = 0; index < sets_per_bank * 4; index++)
+      send(RD_SHARED, any_line(index % 4, 128 + index / 4, 7100), 0);
+    for (int index = 0; index < 3 * (HOSTS - 1) * sets_per_bank * 4; index++)
+      send(RD_SHARED, any_line(index % 4, 128 + (index / 4) % sets_per_bank, 7100 + index / (4 * sets_per_bank * (HOSTS - 1))),
+           1 + (index / (4 * sets_per_bank)) % (HOSTS - 1));
+    while (bisnp_total - snoops_before < sets_per_bank * 4 * 16 && cycle - start_cycle < 4000)
+      @(posedge clk);
+    peak_cycles = int'(cycle - start_cycle);
+    check(request_queue.size() != 0, "workload: the request port ran dry inside the peak window");
+    $display("FIGURE peak_end_ns %0d", longint'($realtime));
+    $display("FIGURE peak_bisnp_per_kcycle %0d", (bisnp_total - snoops_before) * 1000 / (peak_cycles > 0 ? peak_cycles : 1));
+    drain(20000, "workload peak");
+    check(bisnp_total - snoops_before >= sets_per_bank * 4 * 16,
+          $sformatf("workload: %0d BISnps after the peak window opened, at least %0d victims of 16 sharers expected", bisnp_total - snoops_before, sets_per_bank * 4));
+    check_counters("workload");
+    check_idle("workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequencer
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    run_seed = seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "flows";
+    random_seed(seed);
+    slice_id = 2'(seed + 2);
+
+    // Resets from time zero; pclk and TAP come out first
+    #0.5;
+    wait_pclk(4);
+    @(negedge pclk);
+    prst_n = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    wait_cycles(8);
+    core_reset_request = 1'b0;
+    wait_run(INIT_CYCLES + 200, "first reset");
+    wait_core_ready("first reset");
+    u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'hffff_ffff, 32'h0, "IRQ_STATUS after reset");
+
+    test_started = 1'b1;
+    while (!test_finished)
+      @(posedge clk);
+
+    $display("NOTE initialization took %0d cycles after rst_n", init_length);
+    $display("FIGURE cycles %0d", cycle);
+    $display("NOTE %s: %0d requests accepted, %0d released, %0d BISnps, %0d BIRsps, %0d stray BIRsps sent",
+             test_name, accepted_count, released_count, bisnp_total, birsp_total, strays_sent);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  end
+
+  // One process per test keeps each one's code apart
+  task automatic wait_start();
+    while (!test_started)
+      @(posedge clk);
+  endtask
+
+  initial begin
+    wait_start();
+    if (test_name == "flows") begin
+      test_runs++;
+      test_flows();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "random") begin
+      test_runs++;
+      test_random(run_seed);
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "collisions") begin
+      test_runs++;
+      test_collisions();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "backpressure") begin
+      test_runs++;
+      test_backpressure();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "stray") begin
+      test_runs++;
+      test_stray();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "resets") begin
+      test_runs++;
+      test_resets();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "ecc") begin
+      test_runs++;
+      test_ecc();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "mbist") begin
+      test_runs++;
+      test_mbist();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "tap") begin
+      test_runs++;
+      test_tap();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "latency") begin
+      test_runs++;
+      test_latency();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "workload") begin
+      test_runs++;
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    wait_cycles(2);
+    if (test_runs == 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_finished = 1'b1;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #2_000_000;
+    fail("watchdog: the run did not end within 2 ms of simulated time");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,98 @@
+# -----------------------------------------------------------------------------
+# tb.mk : top-level testbench runs under both simulators
+# -----------------------------------------------------------------------------
+
+# Included by the top Makefile; run from the repository root. Every output goes
+# under $(BUILD)/tb. A run passes when its last line (the two-state simulator's
+# closing report aside) is BENCH PASS and nothing reported an error.
+
+TB_OUT       := $(BUILD)/tb
+TB_THREADS   ?= 3
+TB_PERIOD_NS := 1.111
+
+TB_RTL_FILES := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_FILES     := $(TB_RTL_FILES) \
+                tb/models/ICGx1_ASAP7_75t_L.sv \
+                tb/models/sram_fault_pkg.sv \
+                tb/models/fakeram_256x64.sv \
+                tb/models/fakeregfile_128x64.sv \
+                model/sf_reference_model.sv \
+                tb/sf_check_pkg.sv \
+                tb/sf_host_pkg.sv \
+                tb/sf_tb.sv \
+                tb/sf_tb_apb.sv \
+                tb/sf_tb_tap.sv
+
+# One word per run: plusargs joined by commas
+TB_RUNS := test=flows \
+           test=random,seed=1 \
+           test=random,seed=2 \
+           test=collisions \
+           test=backpressure \
+           test=stray \
+           test=resets \
+           test=ecc \
+           test=mbist \
+           test=tap \
+           test=latency \
+           test=workload
+
+# -----------------------------------------------------------------------------
+# Shared steps
+# -----------------------------------------------------------------------------
+
+$(TB_OUT)/files.f: $(TB_FILES) tb/tb.mk
+	mkdir -p $(TB_OUT)
+	printf '%s\n' $(TB_FILES) > $@
+
+# $(call tb_judge,LOG,MILLISECONDS): the verdict of one run, from its log
+tb_judge = last=$$(grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -1); \
+  if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|^ERROR|%Error|Assertion failed|ProcAssertFail' $(1); \
+  then echo "PASS  $(1)  $(2) ms"; else echo "FAIL  $(1)  $(2) ms"; failed=1; fi
+
+# -----------------------------------------------------------------------------
+# Two-state runs (Verilator)
+# -----------------------------------------------------------------------------
+
+TB_VERILATOR_DIR := $(TB_OUT)/verilator
+TB_VERILATOR_BIN := $(TB_VERILATOR_DIR)/obj/sf_tb
+
+$(TB_VERILATOR_BIN): $(TB_OUT)/files.f
+	mkdir -p $(TB_VERILATOR_DIR)
+	verilator --binary --timing -j $(TB_THREADS) --top-module sf_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(TB_VERILATOR_DIR)/obj -f $(TB_OUT)/files.f -o sf_tb > $(TB_VERILATOR_DIR)/build.log 2>&1 \
+	  || { tail -20 $(TB_VERILATOR_DIR)/build.log; exit 1; }
+
+.PHONY: tb-verilator tb-sim
+
+tb-verilator: $(TB_VERILATOR_BIN)
+	failed=0; \
+	for run in $(TB_RUNS); do \
+	  log=$(TB_VERILATOR_DIR)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(TB_VERILATOR_BIN) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 \
+	    || echo "exit status $$?" >> $$log; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  $(call tb_judge,$$log,$$took); \
+	done; \
+	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Four-state runs
+# -----------------------------------------------------------------------------
+
+TB_SIM_DIR := $(TB_OUT)/sim
+
+tb-sim: $(TB_OUT)/files.f
+	mkdir -p $(TB_SIM_DIR)
+	failed=0; \
+	for run in $(TB_RUNS); do \
+	  log=$(TB_SIM_DIR)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(SIMULATE) -f $(TB_OUT)/files.f --top sf_tb --threads 1 --build-threads $(TB_THREADS) \
+	    $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 \
+	    || echo "exit status $$?" >> $$log; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  $(call tb_judge,$$log,$$took); \
+	done; \
+	exit $$failed
