@@ -106,7 +106,8 @@
   "model": "model/sf_reference_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sf_bank"
   ],
   "platform": "asap7",
   "goal": {
