@@ -226,6 +226,7 @@ module sf_bank
   logic [DEPTH-1:0][HOSTS-1:0]      response_clear;
   logic [DEPTH-1:0]                 message_sent;
   logic [DEPTH-1:0]                 release_sent;
+  logic [DEPTH-1:0]                 release_left;
   logic [DEPTH-1:0]                 message_ready;
   logic [DEPTH-1:0]                 release_ready;
   logic [DEPTH-1:0][1:0]            entry_opcode;
@@ -277,6 +278,7 @@ module sf_bank
     .response_clear   (response_clear),
     .message_sent     (message_sent),
     .release_sent     (release_sent),
+    .release_left     (release_left),
     .message_ready    (message_ready),
     .release_ready    (release_ready),
     .opcode           (entry_opcode),
@@ -479,6 +481,7 @@ module sf_bank
     .message_sent   (message_sent),
     .release_ready  (release_ready),
     .release_sent   (release_sent),
+    .release_left   (release_left),
     .snp_valid      (snp_valid),
     .snp_opcode     (snp_opcode),
     .snp_la         (snp_la),

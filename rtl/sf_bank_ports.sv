@@ -20,6 +20,7 @@ module sf_bank_ports
 
   input  logic [DEPTH-1:0]                   release_ready,
   output logic [DEPTH-1:0]                   release_sent,
+  output logic [DEPTH-1:0]                   release_left,
 
   output logic                               snp_valid,
   output logic [3:0]                         snp_opcode,
@@ -34,21 +35,26 @@ module sf_bank_ports
 );
 
   // ---------------------------------------------------------------------------
-  // Credits for the top's two-entry buffers
+  // Credits for the top's message and release buffers
   // ---------------------------------------------------------------------------
 
+  // Four release credits cover the five-cycle loop from a send to its credit
+  // after req_out, so one bank alone still releases every second cycle
+  localparam logic [1:0] SNP_CREDITS = 2'd2;
+  localparam logic [2:0] REL_CREDITS = 3'd4;
+
   logic [1:0] snp_credits;
-  logic [1:0] rel_credits;
+  logic [2:0] rel_credits;
   logic       snp_send;
   logic       rel_send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snp_credits <= 2'd2;
-      rel_credits <= 2'd2;
+      snp_credits <= SNP_CREDITS;
+      rel_credits <= REL_CREDITS;
     end else begin
       snp_credits <= snp_credits + 2'(snp_credit) - 2'(snp_send);
-      rel_credits <= rel_credits + 2'(rel_credit) - 2'(rel_send);
+      rel_credits <= rel_credits + 3'(rel_credit) - 3'(rel_send);
     end
   end
 
@@ -110,8 +116,9 @@ module sf_bank_ports
   // Release port
   // ---------------------------------------------------------------------------
 
-  logic [DEPTH-1:0]    release_grant;
-  logic [REQ_BITS-1:0] release_selected;
+  logic [DEPTH-1:0]      release_grant;
+  logic [REQ_BITS-1:0]   release_selected;
+  logic [ENTRY_BITS-1:0] release_entry_selected;
 
   sf_oldest #(
     .DEPTH (DEPTH)
@@ -121,14 +128,17 @@ module sf_bank_ports
     .grant   (release_grant)
   );
 
-  assign rel_send     = |release_ready & rel_credits != 2'd0;
-  assign release_sent = release_grant & {DEPTH{rel_credits != 2'd0}};
+  assign rel_send     = |release_ready & rel_credits != 3'd0;
+  assign release_sent = release_grant & {DEPTH{rel_credits != 3'd0}};
 
   always_comb begin
-    release_selected = '0;
+    release_selected       = '0;
+    release_entry_selected = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (release_grant[entry])
-        release_selected = release_selected | payload[entry];
+      if (release_grant[entry]) begin
+        release_selected       = release_selected       | payload[entry];
+        release_entry_selected = release_entry_selected | ENTRY_BITS'(entry);
+      end
     end
   end
 
@@ -144,11 +154,43 @@ module sf_bank_ports
       rel_data <= release_selected;
   end
 
+  // ---------------------------------------------------------------------------
+  // Entries between the release port and req_out
+  // ---------------------------------------------------------------------------
+
+  // An entry stays live until its request has left req_out. The top returns
+  // the credit at that transfer and keeps the bank's releases in order, so
+  // each credit belongs to the oldest entry of this list.
+  logic [3:0][ENTRY_BITS-1:0] outbound_entry;
+  logic [1:0]                 outbound_write;
+  logic [1:0]                 outbound_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outbound_write <= '0;
+      outbound_read  <= '0;
+    end else begin
+      outbound_write <= outbound_write + 2'(rel_send);
+      outbound_read  <= outbound_read + 2'(rel_credit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rel_send)
+      outbound_entry[outbound_write] <= release_entry_selected;
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_left
+    assign release_left[entry] = rel_credit && outbound_entry[outbound_read] == ENTRY_BITS'(entry);
+  end
+
   // Some entry is chosen whenever one asks
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    (|message_ready) == (|message_grant) && (|release_ready) == (|release_grant));
 
   // The top never returns more credits than it was given
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) snp_credits <= 2'd2 && rel_credits <= 2'd2);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   snp_credits <= SNP_CREDITS && rel_credits <= REL_CREDITS
+                   && !(rel_credit && rel_credits == REL_CREDITS));
 
 endmodule

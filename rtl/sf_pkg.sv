@@ -8,7 +8,7 @@ package sf_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int TRACKER_DEPTH   = 32;
+  localparam int TRACKER_DEPTH   = 22;
   localparam int ENTRY_BITS      = 6;
   localparam int INPUT_DEPTH     = 4;
   localparam int BISNP_CREDITS   = 8;

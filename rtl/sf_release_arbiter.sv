@@ -17,13 +17,16 @@ module sf_release_arbiter
   output logic [REQ_BITS-1:0]       req_out_data
 );
 
-  logic [BANKS-1:0]    head_valid;
-  logic [REQ_BITS-1:0] head_data [BANKS];
-  logic [BANKS-1:0]    grant;
-  logic [BANKS-1:0]    pop;
-  logic                output_ready;
-  logic                output_push;
-  logic [REQ_BITS-1:0] output_data;
+  logic [BANKS-1:0]      head_valid;
+  logic [REQ_BITS-1:0]   head_data [BANKS];
+  logic [BANKS-1:0]      grant;
+  logic [1:0]            grant_bank;
+  logic [BANKS-1:0]      pop;
+  logic                  output_ready;
+  logic                  output_push;
+  logic [REQ_BITS-1:0]   output_data;
+  logic [REQ_BITS+1:0]   output_word;
+  logic [1:0]            output_bank;
 
   // ---------------------------------------------------------------------------
   // Per-bank buffers
@@ -35,7 +38,6 @@ module sf_release_arbiter
       .rst_n      (rst_n),
       .rel_valid  (rel_valid[bank]),
       .rel_data   (rel_data[bank*REQ_BITS +: REQ_BITS]),
-      .rel_credit (rel_credit[bank]),
       .head_valid (head_valid[bank]),
       .head_data  (head_data[bank]),
       .pop        (pop[bank])
@@ -64,22 +66,42 @@ module sf_release_arbiter
       output_data = output_data | (head_data[bank] & {REQ_BITS{grant[bank]}});
   end
 
+  assign grant_bank = {grant[3] | grant[2], grant[3] | grant[1]};
+
   // ---------------------------------------------------------------------------
-  // Output registers
+  // Output registers, each word with its bank
   // ---------------------------------------------------------------------------
 
   sf_skid_buffer #(
-    .WIDTH (REQ_BITS)
+    .WIDTH (REQ_BITS + 2)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
     .accept    (1'b1),
     .in_valid  (output_push),
     .in_ready  (output_ready),
-    .in_data   (output_data),
+    .in_data   ({grant_bank, output_data}),
     .out_valid (req_out_valid),
     .out_ready (req_out_ready),
-    .out_data  (req_out_data)
+    .out_data  (output_word)
   );
+
+  assign req_out_data = output_word[REQ_BITS-1:0];
+  assign output_bank  = output_word[REQ_BITS +: 2];
+
+  // ---------------------------------------------------------------------------
+  // Release credits
+  // ---------------------------------------------------------------------------
+
+  // A bank gets its credit back only when the request has left req_out, so
+  // its tracker entry holds the line until then
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_credit <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++)
+        rel_credit[bank] <= req_out_valid && req_out_ready && output_bank == 2'(bank);
+    end
+  end
 
 endmodule

@@ -471,6 +471,18 @@ module sf_slice
   // Top chains are stitched in layout
   assign scan_out[SCAN_CHAINS-1:BANKS*BANK_CHAINS] = '0;
 
+  // BIRsp opcode and reserved bits are not used
+  logic unused_inputs;
+
+  always_comb begin
+    unused_inputs = ^scan_in[SCAN_CHAINS-1:BANKS*BANK_CHAINS];
+    for (int port = 0; port < HOSTS; port++) begin
+      unused_inputs = unused_inputs
+                    ^ ^birsp_data[port*BIRSP_BITS +: BIRSP_TAG_LSB]
+                    ^ ^birsp_data[port*BIRSP_BITS + BIRSP_TAG_LSB + BITAG_BITS +: BIRSP_BITS - BIRSP_TAG_LSB - BITAG_BITS];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Control: APB registers, MBIST and TAP
   // ---------------------------------------------------------------------------
@@ -512,5 +524,76 @@ module sf_slice
     .bist_addr        (bist_addr),
     .bist_data        (bist_data)
   );
+
+  // ---------------------------------------------------------------------------
+  // Ordering assertions
+  // ---------------------------------------------------------------------------
+
+  // Lines that each bank has released and that have not yet left req_out.
+  // Only the assertions read this shadow, so synthesis removes it.
+  logic [BANKS-1:0][3:0]              outbound_valid;
+  logic [BANKS-1:0][3:0][LA_BITS-1:0] outbound_la;
+  logic [BANKS-1:0][1:0]              outbound_write;
+  logic [BANKS-1:0][1:0]              outbound_read;
+  logic [LA_BITS-1:0]                 out_la;
+  logic                               out_taken;
+
+  assign out_la    = req_out_data[REQ_LA_LSB +: LA_BITS];
+  assign out_taken = req_out_valid && req_out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      outbound_valid <= '0;
+      outbound_write <= '0;
+      outbound_read  <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (rel_valid[bank]) begin
+          outbound_valid[bank][outbound_write[bank]] <= 1'b1;
+          outbound_write[bank]                       <= outbound_write[bank] + 2'd1;
+        end
+        if (out_taken && out_la[3:2] == 2'(bank)) begin
+          outbound_valid[bank][outbound_read[bank]] <= 1'b0;
+          outbound_read[bank]                       <= outbound_read[bank] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (rel_valid[bank])
+        outbound_la[bank][outbound_write[bank]] <= rel_data[bank*REQ_BITS + REQ_LA_LSB +: LA_BITS];
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_order
+    logic [3:0]         outbound_match;
+    logic [LA_BITS-1:0] release_la;
+
+    assign release_la = rel_data[bank*REQ_BITS + REQ_LA_LSB +: LA_BITS];
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign outbound_match[slot] = outbound_valid[bank][slot]
+                                  && outbound_la[bank][slot] == snp_la[bank*LA_BITS +: LA_BITS];
+    end
+
+    // A bank has at most four releases between its port and req_out
+    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+                     !rel_valid[bank] || !outbound_valid[bank][outbound_write[bank]]);
+
+    // Releases of one bank leave req_out in the order the bank sent them
+    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+                     !(out_taken && out_la[3:2] == 2'(bank))
+                     || (outbound_valid[bank][outbound_read[bank]]
+                         && outbound_la[bank][outbound_read[bank]] == out_la));
+
+    // No BISnp for a line while an earlier request for it is still on its
+    // way from the bank to req_out
+    assert property (@(posedge clk) disable iff (rst_n_sync !== 1'b1)
+                     !snp_valid[bank]
+                     || (outbound_match == '0
+                         && !(rel_valid[bank] && release_la == snp_la[bank*LA_BITS +: LA_BITS])));
+  end
 
 endmodule

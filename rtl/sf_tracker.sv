@@ -61,6 +61,7 @@ module sf_tracker
   // Ports
   input  logic [DEPTH-1:0]                   message_sent,
   input  logic [DEPTH-1:0]                   release_sent,
+  input  logic [DEPTH-1:0]                   release_left,
   output logic [DEPTH-1:0]                   message_ready,
   output logic [DEPTH-1:0]                   release_ready,
   output logic [DEPTH-1:0][1:0]              opcode,
@@ -349,6 +350,8 @@ module sf_tracker
           if (message_sent[entry])
             message[entry] <= 1'b0;
           if (release_sent[entry])
+            release_flag[entry] <= 1'b0;
+          if (release_left[entry])
             released[entry] <= 1'b1;
           if (link[entry])
             has_successor[entry] <= 1'b1;
@@ -421,7 +424,7 @@ module sf_tracker
   // ---------------------------------------------------------------------------
 
   assign message_ready = live & message;
-  assign release_ready = live & release_flag & ~released & ~message & ~pending_any;
+  assign release_ready = live & release_flag & ~message & ~pending_any;
   assign empty         = ~|live;
 
   // ---------------------------------------------------------------------------

@@ -10,7 +10,7 @@ package sf_check_pkg;
   // Run state and reporting
   // ---------------------------------------------------------------------------
 
-  localparam int TRACKER_DEPTH = 32;
+  localparam int TRACKER_DEPTH = 22;
   localparam int ERROR_LIMIT   = 40;
 
   longint cycle;
@@ -360,8 +360,7 @@ package sf_check_pkg;
         int earlier;
         earlier = line_order[line][index];
         if (records[earlier].exact)
-          check(records[earlier].answered == records[earlier].expected,
-                $sformatf("BISnp for %s sent before every BIRsp of the earlier %s had arrived", request_text(records[seq].word), request_text(records[earlier].word)));
+          fail($sformatf("BISnp for %s sent before the earlier %s had left req_out", request_text(records[seq].word), request_text(records[earlier].word)));
         grant_record(earlier);
       end
       snoop(line, port, opcode, 1'b0);

@@ -29,7 +29,7 @@ module sf_tb;
   localparam logic [11:0] ADDRESS_STRAY_COUNT      = 12'h03C;
 
   localparam logic [31:0] ID_VALUE     = 32'h5346_0100;
-  localparam logic [31:0] CONFIG_VALUE = 32'h0808_0420;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0808_0416;
   localparam logic [31:0] IDCODE_VALUE = 32'h0534_6001;
 
   localparam logic [3:0] IR_EXTEST      = 4'b0000;
