@@ -111,8 +111,25 @@ SR-4   With the further stage that DR-11 allows  serious   One free entry for ea
 4 Protocol model findings
 =========================
 
-.. note::
+The message model and the pipeline model (Haskovo-SF Protocol Models) found the cases below. Each is
+listed with its fix and the bench run that must cover it.
 
-   Reserved for the findings of the message model and the pipeline model. Each finding is entered here
-   with its counterexample, the fix, and the test that the counterexample became, when ``make model``
-   has run. No finding is recorded yet.
+=====  ========================================  ========  ========================================  ================================
+ID     Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ================================
+C1     A woken request holds no way until its    serious   The oldest entry parked behind a          pipeline model, test=collisions
+       stage D, so a miss to another line of               retiring entry takes over its held way
+       the set evicts its line and the replay              while the line stays valid.
+       runs beside the victim entry.
+C2     A host answers a BISnp before its own     serious   Host rule in the integration notes: a     message model, host models of
+       completion for the line arrives, so a               BISnp is answered only after the host's   the testbench
+       shared copy escapes the directory.                  own request for the line has completed.
+C3     A set waiter parked in D in the cycle     serious   A set waiter is parked already woken if   pipeline model, test=collisions
+       in which the set's last holder retires              an entry of its set retired in R or D.
+       is never woken.
+C4     A request parked behind an entry in the   serious   The entry on the retire bus is left out   pipeline model, test=collisions
+       cycle of that entry's retirement is                 of the line match, so the request looks
+       never woken.                                        up at once.
+C5     A replay that compares lines parks        serious   Replays skip the line compare (DR-02).    pipeline model, test=collisions
+       behind a younger request of its line.
+=====  ========================================  ========  ========================================  ================================

@@ -5,8 +5,9 @@ Haskovo-SF Floorplan
 The bank partition ``sf_bank`` is laid out once and placed four times in the top ``sf_slice``. Both
 outlines are derived by the floorplan scripts from the synthesized netlist, so the figures below change
 with the netlist. Every figure in this document comes from one run of ``make place-sf_bank
-place-sf_slice`` on the first netlists of the current RTL (34,995 cells in the bank, 17,865 of the top's
-own), unless it is marked as an estimate. The floorplan follows the Haskovo-SF Specification, section 6.
+place-sf_slice route-sf_bank route-sf_slice`` on the first netlists of the current RTL (34,995 cells in
+the bank, 17,865 of the top's own), unless it is marked as an estimate. The floorplan follows the
+Haskovo-SF Specification, section 6.
 
 1 Bank partition
 ================
@@ -116,7 +117,9 @@ North strip                4.32                 registers of host ports 0 to 7 a
 =========================  ===================  ============================================================
 
 The core is 2 x 146.88 um of bank plus an 11.664 um channel, 305.424 um wide and 360.72 um high, and
-the die is 307.584 x 365.040 um. The spine is the plan's 48 um rounded up to the 2.16 um grid. The port
+the die is 308.016 x 365.040 um. The core margin is 1.296 um in x and 2.16 um in y. The x margin is a
+multiple of 0.432 um, so the banks' M5 pins fall on the top's M5 tracks. With a margin of 1.08 um they
+stood half a track off, and the router found no access point for 2,164 bank pins. The spine is the plan's 48 um rounded up to the 2.16 um grid. The port
 registers are the flops within one logic cell of a host port, and their logic is that cell. A strip is
 sized for them at 45% density and is at least 4.32 um high. A placement region holds them in their
 strip, so that the boundary paths stay short and the wires to the spine cross the banks on M7. Without
@@ -131,6 +134,12 @@ The egress SRAMs stand at the spine's ends on its center line, with a 10.8 um lo
 side. Egress SRAMs 2 and 0 stand in MY, pins east, behind a 30.24 um band for the request router and the
 release arbiter at the west end. Egress SRAMs 3 and 1 stand in R0, pins west, before a 30.24 um band for
 MBIST, APB and TAP at the east end.
+
+The egress SRAM's signal pins are 0.024 um squares in one column on M4, 0.144 um apart. Where an M5
+track crossed that column, the router dropped vias onto the pins and left 698 violations at the two
+east SRAMs. Each egress SRAM is therefore moved east by less than one M5 pitch, so that its pin column
+stands midway between two M5 tracks, as the way SRAMs do in the bank. The pins are then reached on M4
+from the side.
 
 Each host port takes a quarter of its bank's width on the north (ports 0 to 7) or south (ports 8 to 15)
 edge, ports 0 to 3 and 8 to 11 over the west banks, on M5 and M7. The request pins lie on the west edge
@@ -153,7 +162,7 @@ M9         4.0         25.0      one strap for each column of bumps, VDD and VSS
 
 The VDD bumps lie on a 50 um grid and the VSS bumps on the same grid shifted by 25 um in x and y, so
 each net's bumps are 50 um apart. With 16 um pads the die holds 42 bumps of each net, 12 columns from
-x = 16.292 um and 14 rows from y = 20.020 um, each centered on its M9 strap. Each bump feeds its strap at
+x = 16.508 um and 14 rows from y = 20.020 um, each centered on its M9 strap. Each bump feeds its strap at
 nine points spread over the pad's 16 um, written by the grid step to ``bump_sources.txt`` (net, layer, x,
 y) for sign-off's power sources. The via cut pitches above M6 are 0.08 um for V6 and V7 and 0.114 um for
 V8, to keep the deck's cut spacing.
@@ -181,28 +190,152 @@ sf_slice    pclk   37        67
 ================
 
 The placement runs global placement driven by timing, stitches the chains, places again incrementally,
-repairs slew, capacitance and setup, and legalizes. Timing is then read at the SS corner with the func
-constraints, ideal clocks and placement parasitics. The top reads the bank through its abstract and a
-timing view written from the placed bank, so its figures leave out the paths inside the banks. The
+puts a buffer on every port, repairs slew, capacitance and setup, and legalizes. Timing is then read at
+the SS corner with the func constraints, ideal clocks and placement parasitics. The top reads the bank
+through its abstract and the slow timing view of the routed bank, so its figures leave out the paths
+inside the banks. The results are given in the following table.
+
+=========================  ===========  ===========
+Figure                     sf_bank      sf_slice
+=========================  ===========  ===========
+Setup WNS at SS            +98.7 ps     +15.3 ps
+Setup TNS at SS            0            0
+Hold WNS at SS             +9.3 ps      +23.0 ps
+Standard cells             39,455       27,532
+SLVT share                 2.6%         7.6%
+Placed utilization         54.4%        85.2%
+Placement overflow         0.100        0.099
+=========================  ===========  ===========
+
+The top's utilization counts the banks as macros. Hold is repaired after the clock tree, not here. The
+port buffers are 539 cells in the bank and 1,592 in the top. The SRAM timing rests on typical-only
+views, so these figures are estimates.
+
+5 Clock trees
+=============
+
+5.1 Bank partition
+------------------
+
+The tree is built from the ``clk`` pin with LVT buffers (BUFx4 to BUFx16f, a BUFx24 at the root). Its
+wires are priced as M5, which has about a third of the resistance that the kit's default clock estimate
+assumes. The builder aims at 60 ps of slew at the register clock pins at the SS corner and at most 30 ps of
+skew, out of the 100 ps allowed across the slice. The eight way SRAMs are taken off the clock before the
+tree is built, because the builder would give them a tree of their own, clocked well ahead of the
+registers around them. Afterwards each SRAM clock pin gets a BUFx12f beside it, fed from the net above
+the leaf buffer that stands nearest, so the SRAM is clocked with its neighbours and its 25 fF pin load
+stays off their leaf net.
+
+The constraints are then read again with propagated clocks, because the port budgets count from the
+mean register clock arrival, which only the built tree defines. Setup is repaired at the SS corner with a
+15 ps margin, and hold at the SS and FF corners together with a 15 ps margin. The hold margin covers the
+4 to 6 ps by which hold inside a block reads worse in flat timing than in the block alone. The flow
+constraints leave ``scan_en`` free, so the shift paths are repaired with the functional ones.
+
+5.2 Top level
+-------------
+
+The top's tree uses the same cells, a skew limit of 40 ps and leaf clusters no wider than 30 um. The banks
+are sinks whose own tree the timing views give, so the builder reaches their clock pins early and
+balances the top's registers to the banks' registers. The strip regions are removed before the tree is
+built. They had held the port registers through placement, but they also kept the tree's buffers out
+of the strips, and one leaf net then ran 140 um along a 4.32 um strip with 330 ps of slew. The egress
+SRAMs are taken off the clock and hung on the register tree as in the bank. ``pclk`` and ``tck`` get
+small trees of their own.
+
+5.3 Results
+-----------
+
+The clock figures below are read on the extracted routed layout, one corner a session, with the 5%
+derates. Early is the earliest early arrival and late the latest late arrival at any register or SRAM
+clock pin. At the top they include the banks' own trees as their timing views give them.
+
+=========================  ==================  ==================
+Figure                     sf_bank             sf_slice
+=========================  ==================  ==================
+Clock buffers of clk       245                 246
+Largest slew at a register 58.9 ps             59.8 ps
+Arrival at SS              180.4 to 234.1 ps   270.2 to 334.6 ps
+Arrival at FF              112.4 to 150.3 ps   162.2 to 219.6 ps
+Hold buffers               4,521               2,444
+=========================  ==================  ==================
+
+The latest arrival, 334.6 ps at SS, stays well within the 600 ps that the specification allows from the
+slice's clock pin. The spread between earliest and latest, 64.4 ps at SS, counts the derates of both ends,
+so it is more than the skew between any two registers. The slew figures are the tree builder's own
+estimates at SS. Most hold buffers sit on scan shift paths, where a flop drives the next flop's scan
+input directly.
+
+6 Routing
+=========
+
+The bank routes signals on M2 to M6 and the top on M2 to M7. Global routing holds
+back a quarter of every layer's tracks and stops with an error on any overflow. The clock layer range
+starts at M4. Once it has routed, the
+design is repaired again on the routed parasitics (slew, setup, then hold at both corners), legalized,
+and the changed nets are routed again incrementally. Detailed routing starts only when setup slack at
+this point is above -20 ps. The rows are then filled with plain LVT and SLVT filler cells, which carry
+nothing but the rails and cannot break spacing to the routed wires. The router's checker runs again on
+the filled design, and the step stops on any violation. ASAP7 has no antenna rules.
+
+=========================  ==================  ==================
+Figure                     sf_bank             sf_slice
+=========================  ==================  ==================
+Setup WNS at global route  +49.7 ps            +64.7 ps
+Hold WNS at global route   +15.0 ps            +10.0 ps
+Overflow                   0                   0
+Edges over adjusted cap.   3                   75
+Router violations, final   0                   0
+Signal wire                331,893 um          458,296 um
+Vias                       500,272             301,842
+=========================  ==================  ==================
+
+An edge over its adjusted capacity still has free tracks among the quarter held back. The global route
+figures come from estimated parasitics with both corners loaded.
+
+7 Hand-off files
+================
+
+Each level writes ``final.odb``, ``final.def``, the netlist ``final.v`` without taps and fillers, and
+``final.spef`` from the kit's extraction rules. The SPEF is written after the database and the DEF,
+because extraction drops the router's patches. ``final.gds`` is streamed by KLayout with the platform's
+layer map. The standard cells are taken from the kit's LVT and SLVT layouts. The kit has no layout for the
+fakeram and fakeregfile SRAMs, so they stay empty cells, and any other cell without a layout stops the
+step. The top takes the bank's own GDS in place of its abstract.
+
+The bank's views are written from the routed and extracted bank: the abstract ``sf_bank.lef``, in which
+every layer that the bank uses is closed, and ``sf_bank_slow.lib``, ``sf_bank_typical.lib`` and
+``sf_bank_fast.lib``. Each Liberty view is written in a session of its own with one corner loaded,
+because with several loaded every view takes the slow clock-to-output. They are written from the
+constraints without the input drivers, which would otherwise add to every arc. The top's floorplan
+reads the abstract, its placement the slow view, and its clock tree and repairs the slow and fast views
+together.
+
+8 Routed results
+================
+
+The final timing is read on the extracted layout with the func constraints, one corner a session. The
 results are given in the following table.
 
 =========================  ===========  ===========
 Figure                     sf_bank      sf_slice
 =========================  ===========  ===========
-Setup WNS at SS            +128.1 ps    +84.6 ps
+Setup WNS at SS            +96.3 ps     +82.2 ps
 Setup TNS at SS            0            0
-Hold WNS at SS             -7.7 ps      -2.7 ps
-Standard cells             39,179       25,159
-SLVT share                 0.9%         3.6%
-Placed utilization         54.6%        85.0%
-Placement overflow         0.099        0.099
+Setup WNS at FF            +294.0 ps    +301.4 ps
+Hold WNS at SS             +32.0 ps     +24.0 ps
+Hold WNS at FF             +10.7 ps     +9.1 ps
+Standard cells             44,246       30,369
+Cell area                  6,326.0 um2  3,925.6 um2
+SLVT share                 2.2%         8.1%
+Utilization                56.2%        85.2%
 =========================  ===========  ===========
 
-The top's utilization counts the banks as macros. Hold is repaired after the clock tree, not here. The
-SRAM and bank timing rests on typical-only SRAM views and on an ideal-clock view of the bank, so these
-figures are estimates.
+The top's figures read the banks through their views, so they leave out the paths inside the banks, and
+flat timing across the hierarchy has not been run. The shift and mbist modes are timed at sign-off,
+not here. The SRAM timing rests on typical-only views, so these figures are estimates.
 
-5 Checks
+9 Checks
 ========
 
 The placement step stops with an error, before global placement, on a constraint that matches nothing
@@ -212,6 +345,13 @@ endpoint or a port without a delay, on a supply pin that is not on its net or a 
 manufacturing grid, overlaps another macro or has an orientation other than those allowed. It checks the
 constraints again once the chains are stitched. The only items allowed are the top's asynchronous resets,
 which are bounded by ``set_max_delay`` and have no input delay.
+
+The clock tree and global route steps read the constraints again with propagated clocks and run the
+same checks. Input delays then refer to a register clock pin, and the timer lists input ports that drive
+nothing (unused bits of ``apb_pwdata`` and ``birsp_data``) as unconstrained endpoints. Those ports have
+no path to time and are not counted. The timer's note on the tied ``bank_id`` pins of the bank views
+(STA-3793) concerns the views and is not counted either. Supplies are checked again after the tree and
+after detailed routing, and macros again after fill.
 
 ``scripts/check_floorplan.py`` holds the placed DEF and the layout settings to the floorplan and scan
 targets: utilization and outline, keep-outs around the macros, pin sides and spans, macro orientation and

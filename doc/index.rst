@@ -12,4 +12,7 @@ Haskovo-SF Specification            function, pipeline, floorplan and clocking, 
 Haskovo-SF Interface Specification  ports, words, states, ordering, registers, MBIST, resets, TAP, performance
 Haskovo-SF Integration Notes        coherence-domain reset, credits, clocks, pins, boundary timing, views
 Haskovo-SF Design Review            faults found in the plan, their fixes and the runs that cover them
+Haskovo-SF Protocol Models          Murphi models of the messages and the bank pipeline, and their results
+Haskovo-SF Timing Constraints       clocks, modes, port budgets, derates and exceptions
+Haskovo-SF Floorplan                outlines, macro and pin placement, power grid
 ==================================  ==========================================================================

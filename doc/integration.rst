@@ -28,6 +28,10 @@ at least 8 BISnps (the slice's initial credit) and return a pulse on ``bisnp_cre
 A host sends a BIRsp only with a credit, and sends one BIRsp for each BISnp. The BIRsp channel has no
 other backpressure.
 
+A host must answer a BISnp for a line only after its own outstanding request for that line has completed.
+The BIConflict handshake outside the slice gives this order. Without it a shared copy can escape the
+directory, as the message model of the protocol models document shows (counterexample C2).
+
 3 Clocks
 ========
 

@@ -272,7 +272,7 @@ registers after ``rst_n`` and initialization.
 Offset  Name              Domain  Access  Reset         Fields
 ======  ================  ======  ======  ============  ================================================
 0x000   ID                pclk    RO      0x5346_0100   identification
-0x004   CONFIG            pclk    RO      0x0808_0420   [7:0] TRACKER_DEPTH, [11:8] banks (4),
+0x004   CONFIG            pclk    RO      0x0808_0416   [7:0] TRACKER_DEPTH, [11:8] banks (4),
                                                         [19:16] BISNP_CREDITS, [27:24] BIRSP_CREDITS
 0x008   CORE_STATUS       pclk    RO      live          [0] core_ready
 0x00C   IRQ_STATUS        pclk    RW1C    0             [0] ded, [1] bist_done, [2] ce

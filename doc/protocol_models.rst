@@ -242,6 +242,14 @@ retires, B is woken, C parks behind B. B replays with the line compare, matches 
 B and C wait on each other. The model reports an entry parked behind a younger one. Test:
 ``test=collisions``, three or more requests to one line.
 
+5.1 Differences from the RTL
+----------------------------
+
+The pipeline model parks a new request that matches an entry in the cycle of that entry's retirement and
+sets its wake flag at once (C4). The bank RTL instead leaves the entry on its registered retire bus out of
+the line match, so the request looks up in that slot. Both orders keep the line's requests in arrival
+order, and the bench's collision run covers the RTL's order; the model was not changed to follow it.
+
 6 Left out
 ==========
 

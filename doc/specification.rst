@@ -24,10 +24,12 @@ with four egress SRAMs, the BIRsp return path, and the control block ``sf_ctrl``
 the APB registers, the memory BIST controller and the IEEE 1149.1 TAP. Everything seen at the slice's
 ports is specified in the Haskovo-SF Interface Specification.
 
-The planned sizes are estimates until the first synthesis of each level: 27,000 cells per ``sf_bank``,
+The planned sizes were estimates until the first synthesis of each level: 27,000 cells per ``sf_bank``,
 14,000 for the top's own logic and 122,000 as placed, with 36 SRAM macros (32 way SRAMs and 4 egress
-SRAMs). The measured counts stand in runs/. The tracker depth (``TRACKER_DEPTH``) is 32 entries per bank,
-and 16 to 48 is legal.
+SRAMs). The tracker depth (``TRACKER_DEPTH``) was then set to 22 entries per bank, the depth that brings
+the partition nearest 27,000 cells (26,961 at the first synthesis, run 001 in runs/); 16 to 48 is legal.
+The top's own logic came to about 21,000 cells with its four-entry release buffers, so its planned size
+is corrected to 21,000 and the slice's to about 129,000 as synthesized.
 
 1.1 Line address
 ----------------
@@ -42,7 +44,7 @@ LA[3:2] selects the bank, LA[11:4] the set (256 sets per bank), and LA[45:12] is
 ---------
 
 Each bank serves the lines whose LA[3:2] equals its ``bank_id``. It contains an input queue of 4 requests
-(``INPUT_DEPTH``), the in-flight tracker of 32 entries, the issue logic, the way array of eight 256x64
+(``INPUT_DEPTH``), the in-flight tracker of 22 entries, the issue logic, the way array of eight 256x64
 SRAMs behind ``sf_way_ram`` wrappers (one way each), the read and decide stages, the BISnp and release
 ports and a BIST collar for each SRAM.
 
@@ -127,6 +129,12 @@ registers. A replay skips the line compare, because its predecessor has retired 
 entry for the line is parked behind it. Requests to one line therefore issue and are released in
 arrival order.
 
+Way handover. When an entry retires and its line is still valid in the array, the oldest entry parked
+behind it takes over the way that it held, until its own stage D. Without the handover, a lookup of
+another line of the same set could choose that way as victim between the retirement and the replay, and
+the woken request would run beside the victim entry of its own line. The pipeline model of section 11
+found this case (counterexample C1 of the protocol models document).
+
 Set hold. While a request waits for a way in set s (a set waiter, section 2.6), a new request for set s
 stays at the head of the input queue, and the requests behind it wait too. When an entry of set s
 retires, all set waiters of s get a wake flag and are replayed oldest first. This keeps a steady stream
@@ -180,8 +188,10 @@ While it is low the bank accepts no request and ignores BIRsps.
 
 Every ``sf_bank`` port is registered inside the partition, so each crossing between partition and top is
 one flop-to-flop path. The bank's input queue, release and message ports are credited. The top starts
-with 4 input queue credits per bank, and the bank with 2 credits for each of the top's 2-entry release
-and message buffers. The way generate block is ``g_way``, its wrapper instance ``u_way_ram`` (module
+with 4 input queue credits per bank. The bank starts with 4 release credits and 2 message credits. A
+release credit returns when one of the bank's requests has completed its transfer on ``req_out``, and the
+bank then retires the entry of its oldest released request, so an entry lives until its request has left
+the slice. A message credit returns when a slot of the top's 2-entry message buffer is freed. The way generate block is ``g_way``, its wrapper instance ``u_way_ram`` (module
 ``sf_way_ram``) and the macro inside ``u_macro``.
 
 3 Top level
@@ -192,8 +202,9 @@ and message buffers. The way generate block is ``g_way``, its wrapper instance `
 
 ``req_in`` is registered at the edge and passes through a two-entry skid buffer, so ``req_in_ready`` never
 depends on ``req_in_valid`` in the same cycle. The router selects the bank by LA[3:2] and holds 4 credits
-per bank. The release arbiter takes released requests round-robin from the four banks' 2-entry release
-buffers into a two-entry skid buffer that drives ``req_out``.
+per bank. The release arbiter takes released requests round-robin from the four banks' 4-entry release
+buffers into a two-entry skid buffer that drives ``req_out``. The skid buffer carries each request's bank,
+so the release credit goes back to that bank in the cycle after the ``req_out`` transfer.
 
 3.2 Crossbar and egress SRAMs
 -----------------------------
