@@ -15,8 +15,8 @@ export TMPDIR := /tmp
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
--include tb/tb.mk
--include model/murphi/model.mk
+include tb/tb.mk
+include model/murphi/model.mk
 include tests/checks.mk
 
 # -----------------------------------------------------------------------------
