@@ -25,7 +25,7 @@ include tests/checks.mk
 
 .PHONY: all test ci signoff lock-check early clean
 
-all: place-sf_bank place-sf_slice
+all: route-sf_bank route-sf_slice
 
 # Checks run on every landing; the test command of the README
 test: ci

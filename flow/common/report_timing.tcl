@@ -15,8 +15,24 @@ foreach view [split [string trim $::env(EXTRA_LIB)]] {
 }
 read_kit_liberty $corner
 set_kit_rc
+
+# Ideal clocks before the tree, then estimated wires until the routed
+# design is extracted
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC_FILE) ${prefix}_sdc.log
-estimate_parasitics -placement
+switch $stage {
+  place - cts {
+    estimate_parasitics -placement
+  }
+  grt {
+    estimate_parasitics -global_routing
+  }
+  default {
+    read_spef $build_dir/$stage.spef
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Timing
@@ -33,6 +49,17 @@ puts $summary [format "%-16s %s" sdc    $::env(SDC_FILE)]
 puts $summary [format "%-16s %.1f" setup_wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-16s %.1f" setup_tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "%-16s %.1f" hold_wns_ps  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Earliest and latest clk arrival at a register or macro clock pin, blocks'
+# own trees and derates included
+if {$stage ne "place"} {
+  with_output_to_variable text {report_clock_latency -clock clk -include_internal_latency -digits 1}
+  if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+) latency$} $text -> early late]} {
+    flow_error "no clock latency in the report of clk"
+  }
+  puts $summary [format "%-16s %.1f" clock_early_ps $early]
+  puts $summary [format "%-16s %.1f" clock_late_ps  $late]
+}
 
 # -----------------------------------------------------------------------------
 # Cells
@@ -53,6 +80,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     incr macros
     set macro_area [expr {$macro_area + $size}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    continue
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     incr taps
   } else {

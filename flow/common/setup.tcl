@@ -31,15 +31,39 @@ proc read_kit_lef {} {
 }
 
 # The SRAM views are typical only, so every corner reads them.
-proc read_kit_liberty {corner} {
+proc kit_liberty_files {corner} {
+  set found {}
   foreach group $::kit_groups {
     foreach flavour $::kit_flavours {
       set files [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
-      read_liberty [lindex [lsort $files] 0]
+      lappend found [lindex [lsort $files] 0]
     }
   }
   foreach macro $::kit_macros {
-    read_liberty $::platform/lib/NLDM/$macro.lib
+    lappend found $::platform/lib/NLDM/$macro.lib
+  }
+  return $found
+}
+
+proc read_kit_liberty {corner} {
+  foreach file [kit_liberty_files $corner] {
+    read_liberty $file
+  }
+}
+
+# Setup is repaired at the slow corner and hold at both, in one session.
+# views: corner to the block views of that corner, read ahead of the kit.
+proc read_kit_corners {corners {views {}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    if {[dict exists $views $corner]} {
+      foreach file [dict get $views $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+    foreach file [kit_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -102,4 +126,35 @@ proc instances_of {master_name} {
 proc core_box {} {
   set core [[ord::get_db_block] getCoreArea]
   return [list [to_um [$core xMin]] [to_um [$core yMin]] [to_um [$core xMax]] [to_um [$core yMax]]]
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Cells that repair and the tree builder add get their supplies
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Buffers that repair puts into a region belong to none, and legalizing
+# would push them out of it, away from their loads: they join the region
+# that they stand in before each legalization.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+          $region addInst $inst
+        }
+      }
+    }
+  }
 }

@@ -39,6 +39,9 @@ foreach chain $chains {
 close $stream
 
 global_placement -timing_driven -incremental -density $place_density
+
+# Every port that switches meets a buffer before any logic
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

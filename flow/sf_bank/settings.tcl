@@ -73,3 +73,30 @@ set timing_corner     SS
 
 # Items of check_setup that are not faults, heading then item
 set constraint_allowed {}
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# Setup at the slow corner, hold at both
+set corners           {SS FF}
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer  M5        ;# the tree is priced as routed on M5
+set clock_layers      M4-M6
+set clock_max_skew    30        ;# ps, of the 100 ps for the whole slice
+set clock_max_slew    60        ;# ps at the slow corner
+set macro_clock_pins  {fakeram_256x64 clk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Flat timing reads hold inside a block a few ps worse than the block alone
+set setup_margin      15        ;# ps
+set hold_margin       15        ;# ps
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set layer_adjustment  0.25      ;# share of each layer's tracks held back
+set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set route_slack_floor -20       ;# ps of setup at global route, below which detailed routing waits

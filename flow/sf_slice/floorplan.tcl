@@ -176,6 +176,29 @@ set egress_h [to_um [$egress getHeight]]
 set egress_y [expr {$spine_ly + [snap_down [expr {($spine_h - $egress_h) / 2}] $grid_y]}]
 set step     [snap_up [expr {$egress_w + $egress_channel}] $grid_x]
 
+# The SRAM's M4 pins are small squares in one column, 0.144 um apart. Where
+# an M5 track crosses that column, the router drops vias onto the pins and
+# the column shorts. A macro therefore moves east by less than a pitch until
+# its pin column stands midway between two M5 tracks, and the pins are
+# reached on M4 from the side, as in the bank.
+set m5_grid   [$block findTrackGrid [[$db getTech] findLayer M5]]
+set m5_origin [to_um [lindex [$m5_grid getGridX] 0]]
+set m5_pitch  [to_um [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+set pin_box   [lindex [[lindex [[$egress findMTerm rclk] getMPins] 0] getGeometry] 0]
+set pin_left  [to_um [$pin_box xMin]]
+set pin_width [to_um [expr {[$pin_box xMax] - [$pin_box xMin]}]]
+
+# Eastward shift, under one pitch, that centers a pin column between tracks
+proc between_tracks {pin_x pin_width origin pitch} {
+  set center [expr {$pin_x + $pin_width / 2}]
+  set target [expr {$origin + $pitch / 2}]
+  set shift  [expr {fmod($target - $center, $pitch)}]
+  if {$shift < 0} {
+    set shift [expr {$shift + $pitch}]
+  }
+  return [expr {round($shift * 1000) / 1000.0}]
+}
+
 # MY with pins east at the west end, R0 with pins west at the east end.
 # Position 0 stands at the spine's end.
 foreach inst [instances_of $egress_master] {
@@ -191,6 +214,8 @@ foreach inst [instances_of $egress_master] {
     set orientation R0
   }
   set x [expr {$core_lx + $offset}]
+  set pin_x [expr {$orientation eq "R0" ? $x + $pin_left : $x + $egress_w - $pin_left - $pin_width}]
+  set x [expr {$x + [between_tracks $pin_x $pin_width $m5_origin $m5_pitch]}]
   place_macro -macro_name [$inst getName] -location [list $x $egress_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

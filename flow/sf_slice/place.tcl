@@ -31,26 +31,6 @@ check_constraints $build_dir/place_setup_before.rpt [concat $constraint_allowed 
 # Placement and stitching
 # -----------------------------------------------------------------------------
 
-# Buffers that repair puts into a strip belong to no region, and legalizing
-# would push them out of it, away from their loads: they join the strip's
-# region before each legalization.
-proc join_strips {} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    foreach boundary [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-          $region addInst $inst
-        }
-      }
-    }
-  }
-}
-
 global_placement -timing_driven -density $place_density
 
 set chains [scan_stitch $scan_chains $scan_sync_first $scan_band $scan_max_length]
@@ -62,9 +42,12 @@ foreach chain $chains {
 close $stream
 
 global_placement -timing_driven -incremental -density $place_density
+
+# Every port that switches meets a buffer before any logic
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-join_strips
+join_regions
 detailed_placement
 
 # Legalizing moves cells off their repaired loads, so repair once more.
@@ -74,7 +57,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_design
-join_strips
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -9,7 +9,7 @@ set design_name sf_slice
 # -----------------------------------------------------------------------------
 
 # Outline, south to north: strip, banks 2 and 3, spine, banks 0 and 1, strip
-set core_margin       1.08      ;# core to die on every side
+set core_margin       1.296     ;# core to die on every side, on grid_x so bank pins meet M5 tracks
 set grid_x            0.432     ;# site (0.054) and M5 track (0.048) in step
 set grid_y            2.16      ;# row (0.27) and M4 track (0.048) in step
 set bank_master       sf_bank
@@ -79,7 +79,7 @@ set scan_enable       scan_en
 set scan_chains       {clk {32 33 34 35 36} pclk {37}}
 set scan_sync_first   {*sync.stage1*}
 set scan_band         4.32
-set scan_max_length   1000
+set scan_max_length   1050      ;# about 1,000: the five clk chains are fixed by the ports
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -96,3 +96,30 @@ set constraint_allowed {
   {*missing set_input_delay*}  prst_n
   {*missing set_input_delay*}  trst_n
 }
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# Setup at the slow corner, hold at both. The banks are sinks whose own
+# tree the views give, so the top's registers are balanced to the banks'.
+set corners           {SS FF}
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer  M5        ;# the tree is priced as routed on M5
+set clock_layers      M4-M7
+set clock_max_skew    40        ;# ps, of the 100 ps for the whole slice
+set clock_max_slew    60        ;# ps at the slow corner
+set clock_cluster_span 30       ;# um, longest span of a leaf's registers
+set macro_clock_pins  {fakeregfile_128x64 {rclk wclk}}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set setup_margin      15        ;# ps
+set hold_margin       10        ;# ps
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set layer_adjustment  0.25      ;# share of each layer's tracks held back
+set route_slack_floor -20       ;# ps of setup at global route, below which detailed routing waits
+set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

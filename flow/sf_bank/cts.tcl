@@ -1,0 +1,57 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : sf_bank clock tree, timing and hold repair
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/sf_bank/settings.tcl
+
+open_stage place
+read_kit_corners $corners
+set_kit_rc
+set_wire_rc -clock -layer $clock_wire_layer
+set_kit_dont_use
+set_routing_layers -signal $routing_layers -clock $clock_layers
+read_constraints $::env(SDC_FILE) $build_dir/cts_sdc.log
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set detached [detach_clock_pins $macro_clock_pins]
+
+clock_tree_synthesis \
+  -buf_list  $clock_buffers \
+  -root_buf  $clock_root_buffer \
+  -max_skew  $clock_max_skew \
+  -max_slew  $clock_max_slew
+
+set joined [attach_clock_pins $detached $macro_clock_buffer]
+
+# Port budgets count from the mean register clock arrival, which only the
+# built tree defines, so the constraints are read again with propagated
+# clocks.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE) $build_dir/cts_sdc_tree.log
+estimate_parasitics -placement
+report_clock_tree $build_dir/cts $joined
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -placement
+check_constraints $build_dir/cts_setup.rpt $constraint_allowed
+check_supplies {VDD VSS}
+
+save_stage cts
+write_def $build_dir/cts.def
