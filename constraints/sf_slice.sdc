@@ -150,15 +150,15 @@ if {$::sdc_mode eq "shift"} {
   set test_budget 450
 }
 
-# Chains 0 to 36 shift on clk, chain 37 on pclk
+# Chains 0 to 37 shift on clk, chain 38 on pclk
 set core_test_inputs  [get_ports {test_mode scan_en}]
 set core_test_outputs {}
-for {set chain 0} {$chain < 37} {incr chain} {
+for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_test_inputs  {*}[get_ports [format {scan_in[%d]} $chain]]
   lappend core_test_outputs {*}[get_ports [format {scan_out[%d]} $chain]]
 }
-set apb_test_inputs  [get_ports {scan_in[37]}]
-set apb_test_outputs [get_ports {scan_out[37]}]
+set apb_test_inputs  [get_ports {scan_in[38]}]
+set apb_test_outputs [get_ports {scan_out[38]}]
 
 set_input_delay  {*}$core -max $test_budget $core_test_inputs
 set_input_delay  {*}$core -min 0            $core_test_inputs

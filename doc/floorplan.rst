@@ -5,8 +5,8 @@ Haskovo-SF Floorplan
 The bank partition ``sf_bank`` is laid out once and placed four times in the top ``sf_slice``. Both
 outlines are derived by the floorplan scripts from the synthesized netlist, so the figures below change
 with the netlist. Every figure in this document comes from one run of ``make place-sf_bank
-place-sf_slice route-sf_bank route-sf_slice`` on the first netlists of the current RTL (34,995 cells in
-the bank, 17,865 of the top's own), unless it is marked as an estimate. The floorplan follows the
+place-sf_slice route-sf_bank route-sf_slice`` on the netlists of the current RTL with a tracker depth
+of 22 (26,876 cells in the bank, 20,754 of the top's own), unless it is marked as an estimate. The floorplan follows the
 Haskovo-SF Specification, section 6.
 
 1 Bank partition
@@ -25,18 +25,18 @@ both levels. The derivation is given in the following table.
 =====================================  ===================
 Quantity                               Value
 =====================================  ===================
-Cells after synthesis                  5,116.9 um2
-Added by the scan flops (7,254)        528.8 um2
+Cells after synthesis                  3,903.3 um2
+Added by the scan flops (5,508)        401.5 um2
 Way SRAMs, 8 x 16.72 x 42.00           5,617.9 um2
-Core area at 53%                       21,256 um2
-Core                                   144.720 x 146.880 um
+Core area at 53%                       18,722 um2
+Core                                   135.648 x 138.240 um
 Core margin (x, y)                     1.08, 2.16 um
-Die                                    146.880 x 151.200 um
+Die                                    137.808 x 142.560 um
 =====================================  ===================
 
-The specification estimated 137 x 137 um for 27,000 cells. The first netlist has 34,995 cells, so the
-outline grows by 7% in each direction. The tracker depth is the sizing parameter, as the Haskovo-SF
-Specification, section 10, says.
+The specification estimated 137 x 137 um for 27,000 cells. The netlist has 26,876 cells, and the die
+lies within 1% of the estimate in x and 4% in y. The tracker depth is the sizing parameter, as the
+Haskovo-SF Specification, section 10, says.
 
 1.2 SRAM block
 --------------
@@ -52,13 +52,13 @@ Item                                   Value
 Pin channel                            14.384 um (14.256 um on the 0.432 um grid)
 Block (4 x 16.72 + 2 x 14.384)         95.8 x 85.2 um
 Block position                         centered in x, against the north edge of the core
-Free band along the pin edge           60.5 um (45 um planned for the tracker)
+Free band along the pin edge           51.8 um (45 um planned for the tracker)
 Row halo around each macro             0.54 um
 =====================================  ===================
 
 The way numbers map to the slots as follows: ways 0, 1, 4 and 5 in the north row and ways 2, 3, 6 and 7
 in the south row, west to east. Ways 0 to 3 share the west channel and ways 4 to 7 the east channel.
-The two strips beside the block, about 24 um wide, face the macros' backs and stay mostly empty. The
+The two strips beside the block, about 20 um wide, face the macros' backs and stay mostly empty. The
 pin channels have no placement ceiling, so that the decode logic stands next to the SRAM pins.
 
 1.3 Pins
@@ -110,16 +110,17 @@ The top's outline is built around the banks, south to north, as given in the fol
 Region                     Height (um)          Content
 =========================  ===================  ============================================================
 South strip                4.32                 registers of host ports 8 to 15 and their logic (332 um2)
-Banks 2 and 3              151.20               partitions in MX, pins on their north edge
+Banks 2 and 3              142.56               partitions in MX, pins on their north edge
 Spine                      49.68                router, release arbiter, crossbar, egress SRAMs, control
-Banks 0 and 1              151.20               partitions in R0, pins on their south edge
+Banks 0 and 1              142.56               partitions in R0, pins on their south edge
 North strip                4.32                 registers of host ports 0 to 7 and their logic (332 um2)
 =========================  ===================  ============================================================
 
-The core is 2 x 146.88 um of bank plus an 11.664 um channel, 305.424 um wide and 360.72 um high, and
-the die is 308.016 x 365.040 um. The core margin is 1.296 um in x and 2.16 um in y. The x margin is a
+The core is 2 x 137.808 um of bank plus an 11.664 um channel, 287.280 um wide and 343.440 um high,
+and the die is 289.872 x 347.760 um. The core margin is 1.296 um in x and 2.16 um in y. The x margin is a
 multiple of 0.432 um, so the banks' M5 pins fall on the top's M5 tracks. With a margin of 1.08 um they
-stood half a track off, and the router found no access point for 2,164 bank pins. The spine is the plan's 48 um rounded up to the 2.16 um grid. The port
+stood half a track off, and in a run on the netlists with a tracker depth of 32 the router found no
+access point for 2,164 bank pins. The spine is the plan's 48 um rounded up to the 2.16 um grid. The port
 registers are the flops within one logic cell of a host port, and their logic is that cell. A strip is
 sized for them at 45% density and is at least 4.32 um high. A placement region holds them in their
 strip, so that the boundary paths stay short and the wires to the spine cross the banks on M7. Without
@@ -136,8 +137,8 @@ release arbiter at the west end. Egress SRAMs 3 and 1 stand in R0, pins west, be
 MBIST, APB and TAP at the east end.
 
 The egress SRAM's signal pins are 0.024 um squares in one column on M4, 0.144 um apart. Where an M5
-track crossed that column, the router dropped vias onto the pins and left 698 violations at the two
-east SRAMs. Each egress SRAM is therefore moved east by less than one M5 pitch, so that its pin column
+track crossed that column, the router dropped vias onto the pins, and in the same earlier run it left
+698 violations at the two east SRAMs. Each egress SRAM is therefore moved east by less than one M5 pitch, so that its pin column
 stands midway between two M5 tracks, as the way SRAMs do in the bank. The pins are then reached on M4
 from the side.
 
@@ -161,8 +162,8 @@ M9         4.0         25.0      one strap for each column of bumps, VDD and VSS
 =========  ==========  ========  =========================================================
 
 The VDD bumps lie on a 50 um grid and the VSS bumps on the same grid shifted by 25 um in x and y, so
-each net's bumps are 50 um apart. With 16 um pads the die holds 42 bumps of each net, 12 columns from
-x = 16.508 um and 14 rows from y = 20.020 um, each centered on its M9 strap. Each bump feeds its strap at
+each net's bumps are 50 um apart. With 16 um pads the die holds 42 VDD and 35 VSS bumps, 11 columns from
+x = 19.936 um and 14 rows from y = 11.380 um, each centered on its M9 strap. Each bump feeds its strap at
 nine points spread over the pad's 16 um, written by the grid step to ``bump_sources.txt`` (net, layer, x,
 y) for sign-off's power sources. The via cut pitches above M6 are 0.08 um for V6 and V7 and 0.114 um for
 V8, to keep the deck's cut spacing.
@@ -181,10 +182,13 @@ synchronizers' asynchronous flops are not scanned. The chains are listed below.
 ==========  =====  ========  =========================
 Level       Clock  Chains    Flops in each
 ==========  =====  ========  =========================
-sf_bank     clk    0 - 7     906 to 907
-sf_slice    clk    32 - 36   884 to 885
-sf_slice    pclk   37        67
+sf_bank     clk    0 - 7     688 to 689
+sf_slice    clk    32 - 37   about 867
+sf_slice    pclk   38        67
 ==========  =====  ========  =========================
+
+Five clk chains at the top would have held 1,040 flops each, over the target of about 1,000, so the top
+has six; the chain lengths above are from the run that added the sixth chain.
 
 4 Placed results
 ================
@@ -198,17 +202,17 @@ inside the banks. The results are given in the following table.
 =========================  ===========  ===========
 Figure                     sf_bank      sf_slice
 =========================  ===========  ===========
-Setup WNS at SS            +98.7 ps     +15.3 ps
+Setup WNS at SS            +116.3 ps    +51.6 ps
 Setup TNS at SS            0            0
-Hold WNS at SS             +9.3 ps      +23.0 ps
-Standard cells             39,455       27,532
-SLVT share                 2.6%         7.6%
-Placed utilization         54.4%        85.2%
-Placement overflow         0.100        0.099
+Hold WNS at SS             +13.2 ps     +23.9 ps
+Standard cells             30,218       29,435
+SLVT share                 0.8%         6.2%
+Placed utilization         54.3%        85.2%
+Placement overflow         0.099        0.099
 =========================  ===========  ===========
 
 The top's utilization counts the banks as macros. Hold is repaired after the clock tree, not here. The
-port buffers are 539 cells in the bank and 1,592 in the top. The SRAM timing rests on typical-only
+port buffers are 538 cells in the bank and 1,593 in the top. The SRAM timing rests on typical-only
 views, so these figures are estimates.
 
 5 Clock trees
@@ -239,7 +243,8 @@ The top's tree uses the same cells, a skew limit of 40 ps and leaf clusters no w
 are sinks whose own tree the timing views give, so the builder reaches their clock pins early and
 balances the top's registers to the banks' registers. The strip regions are removed before the tree is
 built. They had held the port registers through placement, but they also kept the tree's buffers out
-of the strips, and one leaf net then ran 140 um along a 4.32 um strip with 330 ps of slew. The egress
+of the strips. In the earlier run one leaf net then ran 140 um along a 4.32 um strip with 330 ps of
+slew. The egress
 SRAMs are taken off the clock and hung on the register tree as in the bank. ``pclk`` and ``tck`` get
 small trees of their own.
 
@@ -253,16 +258,18 @@ clock pin. At the top they include the banks' own trees as their timing views gi
 =========================  ==================  ==================
 Figure                     sf_bank             sf_slice
 =========================  ==================  ==================
-Clock buffers of clk       245                 246
-Largest slew at a register 58.9 ps             59.8 ps
-Arrival at SS              180.4 to 234.1 ps   270.2 to 334.6 ps
-Arrival at FF              112.4 to 150.3 ps   162.2 to 219.6 ps
-Hold buffers               4,521               2,444
+Clock buffers of clk       224                 202
+Largest register slew      60.0 ps             60.1 ps
+Arrival at SS              171.7 to 244.7 ps   272.1 to 372.8 ps
+Arrival at FF              104.5 to 164.9 ps   165.8 to 227.0 ps
+Hold buffers               3,985               3,629
 =========================  ==================  ==================
 
-The latest arrival, 334.6 ps at SS, stays well within the 600 ps that the specification allows from the
-slice's clock pin. The spread between earliest and latest, 64.4 ps at SS, counts the derates of both ends,
-so it is more than the skew between any two registers. The slew figures are the tree builder's own
+The latest arrival, 372.8 ps at SS, stays well within the 600 ps that the specification allows from the
+slice's clock pin. The spread between earliest and latest is 100.7 ps at SS and 61.2 ps at FF. It takes
+the early derate at one end and the late derate at the other, about 30 ps at SS, so it is more than the
+skew between any two registers. Flat timing, which would give that skew across the hierarchy, has not
+been run. The slew figures are the tree builder's own
 estimates at SS. Most hold buffers sit on scan shift paths, where a flop drives the next flop's scan
 input directly.
 
@@ -281,13 +288,13 @@ the filled design, and the step stops on any violation. ASAP7 has no antenna rul
 =========================  ==================  ==================
 Figure                     sf_bank             sf_slice
 =========================  ==================  ==================
-Setup WNS at global route  +49.7 ps            +64.7 ps
+Setup WNS at global route  +124.4 ps           +69.0 ps
 Hold WNS at global route   +15.0 ps            +10.0 ps
 Overflow                   0                   0
-Edges over adjusted cap.   3                   75
+Edges over adjusted cap.   4                   21
 Router violations, final   0                   0
-Signal wire                331,893 um          458,296 um
-Vias                       500,272             301,842
+Signal wire                239,685 um          464,670 um
+Vias                       377,415             346,598
 =========================  ==================  ==================
 
 An edge over its adjusted capacity still has free tracks among the quarter held back. The global route
@@ -320,15 +327,15 @@ results are given in the following table.
 =========================  ===========  ===========
 Figure                     sf_bank      sf_slice
 =========================  ===========  ===========
-Setup WNS at SS            +96.3 ps     +82.2 ps
+Setup WNS at SS            +131.5 ps    +50.9 ps
 Setup TNS at SS            0            0
-Setup WNS at FF            +294.0 ps    +301.4 ps
-Hold WNS at SS             +32.0 ps     +24.0 ps
-Hold WNS at FF             +10.7 ps     +9.1 ps
-Standard cells             44,246       30,369
-Cell area                  6,326.0 um2  3,925.6 um2
-SLVT share                 2.2%         8.1%
-Utilization                56.2%        85.2%
+Setup WNS at FF            +322.4 ps    +278.6 ps
+Hold WNS at SS             +24.9 ps     +24.8 ps
+Hold WNS at FF             +11.6 ps     +9.2 ps
+Standard cells             34,155       34,483
+Cell area                  4,851.3 um2  4,514.4 um2
+SLVT share                 1.1%         9.2%
+Utilization                55.8%        85.4%
 =========================  ===========  ===========
 
 The top's figures read the banks through their views, so they leave out the paths inside the banks, and

@@ -54,7 +54,7 @@ North  736    host ports 0 to 7 (``bisnp_*``, ``birsp_*``), ports 0 to 3 over th
               4 to 7 over the east half
 South  736    host ports 8 to 15, ports 8 to 11 over the west half and 12 to 15 over the east half
 East   169    ``apb_*``, ``irq``, TAP, ``clk``, ``rst_n``, ``pclk``, ``prst_n``, ``test_mode``,
-              ``scan_en``, ``scan_in[37:0]``, ``scan_out[37:0]``, at the spine
+              ``scan_en``, ``scan_in[38:0]``, ``scan_out[38:0]``, at the spine
 =====  =====  ===================================================================================
 
 Each host port has 92 pins (64 + 24 data, valid and credit in each direction). The request interface has
@@ -104,7 +104,7 @@ read under its instance path.
 7 Test access
 =============
 
-Scan uses 38 chains with the mapping of the Haskovo-SF Specification, section 9.1, shifted at 100 MHz.
+Scan uses 39 chains with the mapping of the Haskovo-SF Specification, section 9.1, shifted at 100 MHz.
 In test mode the reset synchronizers' outputs are held inactive. MBIST is started from APB (BIST_CONTROL)
 or from the TAP (BIST_START) only before the first request after ``rst_n``. The IDCODE manufacturer field
 is 0 and is set at chip integration.

@@ -17,8 +17,8 @@ rst_n                                               in   clk    coherence-domain
 pclk                                                in          APB clock
 prst_n                                              in   pclk   APB reset, low active
 test_mode, scan_en                                  in          test mode, scan shift enable
-scan_in[37:0]                                       in          scan chain inputs
-scan_out[37:0]                                      out         scan chain outputs
+scan_in[38:0]                                       in          scan chain inputs
+scan_out[38:0]                                      out         scan chain outputs
 req_in_valid, req_in_data[95:0]                     in   clk    request offered (section 2.2)
 req_in_ready                                        out  clk    slice takes the request
 req_out_valid, req_out_data[95:0]                   out  clk    released request, equal to the word that entered

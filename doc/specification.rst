@@ -418,7 +418,8 @@ global placement. Each chain holds one clock domain and at most about 1,000 flop
 synchronizer's first stage. The TAP's flops are not scanned. Clock gates use the kit's integrated clock
 gate behind the wrapper ``sf_clock_gate``, with the test enable on ``test_mode``. Each bank has 8 chains,
 and chain c of bank b uses the top ports ``scan_in[8*b+c]`` and ``scan_out[8*b+c]``. The top's clk logic
-has 5 chains on ports 36 to 32, and its pclk logic one chain on port 37, 38 in all.
+has 6 chains on ports 32 to 37, and its pclk logic one chain on port 38, 39 in all. The sixth clk chain
+was added when the top's 5,200 clk flops would have filled five chains with 1,040 each.
 
 9.2 Memory BIST
 ---------------

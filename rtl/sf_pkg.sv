@@ -19,7 +19,7 @@ package sf_pkg;
   localparam int WAYS            = 8;
   localparam int SETS            = 256;
   localparam int BANK_CHAINS     = 8;
-  localparam int TOP_CLK_CHAINS  = 5;
+  localparam int TOP_CLK_CHAINS  = 6;
   localparam int TOP_PCLK_CHAINS = 1;
   localparam int SCAN_CHAINS     = BANKS * BANK_CHAINS + TOP_CLK_CHAINS + TOP_PCLK_CHAINS;
 

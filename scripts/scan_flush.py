@@ -18,7 +18,7 @@ HARNESS = {
     "sf_slice": "tests/scan/sf_slice_scan_flush.sv",
 }
 
-CHAINS = {"sf_bank": 8, "sf_slice": 38}
+CHAINS = {"sf_bank": 8, "sf_slice": 39}
 BANK_CHAINS = 8
 
 SRAM_MODELS = [

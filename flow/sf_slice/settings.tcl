@@ -76,10 +76,10 @@ set egress_m5_pitch   4.32
 # -----------------------------------------------------------------------------
 
 set scan_enable       scan_en
-set scan_chains       {clk {32 33 34 35 36} pclk {37}}
+set scan_chains       {clk {32 33 34 35 36 37} pclk {38}}
 set scan_sync_first   {*sync.stage1*}
 set scan_band         4.32
-set scan_max_length   1050      ;# about 1,000: the five clk chains are fixed by the ports
+set scan_max_length   1000
 
 # -----------------------------------------------------------------------------
 # Placement
