@@ -52,3 +52,7 @@ early: place-sf_bank synth-sf_slice
 
 clean:
 	rm -rf $(BUILD)/*
+
+# The top's bump feed points for sign-off, from its power grid stage
+power-sources: $(BUILD)/sf_slice/pdn.odb
+	python3 scripts/power_sources.py $(BUILD)/sf_slice/bump_sources.txt signoff/sf_slice.power.toml

@@ -67,8 +67,10 @@ reason = "scan flops are swapped and chains stitched after placement"
 # -----------------------------------------------------------------------------
 
 # Bank 0 alone receives every request in this window, so it issues a lookup
-# every second cycle: the full rate that peak power assumes for each bank
+# every second cycle: the full rate that peak power assumes for each bank.
+# Each way SRAM then draws at least the specification's 2.5 mW.
 [power]
 workload = "test=workload"
 from_ns  = "bank_peak_start_ns"
 to_ns    = "bank_peak_end_ns"
+macro_mw.fakeram_256x64 = 2.5

@@ -2,7 +2,7 @@
 # sf_slice.toml : sign-off configuration of the slice top level
 # -----------------------------------------------------------------------------
 
-include = "signoff/sf_slice.limits.toml"
+include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice.power.toml"]
 design  = "designs/sf_slice.json"
 patience = 3
 
@@ -73,7 +73,12 @@ reason = "scan flops are swapped and chains stitched after placement"
 # Power
 # -----------------------------------------------------------------------------
 
+# The peak window keeps the request port saturated while victims with all 16
+# sharers keep the four egress SRAMs writing every cycle. Each egress SRAM
+# draws at least the specification's 1.8 mW; the banks count with their own
+# runs' power, at the full lookup rate.
 [power]
 workload = "test=workload"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
+macro_mw.fakeregfile_128x64 = 1.8
