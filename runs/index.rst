@@ -1,0 +1,18 @@
+==================
+Haskovo-SF runs
+==================
+
+Each run that decided something has a record beside this table. The commit is that of the RTL and flow
+the run used; runs 002 and 004 ran scripts that were committed just after. Times are in ps at the slow corner
+unless marked; hold is at the fast corner after repair.
+
+===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================
+Run  Commit   Level     Stage        WNS     TNS  Hold    Overflow    DRC        Area um2  Note
+===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================
+001  e6fa600  sf_bank   synthesis    +4.6    0    n/a     n/a         n/a        n/a       depth 22: 26,961 cells
+002  f132b88  sf_bank   placement    +128.1  0    -7.7    0.099       n/a        5,982     depth 32, ideal clocks
+002  f132b88  sf_slice  placement    +84.6   0    -2.7    0.099       n/a        3,642     ideal clocks
+003  73fe893  sf_bank   routed       +131.5  0    +11.6   0           0          4,851     depth 22, extracted
+003  73fe893  sf_slice  routed       +50.9   0    +9.2    0           0          4,514     extracted
+004  e6fa600  sf_bank   sign-off     n/a     n/a  n/a     n/a         0 (pass)   6,326     layout and decks; power, ir not run
+===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================
