@@ -15,6 +15,7 @@ export TMPDIR := /tmp
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/flat.mk
 include tb/tb.mk
 include model/murphi/model.mk
 include tests/checks.mk
