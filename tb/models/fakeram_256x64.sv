@@ -20,7 +20,7 @@ module fakeram_256x64 (
   // Planted flips, then read and write
   always_ff @(posedge clk) begin
     for (int index = sram_fault_pkg::pending.size() - 1; index >= 0; index--) begin
-      if (sram_fault_pkg::ends_with(path, sram_fault_pkg::pending[index].instance_key)) begin
+      if (sram_fault_pkg::names(path, sram_fault_pkg::pending[index])) begin
         memory[sram_fault_pkg::pending[index].address] ^= sram_fault_pkg::pending[index].mask;
         sram_fault_pkg::pending.delete(index);
       end

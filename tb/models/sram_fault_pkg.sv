@@ -5,12 +5,15 @@
 package sram_fault_pkg;
 
   typedef struct {
-    string       instance_key;
+    string       scope_key;
+    string       leaf_key;
     int          address;
     logic [63:0] mask;
   } flip_t;
 
-  // Flips wait here until the model whose instance path ends in instance_key takes them
+  // Flips wait here until the model whose instance path holds scope_key and ends
+  // in leaf_key takes them. A netlist flattened for simulation may rename the
+  // levels between the two, so they are matched apart.
   flip_t pending [$];
 
   // Keys compare letters and digits only, so "g_way[3].u_way_ram" and "g_way(3)" agree
@@ -26,11 +29,17 @@ package sram_fault_pkg;
     return result;
   endfunction
 
+  // The suffix's first level (u_bank0, g_egress[1]) is the scope, the rest the leaf
   function automatic void plant(input string instance_suffix, input int address, input logic [63:0] mask);
     flip_t flip;
-    flip.instance_key = squeeze(instance_suffix);
-    flip.address      = address;
-    flip.mask         = mask;
+    int    dot;
+    dot = 0;
+    while (dot < instance_suffix.len() && instance_suffix[dot] != ".")
+      dot++;
+    flip.scope_key = squeeze(instance_suffix.substr(0, dot - 1));
+    flip.leaf_key  = squeeze(instance_suffix.substr(dot + 1, instance_suffix.len() - 1));
+    flip.address   = address;
+    flip.mask      = mask;
     pending.push_back(flip);
   endfunction
 
@@ -38,6 +47,18 @@ package sram_fault_pkg;
     if (key.len() > path.len())
       return 1'b0;
     return path.substr(path.len() - key.len(), path.len() - 1) == key;
+  endfunction
+
+  function automatic bit holds(input string path, input string key);
+    for (int start = 0; start + key.len() <= path.len(); start++) begin
+      if (path.substr(start, start + key.len() - 1) == key)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit names(input string path, input flip_t flip);
+    return ends_with(path, flip.leaf_key) && holds(path, flip.scope_key);
   endfunction
 
 endpackage
