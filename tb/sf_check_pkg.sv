@@ -21,8 +21,10 @@ package sf_check_pkg;
     error_count++;
     if (error_count <= ERROR_LIMIT)
       $display("ERROR t=%0t cycle %0d: %s", $realtime, cycle, message);
-    if (error_count == ERROR_LIMIT)
-      $display("ERROR further errors not shown");
+    if (error_count == ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors in test %s, run stopped", error_count, test_name);
+      $finish;
+    end
   endfunction
 
   function automatic void check(input bit condition, input string message);
@@ -194,12 +196,18 @@ package sf_check_pkg;
   int in_valid_percent;
   int out_ready_percent;
 
+  // Release order of each bank where a scenario fixes it; lines not listed
+  // are free to leave at any time
+  line_t release_script [4][$];
+
   function automatic void scoreboard_reset();
     records.delete();
     line_order.delete();
     live_tags.delete();
     request_queue.delete();
     last_release_cycle.delete();
+    foreach (release_script[bank])
+      release_script[bank].delete();
     directory_reset();
     copies_reset();
   endfunction
@@ -287,6 +295,13 @@ package sf_check_pkg;
       fail($sformatf("req_out carries %s ahead of an earlier request to the same line (%s)", request_text(word), request_text(records[line_order[line][0]].word)));
     end
     seq = line_order[line][found];
+    foreach (release_script[line_bank(line)][index]) begin
+      if (release_script[line_bank(line)][index] == line) begin
+        check(index == 0, $sformatf("bank %0d released %s while line %012h was older", line_bank(line), request_text(word), release_script[line_bank(line)][0]));
+        release_script[line_bank(line)].delete(index);
+        break;
+      end
+    end
     if (records[seq].exact) begin
       check(records[seq].received == records[seq].expected,
             $sformatf("%s released with BISnp targets %04h delivered of %04h expected", request_text(word), records[seq].received, records[seq].expected));

@@ -58,6 +58,10 @@ module sf_tb;
   localparam int LATENCY_OUT_OFFSET = 4;
   localparam int BANK_LATENCY_LIMIT = 10;
 
+  // A new request issues only with three entries free, so requests use
+  // entries 0 to 19 and the last two hold victims alone
+  localparam int REQUEST_ENTRIES = TRACKER_DEPTH - 2;
+
   localparam int PHASE_RESET = 0;
   localparam int PHASE_INIT  = 1;
   localparam int PHASE_RUN   = 2;
@@ -103,8 +107,8 @@ module sf_tb;
   logic           trst_n;
   logic           test_mode;
   logic           scan_en;
-  logic [37:0]    scan_in;
-  wire  [37:0]    scan_out;
+  logic [38:0]    scan_in;
+  wire  [38:0]    scan_out;
   logic           req_in_valid;
   wire            req_in_ready;
   logic [95:0]    req_in_data;
@@ -206,6 +210,7 @@ module sf_tb;
   bit          bist_running;
   int          bist_length;
   bit          junk_birsps;
+  int          release_budget;
   int          extra_credits [HOSTS];
   longint      first_run_cycle;
   int          irq_expected;
@@ -248,6 +253,7 @@ module sf_tb;
     bist_running       = 1'b0;
     bist_length        = 0;
     junk_birsps        = 1'b0;
+    release_budget     = -1;
     first_run_cycle    = -1;
     irq_expected       = 0;
     run_seed           = 1;
@@ -379,7 +385,11 @@ module sf_tb;
       if (out_waiting)
         check(out_valid === 1'b1 && out_data === out_waiting_data, "req_out_valid or req_out_data changed before req_out_ready");
       req_out_ready = random_chance(out_ready_percent);
+      if (release_budget == 0)
+        req_out_ready = 1'b0;
       release_now   = out_valid && req_out_ready;
+      if (release_now && release_budget > 0)
+        release_budget--;
       if (out_valid)
         check(!$isunknown(out_data), "req_out_data unknown");
       if (release_now)
@@ -558,6 +568,17 @@ module sf_tb;
     u_apb.expect_read(ADDRESS_STRAY_COUNT, 32'hffff_ffff, 32'(expected_strays), {what, ": STRAY_COUNT"});
     u_apb.expect_read(ADDRESS_CE_COUNT, 32'hffff_ffff, 32'(expected_ce), {what, ": CE_COUNT"});
     u_apb.expect_read(ADDRESS_DED_COUNT, 32'hffff_ffff, 32'(expected_ded), {what, ": DED_COUNT"});
+  endtask
+
+  // Every clk-domain register read in full against what the run caused
+  task automatic check_core_registers(input logic [31:0] status, input logic [31:0] bank_fails, input logic [3:0] egress_fails,
+                                      input logic [31:0] ded_location, input string what);
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'hffff_ffff, status, {what, ": BIST_STATUS"});
+    u_apb.expect_read(ADDRESS_BIST_CONTROL, 32'hffff_ffff, 32'h0, {what, ": BIST_CONTROL"});
+    u_apb.expect_read(ADDRESS_BIST_FAIL_BANKS, 32'hffff_ffff, bank_fails, {what, ": BIST_FAIL_BANKS"});
+    u_apb.expect_read(ADDRESS_BIST_FAIL_EGRESS, 32'hffff_ffff, 32'(egress_fails), {what, ": BIST_FAIL_EGRESS"});
+    u_apb.expect_read(ADDRESS_DED_LOCATION, 32'hffff_ffff, ded_location, {what, ": DED_LOCATION"});
+    check_counters(what);
   endtask
 
   // Idle bit of BIST_STATUS once traffic is drained, and nothing busy
@@ -831,6 +852,187 @@ module sf_tb;
   // collisions: one line, one set, victims and the starved set waiter
   // ---------------------------------------------------------------------------
 
+  // A full set per bank: way 3 holds line X with one sharer, the others lines
+  // with two sharers, so X is the first victim unless something holds it.
+  localparam int HELD_SET     = 150;
+  localparam int HANDOVER_SET = 152;
+  localparam int PARKING_SET  = 170;
+
+  task automatic fill_set(input int set, output line_t held [4], output line_t lowest [4], output logic [15:0] lowest_sharers [4]);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 8; way++) begin
+        line_t line;
+        line = make_line(bank, set, 64'h1000 + way);
+        if (way == 3) begin
+          send(RD_SHARED, line, 1);
+          held[bank] = line;
+        end else begin
+          send(RD_SHARED, line, 2);
+          send(RD_SHARED, line, 3);
+        end
+        if (way == 0)
+          lowest[bank] = line;
+      end
+      lowest_sharers[bank] = 16'h000c;
+    end
+    drain(4000, "collisions set fill");
+  endtask
+
+  // One round per entry number of the holder, every bank at once: a miss in
+  // the set while X's entry is live must evict the way-0 line instead. The
+  // entries below the holder hit lines of other sets; from entry 5 on, some of
+  // them retire before the miss, and the holder must keep its own way.
+  task automatic held_line_rounds();
+    line_t       held           [4];
+    line_t       lowest         [4];
+    logic [15:0] lowest_sharers [4];
+    line_t       newcomer       [4];
+
+    fill_set(HELD_SET, held, lowest, lowest_sharers);
+    for (int bank = 0; bank < 4; bank++)
+      for (int index = 0; index < REQUEST_ENTRIES - 1; index++)
+        send(RD_SHARED, make_line(bank, 160 + index, 64'h2000), 9);
+    drain(4000, "collisions held line setup");
+
+    for (int holder = 0; holder < REQUEST_ENTRIES; holder++) begin
+      snoop_log_clear();
+      release_budget = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int index = 0; index < holder; index++)
+          send(RD_CUR, make_line(bank, 160 + index, 64'h2000), 4);
+        send(RD_CUR, held[bank], 5);
+      end
+      wait_accepted(2000);
+      wait_cycles(80);
+      if (holder >= 5) begin
+        release_budget = 4;
+        wait_cycles(40);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        newcomer[bank] = make_line(bank, HELD_SET, 64'h3000 + holder);
+        send(RD_SHARED, newcomer[bank], 6);
+      end
+      wait_accepted(2000);
+      wait_cycles(80);
+
+      // Entry 19 leaves only two free, so fillers must go first; the holder is
+      // the youngest and stays
+      if (holder == REQUEST_ENTRIES - 1) begin
+        release_budget = 8;
+        wait_cycles(80);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        check(logged_ports(held[bank], BISNP_INV) == '0,
+              $sformatf("collisions: bank %0d evicted line %012h while entry %0d held it", bank, held[bank], holder));
+        check(logged_ports(lowest[bank], BISNP_INV) == lowest_sharers[bank],
+              $sformatf("collisions: bank %0d victim BISnpInv to %04h, expected %04h from the way-0 line (holder entry %0d)",
+                        bank, logged_ports(lowest[bank], BISNP_INV), lowest_sharers[bank], holder));
+      end
+      release_budget = -1;
+      settle(2000, "collisions held line");
+
+      // The newcomer gets a second sharer, so X stays the only one-sharer line
+      for (int bank = 0; bank < 4; bank++) begin
+        send(RD_SHARED, newcomer[bank], 7);
+        lowest[bank]         = newcomer[bank];
+        lowest_sharers[bank] = 16'h00c0;
+      end
+      settle(2000, "collisions held line second sharer");
+    end
+    log_snoops = 1'b0;
+    drain(4000, "collisions held lines");
+  endtask
+
+  // Way handover (counterexample C1 of the protocol models): A, B and C to X,
+  // and a miss Y of the same set that can issue only once A retires, in the
+  // slot before B replays. B must inherit A's way, so Y evicts the way-0 line.
+  // Seventeen requests waiting for a host's BIRsps fill the tracker, seven of
+  // them holding ways 0 to 6 of a second set; a miss there after A's
+  // retirement must evict way 7, which no entry holds.
+  task automatic handover_rounds();
+    line_t       held           [4];
+    line_t       lowest         [4];
+    logic [15:0] lowest_sharers [4];
+    line_t       parked_lines   [4][18];
+    line_t       free_way_line  [4];
+    logic [15:0] free_way_sharers [4];
+    line_t       newcomer       [4];
+    line_t       second_miss    [4];
+    int          ahead;
+
+    fill_set(HANDOVER_SET, held, lowest, lowest_sharers);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 18; index++) begin
+        parked_lines[bank][index] = index < 8 ? make_line(bank, PARKING_SET, 64'h4000 + index)
+                                              : make_line(bank, PARKING_SET + index, 64'h4000 + index);
+        send(RD_OWN, parked_lines[bank][index], 8 + bank);
+      end
+      free_way_line[bank]    = parked_lines[bank][7];
+      free_way_sharers[bank] = 16'h0100 << bank;
+    end
+    drain(4000, "collisions handover setup");
+
+    for (int round = 0; round < 8; round++) begin
+      snoop_log_clear();
+      release_budget = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        hold_answers[8 + bank] = 1'b1;
+        ahead = (round * 5 + bank * 4) % 18;
+        for (int index = 0; index < 18; index++) begin
+          if (index == ahead) begin
+            send(RD_CUR, held[bank], 4);
+            send(RD_CUR, held[bank], 5);
+            send(RD_CUR, held[bank], 6);
+          end
+          if (index != 7)
+            send(RD_CUR, parked_lines[bank][index], 12 + bank % 2);
+        end
+        newcomer[bank]    = make_line(bank, HANDOVER_SET, 64'h3100 + round);
+        second_miss[bank] = make_line(bank, PARKING_SET, 64'h4100 + round);
+        send(RD_SHARED, newcomer[bank], 7);
+        send(RD_OWN, second_miss[bank], 3);
+      end
+      wait_cycles(200);
+
+      // A of each bank leaves req_out, one transfer a cycle in turn
+      while (cycle % 2 != round % 2)
+        @(posedge clk);
+      release_budget = 4;
+      wait_cycles(120);
+      release_budget = -1;
+      wait_cycles(150);
+      for (int bank = 0; bank < 4; bank++) begin
+        check(logged_ports(held[bank], BISNP_INV) == '0,
+              $sformatf("collisions: bank %0d evicted line %012h under its parked successor (round %0d)", bank, held[bank], round));
+        check(logged_ports(lowest[bank], BISNP_INV) == lowest_sharers[bank],
+              $sformatf("collisions: bank %0d handover victim BISnpInv to %04h, expected %04h (round %0d)",
+                        bank, logged_ports(lowest[bank], BISNP_INV), lowest_sharers[bank], round));
+        hold_answers[8 + bank] = 1'b0;
+      end
+      settle(4000, "collisions handover");
+
+      // The held host takes its BISnps only once it answers and returns credits
+      for (int bank = 0; bank < 4; bank++) begin
+        check(logged_ports(parked_lines[bank][0], BISNP_INV) == '0,
+              $sformatf("collisions: bank %0d evicted a line of the second set that an entry held (round %0d)", bank, round));
+        check(logged_ports(free_way_line[bank], BISNP_INV) == free_way_sharers[bank],
+              $sformatf("collisions: bank %0d victim of the second set got BISnpInv to %04h, expected %04h (round %0d)",
+                        bank, logged_ports(free_way_line[bank], BISNP_INV), free_way_sharers[bank], round));
+      end
+
+      for (int bank = 0; bank < 4; bank++) begin
+        send(RD_SHARED, newcomer[bank], 14);
+        lowest[bank]           = newcomer[bank];
+        lowest_sharers[bank]   = 16'h4080;
+        free_way_line[bank]    = second_miss[bank];
+        free_way_sharers[bank] = 16'h0008;
+      end
+      settle(2000, "collisions handover second sharer");
+    end
+    log_snoops = 1'b0;
+    drain(4000, "collisions handover");
+  endtask
+
   task automatic test_collisions();
     line_t       lines [$];
     line_t       set_lines [$];
@@ -952,6 +1154,8 @@ module sf_tb;
       end
     join
     drain(20000, "collisions starvation");
+    held_line_rounds();
+    handover_rounds();
     check_counters("collisions");
     check_idle("collisions");
   endtask
@@ -960,12 +1164,96 @@ module sf_tb;
   // backpressure: a host without BISnp credits, a stalled req_out
   // ---------------------------------------------------------------------------
 
+  // Age order of the release port. Each pattern marks the entries that keep
+  // an old request; the others are freed and taken again by younger requests,
+  // so entries of high numbers end up older than entries of low numbers. All
+  // become ready while the bank has no release credit, and must then leave
+  // oldest first. A higher entry number older than a lower one is not reached
+  // for 16 pairs among entries 12 to 19 (13 before 12, and pairs within 14 to
+  // 19), and entries 20 and 21 hold victims only, so they are not reached.
+
+  task automatic age_order_rounds();
+    logic [REQUEST_ENTRIES-1:0] patterns [12];
+    line_t                  owned    [4][REQUEST_ENTRIES];
+    line_t                  missed   [4][REQUEST_ENTRIES];
+    int                     fillers;
+    int                     younger;
+    int                     waited;
+    patterns = '{20'haaaaa, 20'h55555, 20'hfff00, 20'hccccc, 20'h33333, 20'h0f0f0,
+                 20'hf0f0f, 20'hf00ff, 20'h0c000, 20'h03fc0, 20'h30000, 20'hc0000};
+
+    // Every line owned by one host per bank, which answers BISnpCur
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < REQUEST_ENTRIES; index++) begin
+        owned[bank][index]  = make_line(bank, 220 + index, 64'h5000 + index);
+        missed[bank][index] = make_line(bank, 220 + index, 64'h6000 + index);
+        send(RD_OWN, owned[bank][index], 12 + bank);
+      end
+    end
+    drain(4000, "age setup");
+
+    foreach (patterns[round]) begin
+      logic [REQUEST_ENTRIES-1:0] pattern;
+      pattern = patterns[round];
+      fillers = REQUEST_ENTRIES - $countones(pattern);
+
+      // Old requests wait for BIRsps, fillers leave but for the last four
+      release_budget = 0;
+      for (int bank = 0; bank < 4; bank++)
+        hold_answers[12 + bank] = 1'b1;
+      for (int index = 0; index < REQUEST_ENTRIES; index++)
+        for (int bank = 0; bank < 4; bank++)
+          send(RD_CUR, pattern[index] ? owned[bank][index] : missed[bank][index], bank);
+      wait_accepted(2000);
+      wait_cycles(60);
+      release_budget = 4 * (fillers - 4);
+      waited = 0;
+      while (release_budget != 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(release_budget == 0, $sformatf("age pattern %05h: fillers did not leave", pattern));
+      wait_cycles(30);
+
+      // Younger requests take the freed entries, lowest number first
+      for (int bank = 0; bank < 4; bank++) begin
+        release_script[bank].delete();
+        for (int index = 0; index < REQUEST_ENTRIES; index++)
+          if (pattern[index])
+            release_script[bank].push_back(owned[bank][index]);
+      end
+      younger = 0;
+      for (int index = 0; index < REQUEST_ENTRIES && younger < fillers - 4; index++) begin
+        if (!pattern[index]) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            send(RD_CUR, owned[bank][index], bank);
+            release_script[bank].push_back(owned[bank][index]);
+          end
+          younger++;
+        end
+      end
+      wait_accepted(2000);
+      wait_cycles(60);
+
+      // All answers in while the four fillers hold every release credit
+      for (int bank = 0; bank < 4; bank++)
+        hold_answers[12 + bank] = 1'b0;
+      wait_cycles(150);
+      release_budget = -1;
+      drain(4000, $sformatf("age pattern %05h", pattern));
+      for (int bank = 0; bank < 4; bank++)
+        check(release_script[bank].size() == 0, $sformatf("age pattern %05h: bank %0d kept %0d scripted requests", pattern, bank, release_script[bank].size()));
+    end
+  endtask
+
   task automatic test_backpressure();
     line_t  shared_lines [$];
     line_t  free_lines   [$];
     int     released_before;
     int     stuck;
     longint start_cycle;
+
+    age_order_rounds();
 
     for (int index = 0; index < 40; index++)
       shared_lines.push_back(any_line(index % 4, 10 + index, 800 + index));
@@ -1073,6 +1361,25 @@ module sf_tb;
     expected_strays += 16;
     wait_cycles(40);
     check(outstanding() == 1, "stray: sixteen dropped BIRsps released the request");
+
+    // Every port into every bank in one cycle, four kinds of miss; the count
+    // is read after each bank so that one lost port shows
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int port = 0; port < HOSTS; port++) begin
+        stray_tag = {2'b00, 6'd21, 2'(bank), tag[1:0]};
+        case ((port + bank) % 4)
+          0: stray_tag[9:4] = 6'(22 + port);
+          1: stray_tag[11:10] = 2'(1 + port % 3);
+          2: stray_tag[1:0] = tag[1:0] ^ 2'(1 + port % 3);
+          default: ;
+        endcase
+        stray_queue[port].push_back({8'(bank), stray_tag, 4'(port)});
+      end
+      expected_strays += 16;
+      wait_cycles(12);
+      u_apb.expect_read(ADDRESS_STRAY_COUNT, 32'hffff_ffff, 32'(expected_strays), $sformatf("stray: STRAY_COUNT after sixteen strays into bank %0d", bank));
+    end
+    check(outstanding() == 1, "stray: strays into every bank released the request");
     u_apb.expect_read(ADDRESS_STRAY_COUNT, 32'hffff_ffff, 32'(expected_strays), "stray: STRAY_COUNT while held");
     u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h100, 32'h000, "stray: BIST_STATUS idle with a request in the tracker");
 
@@ -1238,6 +1545,85 @@ module sf_tb;
     irq_expected = int'(level);
   endtask
 
+  // Quiet ports, without the credit check of a drain
+  task automatic settle(input int limit, input string what);
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet  = 0;
+    while (quiet < 4 && waited <= limit) begin
+      @(posedge clk);
+      quiet = traffic_quiet() ? quiet + 1 : 0;
+      waited++;
+    end
+    check(waited <= limit, $sformatf("%s: traffic not settled after %0d cycles", what, limit));
+  endtask
+
+  // Every bit of the word flipped in every way of every bank: shared lines in
+  // one set, owned lines with the complement tags in the next, so that each
+  // way's decoder corrects both polarities of each bit. A wrong correction is
+  // written back and shows in the BISnp targets of the closing requests.
+  // State bit 34 is 1 in every valid entry, so its 0-to-1 correction is not
+  // exercised; on an invalid entry it would change nothing at the ports.
+  localparam int SWEEP_SHARED_SET = 200;
+  localparam int SWEEP_OWNED_SET  = 201;
+  localparam int SWEEP_BITS       = 59;
+
+  task automatic ecc_sweep();
+    line_t shared_lines [4][8];
+    line_t owned_lines  [4][8];
+    int    owner        [4][8];
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 8; way++) begin
+        longint tag;
+        tag                     = 64'h2_d3c5_a6b1 ^ (64'(way) * 64'h0_1111_1111);
+        owner[bank][way]        = (2 * way + bank) % HOSTS;
+        shared_lines[bank][way] = make_line(bank, SWEEP_SHARED_SET, tag);
+        owned_lines[bank][way]  = make_line(bank, SWEEP_OWNED_SET, ~tag & 64'h3_ffff_ffff);
+        send(RD_OWN, owned_lines[bank][way], owner[bank][way]);
+        for (int host = 0; host < HOSTS; host++)
+          if (host != owner[bank][way])
+            send(RD_SHARED, shared_lines[bank][way], host);
+      end
+    end
+    drain(8000, "ecc sweep setup");
+
+    // One bit position a round; a line of another tag looks up each set once
+    for (int position = 0; position < SWEEP_BITS; position++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int way = 0; way < 8; way++) begin
+          sram_fault_pkg::plant(way_key(bank, way), SWEEP_SHARED_SET, 64'h1 << position);
+          sram_fault_pkg::plant(way_key(bank, way), SWEEP_OWNED_SET, 64'h1 << position);
+        end
+      end
+      wait_cycles(2);
+      for (int bank = 0; bank < 4; bank++) begin
+        send(RD_CUR, make_line(bank, SWEEP_SHARED_SET, 64'h3_0000_0000 + position), bank);
+        send(RD_CUR, make_line(bank, SWEEP_OWNED_SET, 64'h3_0000_0000 + position), bank);
+      end
+      expected_ce += 8;
+      settle(1000, $sformatf("ecc sweep bit %0d", position));
+    end
+
+    // Each state, then each tag and sharer mask, seen through BISnp targets
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 8; way++) begin
+        send(RD_CUR, shared_lines[bank][way], (owner[bank][way] + 1) % HOSTS);
+        send(RD_CUR, owned_lines[bank][way], (owner[bank][way] + 1) % HOSTS);
+      end
+    end
+    drain(4000, "ecc sweep states");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 8; way++) begin
+        send(RD_OWN, shared_lines[bank][way], owner[bank][way]);
+        send(RD_OWN, owned_lines[bank][way], (owner[bank][way] + 1) % HOSTS);
+      end
+    end
+    drain(4000, "ecc sweep masks");
+    check_counters("ecc sweep");
+  endtask
+
   task automatic test_ecc();
     line_t       line;
     line_t       held;
@@ -1347,6 +1733,13 @@ module sf_tb;
     check_counters("ecc exclusion of an invalid way");
     u_apb.expect_read(ADDRESS_DED_LOCATION, 32'h8000_37ff, 32'h8000_0000 | 32'd77, "ecc: DED_LOCATION of the invalid way");
 
+    ecc_sweep();
+    for (int index = 0; index < 5; index++)
+      stray_queue[3 * index].push_back({8'h00, 2'b00, 6'd31, 2'(index % 4), slice_id, 4'h0});
+    expected_strays += 5;
+    wait_cycles(20);
+    check_core_registers(32'h100, 32'h0, 4'h0, 32'h8000_0000 | 32'd77, "ecc: registers after the sweep");
+
     // Recovery is a reset of the coherence domain
     core_reset(20);
     expected_ce     = 0;
@@ -1372,6 +1765,9 @@ module sf_tb;
     return $sformatf("g_egress[%0d].u_egress_ram.u_macro", index);
   endfunction
 
+  localparam logic [31:0] FIRST_BANK_FAULTS   = 32'haa55_aa55;
+  localparam logic [3:0]  FIRST_EGRESS_FAULTS = 4'b0101;
+
   task automatic bist_status(output logic [31:0] status);
     apb_read(ADDRESS_BIST_STATUS, status);
   endtask
@@ -1391,17 +1787,22 @@ module sf_tb;
     return value;
   endfunction
 
-  // Wait for req_in_ready to fall after a start, then for the end of the run
-  task automatic bist_run(input longint start_wait, input bit plant, input string what);
+  // Wait for req_in_ready to fall after a start, then for the end of the run.
+  // Faults go in during up(r0,w1), so a later element reads them.
+  task automatic bist_run(input longint start_wait, input logic [31:0] bank_faults, input logic [3:0] egress_faults, input string what);
     while (ready_fall_cycle < start_wait && cycle - start_wait < 2000)
       @(posedge clk);
     check(ready_fall_cycle >= start_wait, $sformatf("%s: req_in_ready did not fall after the start", what));
     bist_running = 1'b1;
-    if (plant) begin
+    if (bank_faults != '0 || egress_faults != '0) begin
       while (cycle < ready_fall_cycle + 600)
         @(posedge clk);
-      sram_fault_pkg::plant(way_key(3, 5), 200, 64'h1 << 17);
-      sram_fault_pkg::plant(egress_key(2), 100, 64'h1 << 40);
+      for (int index = 0; index < 32; index++)
+        if (bank_faults[index])
+          sram_fault_pkg::plant(way_key(index / 8, index % 8), (37 * index + 11) % 256, 64'h1 << ((7 * index + 3) % 64));
+      for (int index = 0; index < 4; index++)
+        if (egress_faults[index])
+          sram_fault_pkg::plant(egress_key(index), (29 * index + 5) % 128, 64'h1 << ((13 * index + 40) % 64));
     end
     while (bist_running && cycle - start_wait < MARCH_CYCLES + INIT_CYCLES + 2000)
       @(posedge clk);
@@ -1437,22 +1838,39 @@ module sf_tb;
 
     exact_lines(12, 70, lines);
 
-    // APB start on a fresh slice, with planted faults
+    // Strays leave the slice fresh and give STRAY_COUNT a value of its own
+    for (int index = 0; index < 3; index++)
+      stray_queue[4 * index + 3].push_back({8'h00, 2'b00, 6'd30, 2'(index), slice_id, 4'h0});
+    expected_strays = 3;
+    wait_cycles(20);
+
+    // Three APB runs back to back on a fresh slice: faults in half of the
+    // SRAMs, then in the other half, then none; each start clears the result
     u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 0, 0, 0, 1, 0, 0, 1), "mbist: status after reset");
     mark = cycle;
     apb_write(ADDRESS_BIST_CONTROL, 32'h1);
-    bist_run(mark, 1'b1, "mbist APB");
-    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 1, 1, 1, 0, 0, 1), "mbist: status after the APB run");
-    u_apb.expect_read(ADDRESS_BIST_FAIL_BANKS, 32'hffff_ffff, 32'h1 << (8 * 3 + 5), "mbist: BIST_FAIL_BANKS");
-    u_apb.expect_read(ADDRESS_BIST_FAIL_EGRESS, 32'hffff_ffff, 32'h4, "mbist: BIST_FAIL_EGRESS");
+    bist_run(mark, FIRST_BANK_FAULTS, FIRST_EGRESS_FAULTS, "mbist APB");
+    check_core_registers(status_value(0, 1, 1, 1, 1, 0, 0, 1), FIRST_BANK_FAULTS, FIRST_EGRESS_FAULTS, 32'h0, "mbist: after the first run");
     u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'h7, 32'h2, "mbist: IRQ_STATUS bist_done");
-    u_apb.expect_read(ADDRESS_BIST_CONTROL, 32'hffff_ffff, 32'h0, "mbist: BIST_CONTROL reads 0");
     tap_bist_result(result);
-    check(result === {4'h4, 32'h1 << (8 * 3 + 5), 9'(status_value(0, 1, 1, 1, 1, 0, 0, 1))},
+    check(result === {FIRST_EGRESS_FAULTS, FIRST_BANK_FAULTS, 9'(status_value(0, 1, 1, 1, 1, 0, 0, 1))},
           $sformatf("mbist: BIST_RESULT %012h after the APB run", result));
     tap_bist_result(result);
-    check(result === {4'h4, 32'h1 << (8 * 3 + 5), 9'(status_value(0, 1, 1, 1, 1, 0, 0, 1))},
+    check(result === {FIRST_EGRESS_FAULTS, FIRST_BANK_FAULTS, 9'(status_value(0, 1, 1, 1, 1, 0, 0, 1))},
           $sformatf("mbist: BIST_RESULT %012h when read a second time after the APB run", result));
+
+    mark = cycle;
+    apb_write(ADDRESS_BIST_CONTROL, 32'h1);
+    bist_run(mark, ~FIRST_BANK_FAULTS, ~FIRST_EGRESS_FAULTS, "mbist APB second");
+    check_core_registers(status_value(0, 1, 1, 1, 1, 0, 0, 1), ~FIRST_BANK_FAULTS, ~FIRST_EGRESS_FAULTS, 32'h0, "mbist: after the second run");
+
+    mark = cycle;
+    apb_write(ADDRESS_BIST_CONTROL, 32'h1);
+    bist_run(mark, 32'h0, 4'h0, "mbist APB third");
+    check_core_registers(status_value(0, 1, 0, 1, 1, 0, 0, 1), 32'h0, 4'h0, 32'h0, "mbist: after the third run");
+    tap_bist_result(result);
+    check(result === {4'h0, 32'h0, 9'(status_value(0, 1, 0, 1, 1, 0, 0, 1))},
+          $sformatf("mbist: BIST_RESULT %012h after the passing run", result));
 
     // Traffic after the run, then a start that must be refused
     for (int index = 0; index < 12; index++) begin
@@ -1465,18 +1883,19 @@ module sf_tb;
     tap_start();
     wait_cycles(400);
     check(ready_fall_cycle == mark, "mbist: a refused start lowered req_in_ready");
-    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 1, 1, 0, 1, 1, 1), "mbist: status after refused starts");
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 0, 1, 0, 1, 1, 1), "mbist: status after refused starts");
     send(RD_CUR, lines[0], 3);
     drain(2000, "mbist traffic after refusal");
 
     // rst_n clears the result; a TAP start runs through trst_n; APB is refused meanwhile
     core_reset(20);
+    expected_strays = 0;
     u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 0, 0, 0, 1, 0, 0, 1), "mbist: status after rst_n");
     u_apb.expect_read(ADDRESS_BIST_FAIL_BANKS, 32'hffff_ffff, 32'h0, "mbist: BIST_FAIL_BANKS after rst_n");
     mark = cycle;
     tap_start();
     fork
-      bist_run(mark, 1'b0, "mbist TAP");
+      bist_run(mark, 32'h0, 4'h0, "mbist TAP");
       begin
         wait_cycles(400);
         apb_write(ADDRESS_BIST_CONTROL, 32'h1);
@@ -1509,7 +1928,7 @@ module sf_tb;
         end
       join
     end
-    bist_run(mark, 1'b0, "mbist APB with TAP");
+    bist_run(mark, 32'h0, 4'h0, "mbist APB with TAP");
     u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 0, 1, 1, 0, 1, 1), "mbist: status after simultaneous starts");
 
     // Traffic after the run sees initialized ways
@@ -1850,10 +2269,10 @@ module sf_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog at about seven times the longest run, so that a hang ends soon
   initial begin
-    #2_000_000;
-    fail("watchdog: the run did not end within 2 ms of simulated time");
+    #250_000;
+    fail("watchdog: the run did not end within 250 us of simulated time");
     $display("BENCH FAIL: watchdog");
     $finish;
   end
