@@ -46,7 +46,7 @@ set pin_groups {
 
 set rail_width        0.018     ;# M1 and M2 rails on the cells' supply pins
 set strap_m5_width    0.216
-set strap_m5_pitch    6.048     ;# one VDD and one VSS strap per pitch
+set strap_m5_pitch    3.888     ;# one VDD and one VSS strap per pitch; 6.048 left 0.73% of drop (run 005)
 set strap_m6_width    0.288
 set strap_m6_pitch    6.48
 set sram_m5_width     0.216     ;# extra M5 straps over each SRAM

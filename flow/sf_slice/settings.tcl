@@ -114,7 +114,7 @@ set clock_cluster_span 30       ;# um, longest span of a leaf's registers
 set macro_clock_pins  {fakeregfile_128x64 {rclk wclk}}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin      15        ;# ps
-set hold_margin       10        ;# ps
+set hold_margin       25        ;# ps; 10 left -3.9 ps at FF after routing (run 006)
 
 # -----------------------------------------------------------------------------
 # Routing
