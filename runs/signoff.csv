@@ -1,0 +1,23 @@
+name,figure,value
+sf_bank,bench_bank0_req_per_kcycle,500
+sf_bank,bench_bank_peak_end_ns,3059
+sf_bank,bench_bank_peak_start_ns,1947
+sf_bank,bench_cycles,12793
+sf_bank,bench_latency_bank_cycles,7
+sf_bank,bench_latency_top_cycles,13
+sf_bank,bench_peak_bisnp_per_kcycle,3728
+sf_bank,bench_peak_end_ns,11692
+sf_bank,bench_peak_start_ns,11463
+sf_bank,bench_req_per_kcycle,1000
+sf_bank,cell_area_um2,4866.86
+sf_bank,core_area_um2,18752
+sf_bank,die_area_um2,19645.9
+sf_bank,excepted_endpoints,0
+sf_bank,exceptions,8
+sf_bank,hold_slack_ns,0.012301
+sf_bank,period_ns,1.111
+sf_bank,power_mw,47.1872
+sf_bank,setup_slack_ns,0.092228
+sf_bank,synth_cells,26876
+sf_bank,timed_endpoints,35497
+sf_bank,wire_length_um,236589
