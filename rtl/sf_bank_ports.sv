@@ -184,12 +184,21 @@ module sf_bank_ports
     assign release_left[entry] = rel_credit && outbound_entry[outbound_read] == ENTRY_BITS'(entry);
   end
 
+  // Assertions are checked once a reset has been seen, because netlist runs
+  // start from random states. Only assertions read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Some entry is chosen whenever one asks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    (|message_ready) == (|message_grant) && (|release_ready) == (|release_grant));
 
   // The top never returns more credits than it was given
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    snp_credits <= SNP_CREDITS && rel_credits <= REL_CREDITS
                    && !(rel_credit && rel_credits == REL_CREDITS));
 

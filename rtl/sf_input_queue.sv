@@ -64,7 +64,16 @@ module sf_input_queue
   assign head_class   = request_class[0];
   assign empty        = ~valid[0];
 
+  // Assertions are checked once a reset has been seen, because netlist runs
+  // start from random states. Only assertions read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The top holds one credit per slot
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || !(&valid) || pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !push || !(&valid) || pop);
 
 endmodule

@@ -431,18 +431,27 @@ module sf_tracker
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Assertions are checked once a reset has been seen, because netlist runs
+  // start from random states. Only assertions read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The free-entry rule leaves a free entry for every victim
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !victim_valid || |free_onehot);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !victim_valid || |free_onehot);
 
   // An entry is never allocated while live, and at most one a cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    ((request_onehot | victim_onehot) & live) == '0
                    && !(allocate_request && victim_valid));
 
   // A new request allocates only with a free entry
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !allocate_request || |free_onehot);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !allocate_request || |free_onehot);
 
   // Entries of one line form a single chain with one tail
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !allocate_request || (tail & (tail - DEPTH'(1))) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !allocate_request || (tail & (tail - DEPTH'(1))) == '0);
 
 endmodule

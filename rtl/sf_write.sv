@@ -67,6 +67,15 @@ module sf_write
                            :                  rewrite_word[way];
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_enable && write_valid));
+  // Assertions are checked once a reset has been seen, because netlist runs
+  // start from random states. Only assertions read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(read_enable && write_valid));
 
 endmodule
