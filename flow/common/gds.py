@@ -4,6 +4,7 @@
 
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -21,13 +22,15 @@ def read_arguments():
 
 
 # The LEF and DEF options of the platform's technology file, with the LEF
-# files given by their full paths
+# files given by their full paths: the reader takes a relative LEF path from
+# the DEF's folder, and a macro it cannot find becomes an empty stand-in that
+# a mirrored instance is then placed around wrongly
 def load_options(tech_file, lef_files):
     technology = db.Technology()
     technology.load(tech_file)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = lef_files
+    config.lef_files = [os.path.abspath(path) for path in lef_files]
     config.read_lef_with_def = False
     options.lefdef_config = config
     return options
