@@ -127,7 +127,8 @@ reason = "IEEE 1149.1 asynchronous test reset: it clears the unscanned TAP's flo
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ctrl.u_apb_registers.core_request", "u_ctrl.u_core_registers.core_acknowledge", "u_ctrl.u_core_registers.access_ready", "u_ctrl.u_core_registers.core_ready_flag", "u_ctrl.u_ce_event_sync.request", "u_ctrl.u_ce_event_sync.acknowledge", "u_ctrl.u_ded_event_sync.request", "u_ctrl.u_ded_event_sync.acknowledge", "u_ctrl.u_done_event_sync.request", "u_ctrl.u_done_event_sync.acknowledge", "u_ctrl.u_tap.link_reset_n", "u_ctrl.u_tap.start_request", "u_ctrl.u_tap.result_taken", "u_ctrl.u_tap_link.result_phase", "u_ctrl.u_tap_link.start_acknowledge"]
-reason = "request, acknowledge and flag bits of the APB, interrupt-event and TAP handshakes, one bit each through a two-stage synchronizer"
+gated_by = ["u_ctrl.u_tap_link.u_link_reset_sync.stage2"]
+reason = "request, acknowledge and flag bits of the APB, interrupt-event and TAP handshakes, one bit each through a two-stage synchronizer; the TAP link's synchronizers are also cleared by the TAP reset, synchronized into clk"
 
 [[crossing]]
 scheme = "qualified"
