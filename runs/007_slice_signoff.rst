@@ -13,7 +13,7 @@ routed bank of run 006.
 2 Result
 ========
 
-The report's check lines are given below (the DRC line is added where the run had finished it).
+The report's check lines are given below.
 
 .. code-block:: text
 
@@ -46,6 +46,12 @@ The report's check lines are given below (the DRC line is added where the run ha
    PASS  constrained  26 of 26 items passed, 1132 s
    PASS  sdc          34 of 34 items passed, 1136 s
    PASS  mutants      2 of 2 items passed, 1359 s
+   FAIL  drc          3 of 4 items passed, 1849 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sf_slice (not signed off): 24 passed; failed: crossings, ir, drc, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 The failing items are the following.
 
@@ -56,6 +62,12 @@ The failing items are the following.
            u_ctrl.u_tap_link.u_link_reset_sync.stage2 (a clear or an enable goes under gated_by)
    FAIL  electrical   16 of 19 items passed
            slew/func/SS: 2 pins over; worst load_slew18249/A 0.223 ns (at most 0.2), rebuffer5/Y 0.2211 ns
+   FAIL  drc          3 of 4 items passed, 1849 s
+           rule/M4.W.3: 1913 of 'M4 vertical width may not be an even integer multiple of its minimum
+           width' at (38.34, 9.94) in sf_slice, (38.56, 9.94) in sf_slice, (34.02, 9.94) in sf_slice and
+           1910 more; stock blocks have none
+   FAIL  levels       0 of 1 items passed
+           sf_bank: no run of its own has judged this GDS
    FAIL  ir           0 of 2 items passed
            drop/VDD: 2.0973 % (at most 1.8), 13.2 mV at g_egress[2].u_egress_ram.u_macro (35.756, 172.464)
            drop/VSS: 1.9476 % (at most 1.8), 12.3 mV at g_egress[0].u_egress_ram.u_macro (55.196, 172.08)
@@ -68,7 +80,7 @@ the RTL check. Mutants: 26 of 30 and 18 of 20 in control logic.
 ==========================
 
 Crossings: the TAP link's synchronizers are cleared by the TAP reset, synchronized into clk, which the
-entry did not name. Commit adding gated_by to the synchronizer entry; ``--only crossings`` then passed
+entry did not name. Commit f310301 adds gated_by to the synchronizer entry; ``--only crossings`` then passed
 12 of 12 (build/signoff/cross-sf_slice).
 
 IR: the worst drop lies at the egress SRAMs at the spine's west end, 13.2 mV on VDD. The spine is the
@@ -78,6 +90,11 @@ grid over the egress SRAMs as the bank has over its own, come next; the drop nee
 
 Electrical: one net, driven by a repair buffer, is 23 ps over the 200 ps slew limit; a repair of that
 net on the routed database, as a scripted ECO stage, comes next.
+
+DRC: 1,913 markers of rule M4.W.3 (an M4 width that is an even multiple of the minimum) lie in the top's
+own layout, the first ones along y = 9.94 um at the south strip. They were not diagnosed in this run; the
+M4 shapes there come from the top's power grid or its pin and strip wiring, and the next run reads the
+markers' layer shapes before changing anything.
 
 Levels: the bank's passing run 006 was made on the RTL before commit 2a8d7e8, which changed only
 assertions (both netlists unchanged), and on the bank GDS before the merge fix re-streamed it; the bank's

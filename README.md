@@ -20,7 +20,8 @@ come from the layout of commit 4009959 and the runs named in the table.
   and hold slack pass at SS and FF in every mode in sign-off at both levels; clock insertion and skew,
   measured flat through the partitions, are within their limits; the bank passes every sign-off check,
   IR drop included.
-- Open at the top (run 007, listed in signoff/pending): the static drop is 2.10% on VDD against the
+- Open at the top (run 007, listed in signoff/pending): 1,913 DRC markers of rule M4.W.3 in the top's own
+  layout; the static drop is 2.10% on VDD against the
   top's 1.8% share, worst at the egress SRAMs at the spine's west end; two pins of one net are 23 ps over
   the 200 ps slew limit; and the levels check needs the bank's whole run repeated on the current RTL,
   whose only change since run 006 is in assertions. Flat hold at FF reads -3.0 ps on the top's scan
@@ -50,9 +51,9 @@ estimates.
 | Partition latency, input register to BISnp | <= 10 cycles | 7 | | 006 |
 | Static IR drop at peak (2.4% at 1.25 x peak) | 0.6% bank, 1.8% top | 0.319% (47.2 mW) | 2.10% VDD, 1.95% VSS: open | 006, 007 |
 | Cells | bank 54,000, top 28,000 ceilings | 26,876 | 20,754 synthesized | 001, 007 |
-| DRC, LVS | no error beyond a stock block's | pass | LVS pass; DRC see run 007 | 006, 007 |
+| DRC, LVS | no error beyond a stock block's | pass | LVS pass; DRC 1,913 markers of M4.W.3: open | 006, 007 |
 | Mutants | 26 of 30, 14 of 20 | 29, 14 | 26, 18 | 006 |
-| Sign-off verdict | SIGNOFF PASS | PASS (run 006) | open: ir, electrical (2 pins), levels | 006, 007 |
+| Sign-off verdict | SIGNOFF PASS | PASS (run 006) | FAIL, 24 passed: ir, drc, electrical, levels open | 006, 007 |
 
 
 ## Build and test
