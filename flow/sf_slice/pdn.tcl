@@ -43,8 +43,14 @@ add_pdn_stripe  -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pit
 add_pdn_stripe  -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 4}]
 add_pdn_stripe  -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 4}]
 add_pdn_stripe  -grid core -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch -offset [expr {$strap_m8_pitch / 4}]
-add_pdn_stripe  -grid core -layer M9 -width $strap_m9_width -pitch $bump_pitch -starts_with POWER \
-  -offset [expr {$first_x - $core_lx}]
+# Each column of bumps has strap_m9_count straps side by side, all under the
+# pad, since the kit's M9 is at most 2 um wide
+set m9_step [expr {$strap_m9_width + $strap_m9_space}]
+for {set strap 0} {$strap < $strap_m9_count} {incr strap} {
+  set shift [expr {($strap - ($strap_m9_count - 1) / 2.0) * $m9_step}]
+  add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $bump_pitch -starts_with POWER \
+    -offset [expr {$first_x - $core_lx + $shift}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -63,8 +69,14 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.08
 
 define_pdn_grid -name egress -macro -cells $egress_master -voltage_domains CORE -halo $macro_grid_halo
 add_pdn_stripe  -grid egress -layer M5 -width $egress_m5_width -pitch $egress_m5_pitch -offset [expr {$egress_m5_pitch / 4}]
-add_pdn_connect -grid egress -layers {M4 M5}
+# The kit's single via, arrayed along the strap, as in the bank: the
+# generated power via draws an M4 pad as tall as the SRAM's 0.096 um stripe,
+# which stands alone in the GDS and breaks rule M4.W.3
+add_pdn_connect -grid egress -layers {M4 M5} -fixed_vias VIA45
 add_pdn_connect -grid egress -layers {M5 M6}
+add_pdn_stripe  -grid egress -layer M7 -width $egress_m7_width -pitch $egress_m7_pitch -offset [expr {$egress_m7_pitch / 4}]
+add_pdn_connect -grid egress -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid egress -layers {M7 M8} -cut_pitch 0.08
 
 pdngen
 
@@ -78,7 +90,8 @@ foreach net {VDD VSS} {
 # Feed points
 # -----------------------------------------------------------------------------
 
-# Each bump feeds its M9 strap at points spread over the pad's full width
+# Each bump feeds each of its M9 straps at points spread over the pad's full
+# width
 set stream [open $build_dir/bump_sources.txt w]
 puts $stream "# net layer x_um y_um"
 for {set column 0} {$column < $columns} {incr column} {
@@ -89,9 +102,12 @@ for {set column 0} {$column < $columns} {incr column} {
     set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
     set x   [expr {$first_x + $column * $half}]
     set y   [expr {$first_y + $row * $half}]
-    for {set point 0} {$point < $bump_points} {incr point} {
-      set offset [expr {-$bump_pad / 2 + $point * $bump_pad / ($bump_points - 1)}]
-      puts $stream [format "%s M9 %.3f %.3f" $net $x [expr {$y + $offset}]]
+    for {set strap 0} {$strap < $strap_m9_count} {incr strap} {
+      set strap_x [expr {$x + ($strap - ($strap_m9_count - 1) / 2.0) * $m9_step}]
+      for {set point 0} {$point < $bump_points} {incr point} {
+        set offset [expr {-$bump_pad / 2 + $point * $bump_pad / ($bump_points - 1)}]
+        puts $stream [format "%s M9 %.3f %.3f" $net $strap_x [expr {$y + $offset}]]
+      }
     }
   }
 }
