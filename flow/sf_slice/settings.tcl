@@ -62,14 +62,21 @@ set strap_m6_width    0.288
 set strap_m6_pitch    6.48
 set strap_m7_width    0.544
 set strap_m7_pitch    10.8      ;# one VDD and one VSS strap per pitch
-set strap_m8_width    2.0
-set strap_m8_pitch    12.5
-set strap_m9_width    4.0
+set strap_m8_width    2.0       ;# the kit's widest M8 and M9 (rules M8.W.5, M9.W.5)
+set strap_m8_pitch    6.25      ;# VDD and VSS in turn every 3.125 um; 12.5 left 2.10% of drop (run 007)
+set strap_m9_width    2.0
+set strap_m9_count    3
+set strap_m9_space    3.0       ;# the grid generator keeps no closer M9 strap of one net (1.0 and 2.0 dropped one)
 set bump_pitch        50.0      ;# between bumps of one net
 set bump_pad          16.0
-set bump_points       9         ;# feed points along the M9 strap under a pad
+set bump_points       9         ;# feed points along each M9 strap under a pad
+
+# Each egress SRAM draws 6.8 mW in the peak window, a sixth of the top's own
+# power on 0.3% of its area (run 007): its grid carries M5 and M7 at 2.16 um
 set egress_m5_width   0.216
-set egress_m5_pitch   4.32
+set egress_m5_pitch   2.16
+set egress_m7_width   0.544
+set egress_m7_pitch   2.16
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -80,6 +87,8 @@ set scan_chains       {clk {32 33 34 35 36 37} pclk {38}}
 set scan_sync_first   {*sync.stage1*}
 set scan_band         4.32
 set scan_max_length   1000
+set scan_hold_ports   {scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37]}
+set scan_hold_cell    HB3xp67_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -114,6 +123,7 @@ set clock_cluster_span 30       ;# um, longest span of a leaf's registers
 set macro_clock_pins  {fakeregfile_128x64 {rclk wclk}}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin      15        ;# ps
+set slew_margin       15        ;# percent of the slew limit kept in hand at global route
 set hold_margin       25        ;# ps; 10 left -3.9 ps at FF after routing (run 006)
 
 # -----------------------------------------------------------------------------
