@@ -25,9 +25,23 @@ global_route -congestion_report_file $build_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design
+# Slew kept 15% under the 200 ps limit: extracted after detailed routing,
+# with the derate of sign-off, two nets that met it here read 221 and 223 ps
+# (run 007)
+repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# One delay cell more behind each scan input of the top's own chains. Their
+# chain heads sit late on the tree, and flat timing, whose port reference is
+# the mean arrival of all registers, the banks' included, read hold at FF
+# 5 ps worse than the top alone: -3.0 ps (run 007). The shift budget is
+# 4.5 ns of a 10 ns clock, and no functional path starts at these ports.
+foreach port $scan_hold_ports {
+  set net [get_nets -of_objects [get_ports $port]]
+  insert_buffer -buffer_cell $scan_hold_cell -net [get_full_name $net] \
+    -buffer_name scan_hold -net_name scan_hold
+}
 detailed_placement
 connect_supplies
 global_route -end_incremental
