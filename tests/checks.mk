@@ -69,16 +69,20 @@ SCAN_FLUSH = python3 scripts/scan_flush.py --simulate '$(CHECK_SIMULATE)' --cell
 check-scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BANK_INPUTS)
 	$(SCAN_FLUSH) --out $(CHECKS_DIR)/scan_flush/$(LEVEL)
 
-# A copy with one flop of chain 3 cut out, and chain 5 listed one flop long:
-# exactly those two chains must fail
+# A copy with one flop of one chain cut out, and another chain listed one
+# flop long: exactly those two chains must fail. The cut is made in the
+# level's own netlist, so at the slice it falls on the top's chains.
+BROKEN_CHAIN := $(if $(filter sf_slice,$(LEVEL)),33,3)
+SHORT_CHAIN  := $(if $(filter sf_slice,$(LEVEL)),35,5)
+
 check-scan-flush-fails: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BANK_INPUTS)
 	@mkdir -p $(CHECKS_DIR)/scan_flush
-	! $(SCAN_FLUSH) --out $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken --break-link 3 --wrong-length 5 \
-	  > $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken.log 2>&1
+	! $(SCAN_FLUSH) --out $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken --break-link $(BROKEN_CHAIN) \
+	  --wrong-length $(SHORT_CHAIN) > $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken.log 2>&1
 	@cat $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken.log
-	@grep -q '^FAIL chain  3 ' $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken.log && \
-	  grep -q '^FAIL chain  5 ' $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken.log || \
+	@grep -Eq '^FAIL chain +$(BROKEN_CHAIN) ' $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken.log && \
+	  grep -Eq '^FAIL chain +$(SHORT_CHAIN) ' $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken.log || \
 	  { echo "the broken chains were not caught"; exit 1; }
 	@test "$$(grep -c '^FAIL chain' $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken.log)" -eq 2 || \
-	  { echo "chains other than 3 and 5 failed"; exit 1; }
+	  { echo "chains other than $(BROKEN_CHAIN) and $(SHORT_CHAIN) failed"; exit 1; }
 	@echo "check-scan-flush-fails: the broken chains fail as they must"
