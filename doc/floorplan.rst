@@ -87,12 +87,16 @@ pins are the M6 straps.
 Layer      Width (um)  Pitch     Use
 =========  ==========  ========  ==================================================
 M1, M2     0.018       row       rails on the cells' supply pins
-M5         0.216       6.048     straps over the whole core
+M5         0.216       3.888     straps over the whole core
 M5         0.216       4.32      extra straps over each SRAM, via to its M4 stripes
 M6         0.288       6.48      straps and supply pins
 =========  ==========  ========  ==================================================
 
-The straps take about 10% of the M5 tracks (14% over an SRAM) and 11% of the M6 tracks. The SRAM
+The M5 straps took 6.048 um at first; the static drop of 0.73% against the bank's 0.6% (run 005) made
+them denser. The vias from the M5 straps onto an SRAM's M4 stripes are the kit's single V4 via, three
+side by side across the strap: the generated power via fills the 0.096 um stripe, and since the SRAM has no
+drawn layout, its M4 pad stands alone in the GDS at four times the minimum width, which rule M4.W.3
+forbids (1,913 markers in run 007). The SRAM
 grids end 0.27 um outside each macro, inside the 0.54 um row halo, so the last rail beside a macro
 reaches a strap. Tap cells stand at both ends of every row piece and every 48 um along a row, with
 neighbouring rows offset by 24 um, so each well has a tap at least every 24 um. The static drop is judged
@@ -156,17 +160,27 @@ upper layers are given in the following table.
 =========  ==========  ========  =========================================================
 Layer      Width (um)  Pitch     Use
 =========  ==========  ========  =========================================================
+M5         0.216       2.16      over each egress SRAM, via to its M4 stripes as in the bank
 M7         0.544       10.8      straps over the whole die, via to the banks' M6 pins
-M8         2.0         12.5      straps
-M9         4.0         25.0      one strap for each column of bumps, VDD and VSS in turn
+M7         0.544       2.16      over each egress SRAM, via to M6 and M8
+M8         2.0         6.25      straps
+M9         3 x 2.0     25.0      three straps 3 um apart for each column of bumps, VDD and
+                                 VSS in turn
 =========  ==========  ========  =========================================================
 
 The VDD bumps lie on a 50 um grid and the VSS bumps on the same grid shifted by 25 um in x and y, so
 each net's bumps are 50 um apart. With 16 um pads the die holds 42 VDD and 35 VSS bumps, 11 columns from
-x = 19.936 um and 14 rows from y = 11.380 um, each centered on its M9 strap. Each bump feeds its strap at
-nine points spread over the pad's 16 um, written by the grid step to ``bump_sources.txt`` (net, layer, x,
+x = 19.936 um and 14 rows from y = 11.380 um, each centered on its M9 straps. Each bump feeds each of its
+three straps at nine points spread over the pad's 16 um, written by the grid step to ``bump_sources.txt`` (net, layer, x,
 y) for sign-off's power sources. The via cut pitches above M6 are 0.08 um for V6 and V7 and 0.114 um for
 V8, to keep the deck's cut spacing.
+
+Run 007 had one 4 um M9 strap for each bump column and M8 at 12.5 um, and dropped 2.10% on VDD against
+the top's 1.8%. The drop peaked at the four egress SRAMs, which draw 6.8 mW each in the peak window, 27
+of the top's own 37 mW, on a small area at the spine's ends. Their grid was then given M5 and M7 straps
+at 2.16 um, M8 was made twice as dense, and each bump column was given three M9 straps of 2 um, the
+kit's widest M9 (rule M9.W.5; the deck as coded flags only shapes over 4 um). The grid generator keeps
+no M9 strap of the same net closer than 3 um to another: at gaps of 1 and 2 um it dropped one.
 
 3 Scan
 ======

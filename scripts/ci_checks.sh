@@ -46,10 +46,11 @@ early_step() {
 }
 
 # -----------------------------------------------------------------------------
-# Function: lock, design and bench (mutants and coverage where listed)
+# Function: lock, design, bench, coverage and mutants. Coverage runs at every
+# landing from RTL freeze on.
 # -----------------------------------------------------------------------------
 
-CHECKS="${CI_CHECKS:-lock,design,bench,mutants}"
+CHECKS="${CI_CHECKS:-lock,design,bench,coverage,mutants}"
 step "signoff sf_bank $CHECKS"  signoff_step sf_bank  "$CHECKS"
 step "signoff sf_slice $CHECKS" signoff_step sf_slice "$CHECKS"
 
