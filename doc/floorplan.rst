@@ -182,6 +182,13 @@ at 2.16 um, M8 was made twice as dense, and each bump column was given three M9 
 kit's widest M9 (rule M9.W.5; the deck as coded flags only shapes over 4 um). The grid generator keeps
 no M9 strap of the same net closer than 3 um to another: at gaps of 1 and 2 um it dropped one.
 
+.. figure:: images/sf_slice_grid.png
+   :width: 600
+
+   The top's routed layout with its power grid, from the layout of commit fd000c0 (``make
+   picture-sf_slice``): three M9 straps for each bump column, M8 every 3.125 um, and the denser M7
+   over the four egress SRAMs at the spine's ends.
+
 3 Scan
 ======
 
