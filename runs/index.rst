@@ -18,4 +18,5 @@ Run  Commit   Level     Stage        WNS     TNS  Hold    Overflow    DRC       
 005  c1ab7d0  sf_bank   sign-off     +135.5  0    +11.4   0           0 (pass)   4,851     FAIL: ir 0.73%, gatesim (flips), record
 006  4009959  sf_bank   sign-off     +92.2   0    +12.3   0           0 (pass)   4,867     SIGNOFF PASS, IR 0.32%
 007  4009959  sf_slice  sign-off     +47.4   0    +2.3    0           1,913      4,532     FAIL: ir, drc M4.W.3, slew, levels
+008  fd000c0  sf_bank   sign-off     +92.2   0    +12.3   0           0 (pass)   4,867     SIGNOFF PASS, frozen RTL, new SRAM vias
 ===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================
