@@ -35,8 +35,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # net on its M4 stripes.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo $sram_grid_halo
 add_pdn_stripe  -grid sram -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 4}]
-# The kit's single via, arrayed along the strap: the generated power via
-# fills the SRAM's 0.096 um M4 stripe, and its M4 pad, which the SRAM's empty
+# The kit's single via, three side by side across the strap: the generated
+# power via fills the SRAM's 0.096 um M4 stripe, and its M4 pad, which the SRAM's empty
 # layout does not cover in the GDS, then stands alone at four times the
 # minimum width (rule M4.W.3). VIA45's pad is one track tall.
 add_pdn_connect -grid sram -layers {M4 M5} -fixed_vias VIA45

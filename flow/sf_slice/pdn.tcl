@@ -69,7 +69,7 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.08
 
 define_pdn_grid -name egress -macro -cells $egress_master -voltage_domains CORE -halo $macro_grid_halo
 add_pdn_stripe  -grid egress -layer M5 -width $egress_m5_width -pitch $egress_m5_pitch -offset [expr {$egress_m5_pitch / 4}]
-# The kit's single via, arrayed along the strap, as in the bank: the
+# The kit's single via, three side by side across the strap, as in the bank: the
 # generated power via draws an M4 pad as tall as the SRAM's 0.096 um stripe,
 # which stands alone in the GDS and breaks rule M4.W.3
 add_pdn_connect -grid egress -layers {M4 M5} -fixed_vias VIA45
