@@ -211,6 +211,14 @@ sf_slice    pclk   38        67
 Five clk chains at the top would have held 1,040 flops each, over the target of about 1,000, so the top
 has six; the chain lengths above are from the run that added the sixth chain.
 
+After hold repair at global route, the top's routing stage puts one more delay cell (HB3xp67) behind each
+of the scan inputs 32 to 37. The heads of those chains sit late on the clock tree, and flat timing, whose
+port reference is the mean arrival of all registers, the banks' included, read hold at FF at -3.0 ps
+into them (layout of commit 4009959). With the cells, flat timing passes in every mode and corner, hold at
+FF at +11.8 ps inside the banks (layout of commit fd000c0, ``make flat-timing``). The same stage repairs
+slew 15% under the 200 ps limit, since two nets that met the limit at global route read 221 and 223 ps in
+sign-off (run 007).
+
 4 Placed results
 ================
 
