@@ -74,7 +74,11 @@ def main():
     if missing:
         sys.exit("ERROR: no layout for " + " ".join(sorted(missing)))
 
-    output.write(arguments.out)
+    # No dates in the stream, so that the same layout always gives the same
+    # bytes, and a block's sign-off still names its GDS after a rebuild
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    output.write(arguments.out, save)
     print(f"wrote {arguments.out}: {len(list(output.each_cell()))} cells")
 
 
