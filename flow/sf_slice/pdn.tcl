@@ -65,7 +65,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 
 define_pdn_grid -name bank -macro -cells $bank_master -voltage_domains CORE -halo $macro_grid_halo
+# Over a bank, each VDD M7 strap has its VSS strap beside it, and one such
+# pair stands over the bank's middle, where sign-off's drop analysis feeds
+# the bank's current into each M6 pin strap
+set bank_w [to_um [[[ord::get_db] findMaster $bank_master] getWidth]]
+set pair_w [expr {2 * $strap_m7_width + $bank_m7_gap}]
+set bank_m7_offset [expr {fmod($bank_w / 2 - $pair_w / 2, $strap_m7_pitch)}]
+add_pdn_stripe  -grid bank -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -spacing $bank_m7_gap \
+  -offset $bank_m7_offset
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid bank -layers {M7 M8} -cut_pitch 0.08
 
 define_pdn_grid -name egress -macro -cells $egress_master -voltage_domains CORE -halo $macro_grid_halo
 add_pdn_stripe  -grid egress -layer M5 -width $egress_m5_width -pitch $egress_m5_pitch -offset [expr {$egress_m5_pitch / 4}]

@@ -62,6 +62,11 @@ set strap_m6_width    0.288
 set strap_m6_pitch    6.48
 set strap_m7_width    0.544
 set strap_m7_pitch    10.8      ;# one VDD and one VSS strap per pitch
+# Over a bank the M7 straps stand in VDD and VSS pairs, one pair over the
+# bank's middle, where sign-off's drop analysis feeds the bank's current into
+# its M6 pins: with the nearest strap 4 um off, each pin strap carried
+# 2.5 mA along 4 um of M6 (run 009, 2.50%)
+set bank_m7_gap       0.256     ;# between the VDD and VSS strap of a pair
 set strap_m8_width    2.0       ;# the kit's widest M8 and M9 (rules M8.W.5, M9.W.5)
 set strap_m8_pitch    6.25      ;# VDD and VSS in turn every 3.125 um; 12.5 left 2.10% of drop (run 007)
 set strap_m9_width    2.0
