@@ -32,7 +32,7 @@ PICTURE_TOOL           ?= openroad
 PICTURE_WIDTH_sf_bank  := 1000
 PICTURE_WIDTH_sf_slice := 2400
 
-COMMON_TCL := flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl
+COMMON_TCL := flow/common/setup.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/power.tcl
 
 # Corners of the routed levels' timing reports
 REPORT_CORNERS := SS FF

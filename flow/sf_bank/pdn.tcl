@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/sf_bank/settings.tcl
+source $flow_dir/common/power.tcl
 
 open_stage floorplan
 
@@ -35,14 +36,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # net on its M4 stripes.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo $sram_grid_halo
 add_pdn_stripe  -grid sram -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 4}]
-# The kit's single via, three side by side across the strap: the generated
-# power via fills the SRAM's 0.096 um M4 stripe, and its M4 pad, which the SRAM's empty
-# layout does not cover in the GDS, then stands alone at four times the
-# minimum width (rule M4.W.3). VIA45's pad is one track tall.
+# The kit's single via, three side by side across the strap; its M4 pad is
+# cut to one track after the grid is drawn (trim_via_pads)
 add_pdn_connect -grid sram -layers {M4 M5} -fixed_vias VIA45
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+trim_via_pads VIA45_* M4
 
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net -floorplanning]} {

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/sf_slice/settings.tcl
+source $flow_dir/common/power.tcl
 
 open_stage floorplan
 
@@ -78,9 +79,8 @@ add_pdn_connect -grid bank -layers {M7 M8} -cut_pitch 0.08
 
 define_pdn_grid -name egress -macro -cells $egress_master -voltage_domains CORE -halo $macro_grid_halo
 add_pdn_stripe  -grid egress -layer M5 -width $egress_m5_width -pitch $egress_m5_pitch -offset [expr {$egress_m5_pitch / 4}]
-# The kit's single via, three side by side across the strap, as in the bank: the
-# generated power via draws an M4 pad as tall as the SRAM's 0.096 um stripe,
-# which stands alone in the GDS and breaks rule M4.W.3
+# As in the bank: the kit's single via, three side by side across the
+# strap, its M4 pad cut to one track after the grid is drawn
 add_pdn_connect -grid egress -layers {M4 M5} -fixed_vias VIA45
 add_pdn_connect -grid egress -layers {M5 M6}
 add_pdn_stripe  -grid egress -layer M7 -width $egress_m7_width -pitch $egress_m7_pitch -offset [expr {$egress_m7_pitch / 4}]
@@ -88,6 +88,7 @@ add_pdn_connect -grid egress -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid egress -layers {M7 M8} -cut_pitch 0.08
 
 pdngen
+trim_via_pads VIA45_* M4
 
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net -floorplanning]} {
