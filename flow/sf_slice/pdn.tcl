@@ -18,15 +18,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # VDD bumps on a square grid of bump_pitch, VSS bumps on the same grid moved
-# by half a pitch in x and y. Each column of bumps has its M9 strap, so the
-# straps alternate VDD and VSS at half a pitch.
+# by half a pitch in x and y. Each column of bumps has its M9 straps, so the
+# straps alternate VDD and VSS at half a pitch. The first column stands at
+# bump_first_x, the rows are centered on the die.
 set die        [[ord::get_db_block] getDieArea]
 set die_w      [to_um [$die xMax]]
 set die_h      [to_um [$die yMax]]
 set half       [expr {$bump_pitch / 2}]
-set columns    [expr {int(floor(($die_w - $bump_pad) / $half)) + 1}]
+set first_x    $bump_first_x
+if {$first_x < $bump_pad / 2} {
+  flow_error "the first bump column at $first_x um leaves its pad off the die"
+}
+set columns    [expr {int(floor(($die_w - $bump_pad / 2 - $first_x) / $half)) + 1}]
 set rows       [expr {int(floor(($die_h - $bump_pad) / $half)) + 1}]
-set first_x    [expr {($die_w - ($columns - 1) * $half) / 2}]
 set first_y    [expr {($die_h - ($rows - 1) * $half) / 2}]
 
 # -----------------------------------------------------------------------------

@@ -74,6 +74,12 @@ set strap_m9_count    3
 set strap_m9_space    3.0       ;# the grid generator keeps no closer M9 strap of one net (1.0 and 2.0 dropped one)
 set bump_pitch        50.0      ;# between bumps of one net
 set bump_pad          16.0
+# First bump column, VDD. The banks' middles (x = 70.2 and 219.7 um), where
+# the drop analysis feeds each bank's current, then lie about halfway
+# between a VDD and a VSS column (58 and 83, 208 and 233 um). Centered on the
+# die, a VDD column stood over each middle and the VSS columns 25 um off,
+# and VSS dropped 1.74% against 0.85% on VDD.
+set bump_first_x      8.0
 set bump_points       9         ;# feed points along each M9 strap under a pad
 
 # Each egress SRAM draws 6.8 mW in the peak window, a sixth of the top's own
