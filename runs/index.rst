@@ -20,4 +20,5 @@ Run  Commit   Level     Stage        WNS     TNS  Hold    Overflow    DRC       
 007  4009959  sf_slice  sign-off     +47.4   0    +2.3    0           1,913      4,532     FAIL: ir, drc M4.W.3, slew, levels
 008  fd000c0  sf_bank   sign-off     +92.2   0    +12.3   0           0 (pass)   4,867     SIGNOFF PASS, frozen RTL, new SRAM vias
 009  fd000c0  sf_slice  sign-off     +12.8   0    +21.3   0           1,829      4,819     FAIL: ir 2.50% with banks, drc M4.W.3
+010  8700eff  sf_bank   sign-off     +92.2   0    +12.3   0           0 (pass)   4,867     SIGNOFF PASS, one-track SRAM via pads
 ===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================
