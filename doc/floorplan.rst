@@ -96,11 +96,13 @@ The M5 straps took 6.048 um at first; the static drop of 0.73% against the bank'
 them denser. The vias from the M5 straps onto an SRAM's M4 stripes are the kit's single V4 via, three
 side by side across the strap: the generated power via fills the 0.096 um stripe, and since the SRAM has no
 drawn layout, its M4 pad stands alone in the GDS at four times the minimum width, which rule M4.W.3
-forbids (1,913 markers in run 007). The SRAM
+forbids (1,913 markers in run 007). The grid generator draws even the kit's via with a pad as tall as
+the stripe, so the grid step then gives those vias a twin whose M4 pad spans only the cuts
+(``trim_via_pads``). The SRAM
 grids end 0.27 um outside each macro, inside the 0.54 um row halo, so the last rail beside a macro
 reaches a strap. Tap cells stand at both ends of every row piece and every 48 um along a row, with
-neighbouring rows offset by 24 um, so each well has a tap at least every 24 um. The static drop is judged
-at sign-off and has not been run yet.
+neighbouring rows offset by 24 um, so each well has a tap at least every 24 um. The static drop at
+sign-off is 0.319% (run 010).
 
 2 Top level
 ===========
@@ -161,7 +163,9 @@ upper layers are given in the following table.
 Layer      Width (um)  Pitch     Use
 =========  ==========  ========  =========================================================
 M5         0.216       2.16      over each egress SRAM, via to its M4 stripes as in the bank
-M7         0.544       10.8      straps over the whole die, via to the banks' M6 pins
+M7         0.544       10.8      straps over the strips, the spine and the channel
+M7         0.544       10.8      over each bank, a VDD and a VSS strap side by side, one
+                                 pair over the bank's middle; via to the banks' M6 pins
 M7         0.544       2.16      over each egress SRAM, via to M6 and M8
 M8         2.0         6.25      straps
 M9         3 x 2.0     25.0      three straps 3 um apart for each column of bumps, VDD and
@@ -169,8 +173,10 @@ M9         3 x 2.0     25.0      three straps 3 um apart for each column of bump
 =========  ==========  ========  =========================================================
 
 The VDD bumps lie on a 50 um grid and the VSS bumps on the same grid shifted by 25 um in x and y, so
-each net's bumps are 50 um apart. With 16 um pads the die holds 42 VDD and 35 VSS bumps, 11 columns from
-x = 19.936 um and 14 rows from y = 11.380 um, each centered on its M9 straps. Each bump feeds each of its
+each net's bumps are 50 um apart. With 16 um pads the die holds 11 columns from x = 8 um and 14 rows from
+y = 11.380 um, each bump centered on its M9 straps. The first column stands at 8 um, not centered, so
+that each bank's middle lies about halfway between a VDD and a VSS column (58 and 83 um, 208 and
+233 um). Each bump feeds each of its
 three straps at nine points spread over the pad's 16 um, written by the grid step to ``bump_sources.txt`` (net, layer, x,
 y) for sign-off's power sources. The via cut pitches above M6 are 0.08 um for V6 and V7 and 0.114 um for
 V8, to keep the deck's cut spacing.
@@ -182,12 +188,19 @@ at 2.16 um, M8 was made twice as dense, and each bump column was given three M9 
 kit's widest M9 (rule M9.W.5; the deck as coded flags only shapes over 4 um). The grid generator keeps
 no M9 strap of the same net closer than 3 um to another: at gaps of 1 and 2 um it dropped one.
 
+Run 009 counted the banks' power for the first time (47.2 mW each, from the bank's own run) and read
+2.50% on VDD. Sign-off's drop analysis feeds each bank's current into each of its M6 pin straps at the
+bank's middle, and there each strap carried 2.5 mA along 4 um of M6 to the nearest M7 strap. Over the
+banks the M7 straps were therefore drawn as adjacent VDD and VSS pairs with one pair over each bank's
+middle, and the bump columns were moved so that neither net's column is 25 um from a middle. A
+diagnostic ``--only ir`` run read 0.85% and 1.74% after the first change, 1.13% and 1.51% after both.
+
 .. figure:: images/sf_slice_grid.png
    :width: 600
 
-   The top's routed layout with its power grid, from the layout of commit fd000c0 (``make
-   picture-sf_slice``): three M9 straps for each bump column, M8 every 3.125 um, and the denser M7
-   over the four egress SRAMs at the spine's ends.
+   The top's routed layout with its power grid, from the layout of commit c084bf7 (``make
+   picture-sf_slice``): three M9 straps for each bump column, M8 every 3.125 um, the M7 pairs over
+   the banks, and the denser M7 over the four egress SRAMs at the spine's ends.
 
 3 Scan
 ======

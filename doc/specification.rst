@@ -369,7 +369,8 @@ Each partition has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. 
 and join its M4 supply stripes. The top repeats the lower grid in the spine and strips, drops M7 stubs
 onto the partitions' M6 pins, and carries power on M8 and M9 from VDD and VSS bumps at 50 um pitch. Each
 bump is a 16 um pad. The feed points given to sign-off lie along the M9 straps under the pad's full
-width, and M8 and M9 straps are at least 1.6 um wide.
+width, and M8 and M9 straps are at least 1.6 um wide and at most the kit's 2 um. The grids as built are
+given in the Haskovo-SF Floorplan, sections 1.4 and 2.3.
 
 8.2 IR budget
 -------------
@@ -403,7 +404,9 @@ SRAM power is taken as 2.5 mW for each active 256x64 macro, 1.8 mW for each acti
 0.1 mW for each idle one. At peak all 36 are active, 80 mW for the way SRAMs and 7.2 mW for the egress
 SRAMs.
 
-The macro Liberty already carries some internal power. The sign-off power setting ``macro_mw`` for each
+In the peak window, sign-off's power of each egress SRAM, the Liberty's internal power at one write a
+cycle plus the setting, is 6.8 mW (run 009), well above the 1.8 mW floor, and the four take 27 of the
+top's own 37 mW. The macro Liberty already carries some internal power. The sign-off power setting ``macro_mw`` for each
 macro must make the Liberty's internal power plus the setting at least the active figure at the window's
 activity. Setting it to the full active figure meets this, with the Liberty's share as margin.
 
@@ -478,8 +481,29 @@ credits and BIRsps at once. Its activity gives power and IR (section 8.3).
 11.1 Protocol model findings
 ----------------------------
 
-.. note::
+The findings of both models, the choices made in writing them, what each leaves out and the test that
+each counterexample became are given in the Haskovo-SF Protocol Models, sections 4 and 5.
 
-   Findings of the message model and the pipeline model, the choices their writer had to make, what each
-   model leaves out, and the test that each counterexample became are entered here when ``make model``
-   has run. No model result is claimed before then.
+12 RTL freeze
+=============
+
+The RTL is frozen at commit 2a8d7e8. Its last functional change (commit 9eceeac) keeps a tracker entry
+until its request has left ``req_out``; commit c1ab7d0 then gave the top its sixth scan chain's ports, and
+the last change of all added assertions only, leaving both netlists unchanged. At freeze:
+
+* both levels are synthesized, placed, routed and streamed to GDS from the committed sources, and a whole
+  sign-off run has judged each (runs/);
+* the sign-off coverage check passes at both levels: all bench runs together reach 90% of the RTL's lines
+  and of its branches (runs 009 and 010);
+* the outlines that 53% utilization gives are recorded, and held as goals on ``die_area_um2`` in the
+  project's sign-off configurations, since the locked limits carry no area goal:
+
+  =========  ========================  ============
+  Level      Die (um)                  Area (um2)
+  =========  ========================  ============
+  sf_bank    137.808 x 142.560         19,646
+  sf_slice   289.872 x 347.760         100,806
+  =========  ========================  ============
+
+From freeze on, CI runs the coverage check at both levels at every landing, and a change to rtl/ needs a
+reason from a report, a review or a failing test, named in its commit message.
