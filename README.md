@@ -11,61 +11,71 @@ and four egress SRAMs, APB registers, memory BIST and an IEEE 1149.1 TAP.
 
 ## Status
 
-The slice is **not signed off**. `sf_bank` gave SIGNOFF PASS (run 006); `sf_slice` is open (run 007).
-Both levels are placed, routed and streamed to GDS at 1.111 ns from committed sources. The figures below
-come from the layout of commit 4009959 and the runs named in the table.
+Both levels are signed off: `sf_bank` gave SIGNOFF PASS in run 010 and `sf_slice` in run 011, each in a
+whole run of every check and mode.
 
-- Closed: the full-size RTL (tracker depth 22) passes all twelve bench runs in both simulators and the
-  sign-off function checks with mutants at both levels; the protocol models pass (`make model`); setup
-  and hold slack pass at SS and FF in every mode in sign-off at both levels; clock insertion and skew,
-  measured flat through the partitions, are within their limits; the bank passes every sign-off check,
-  IR drop included.
-- Open at the top (run 007, listed in signoff/pending): 1,913 DRC markers of rule M4.W.3 in the top's own
-  layout; the static drop is 2.10% on VDD against the
-  top's 1.8% share, worst at the egress SRAMs at the spine's west end; two pins of one net are 23 ps over
-  the 200 ps slew limit; and the levels check needs the bank's whole run repeated on the current RTL,
-  whose only change since run 006 is in assertions. Flat hold at FF reads -3.0 ps on the top's scan
-  inputs, where the flat reference includes the banks' registers.
-- Not yet done: RTL freeze is not declared (coverage passes at both levels), and the scan flush has not
-  run on the top's netlist (the bank's eight chains flush).
+Both levels are placed, routed and streamed to GDS at 1.111 ns from committed sources (`make`). The
+layout is that of commit c084bf7 for the top and of commit 8700eff for the bank; the RTL is frozen at
+commit 2a8d7e8 (Haskovo-SF Specification, section 12). The figures below come from the runs named in the
+table; runs/ holds their records.
+
+- Closed: the full-size RTL (tracker depth 22) passes all twelve bench runs in both simulators and every
+  sign-off function check at both levels, coverage included (lines 100% and 99.3%, branches 100% and
+  96.9%); the protocol models pass (`make model`); the bank passes every sign-off check (run 010); at the
+  top, setup and hold pass in every mode and corner, the static drop with the banks' power counted is
+  1.13% on VDD and 1.51% on VSS against 1.8% (run 011); flat timing through the partitions passes in
+  every mode and corner, with insertion and skew within their limits; the scan flush passes all 39
+  chains and the four-state reset check passes on the routed netlists.
+- RTL freeze: declared at commit 2a8d7e8. CI runs coverage at both levels from then on, and the die
+  outlines at 53% utilization are held as goals on `die_area_um2` (19,646 and 100,806 um2) in the
+  project's sign-off configurations, since the locked limits carry no area goal.
+- Open weaknesses: the mutant checks pass at their bars, but five mutants survive at the top (four of
+  30 drawn over all logic, one of 20 in control logic; run 011 lists them) and one survives in the
+  bank's 30 and six in its 20 (run 010). Each needs a better test. The slice's deck ran on 203 of its
+  1,015 windows of 10 um, as sign-off samples a die of this size; `--seed` draws others. SRAM timing
+  and power rest on typical-only views.
 
 ## Targets and results
 
 The table below holds the specification's targets against the measured figures. "Run" names the record
-in runs/; the layout of both levels is that of commit 4009959 (RTL of commit aef74bb, whose netlists the
-later assertion-only change left unchanged). SRAM timing and power rest on typical-only views and are
-estimates.
+in runs/. Flow and flat figures are from the same layouts (`make flat-timing`). SRAM timing and power
+rest on typical-only views and are estimates.
 
 | Target | Limit | sf_bank | sf_slice | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps | >= 0 in func, shift, mbist | +92.2 ps (sign-off) | +47.4 ps (flow); sign-off slack passes in every mode and corner | 006, 007 |
-| Hold at SS and FF, 8 ps | >= 0 in every mode | +12.3 ps (sign-off, FF) | +2.3 ps at FF (flow); sign-off passes | 006, 007 |
-| Flat timing through the partitions | >= 0 | | setup +47.4 ps; hold -3.0 ps at FF on scan_in ports | 007 |
-| Clock insertion, clk pin to every flop and SRAM | <= 600 ps | 197.6 ps (bank alone) | 279.9 to 391.3 ps at SS, flat | 007 |
-| Clock skew | <= 100 ps | 29.6 ps | 61.5 ps at SS, flat | 007 |
-| SLVT share | <= 25% of cells | 1.1% | 5.6% | 003, 007 |
-| Starting utilization | 53% | 53.0% (55.9% routed) | banks at 53%, top 86.0% routed | 003 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps | >= 0 in func, shift, mbist | +92.2 ps | +25.0 ps | 010, 011 |
+| Hold at SS and FF, 8 ps | >= 0 in every mode | +12.3 ps (FF) | +17.5 ps (FF) | 010, 011 |
+| Flat timing through the partitions | >= 0 in every mode and corner | | setup +34.0 ps (SS), hold +5.6 ps (FF) | flat |
+| Clock insertion, clk pin to every flop and SRAM | <= 600 ps | 197.6 ps (bank alone) | 303.2 to 418.2 ps at SS, flat | 010, flat |
+| Clock skew | <= 100 ps | 29.6 ps | 63.1 ps at SS, flat | 010, flat |
+| SLVT share | <= 25% of cells | 0.5% | 3.6% | flow |
+| Starting utilization | 53% | 53.0% (55.9% routed) | banks at 53%, top 85.8% routed | 003, flow |
 | Channels between partitions | <= 12 um | | 11.66 um | 003 |
-| Port budgets | 450 / 550 / 4,500 ps | 600 ps outside (derived) | sign-off sdc check | 006, 007 |
-| Request throughput | >= 950 per 1,000 cycles | | 1,000 | 006 |
-| Partition latency, input register to BISnp | <= 10 cycles | 7 | | 006 |
-| Static IR drop at peak (2.4% at 1.25 x peak) | 0.6% bank, 1.8% top | 0.319% (47.2 mW) | 2.10% VDD, 1.95% VSS: open | 006, 007 |
-| Cells | bank 54,000, top 28,000 ceilings | 26,876 | 20,754 synthesized | 001, 007 |
-| DRC, LVS | no error beyond a stock block's | pass | LVS pass; DRC 1,913 markers of M4.W.3: open | 006, 007 |
-| Mutants | 26 of 30, 14 of 20 | 29, 14 | 26, 18 | 006 |
-| Sign-off verdict | SIGNOFF PASS | PASS (run 006) | FAIL, 24 passed: ir, drc, electrical, levels open | 006, 007 |
+| Port budgets | 450 / 550 / 4,500 ps | 600 ps outside (derived) | sign-off sdc and clocks checks | 010, 011 |
+| Request throughput | >= 950 per 1,000 cycles | | 1,000 | 011 |
+| Partition latency, input register to BISnp | <= 10 cycles | 7 | | 010 |
+| Static IR drop at peak (2.4% at 1.25 x peak) | 0.6% bank, 1.8% top | 0.319% (47.2 mW) | 1.13% VDD, 1.51% VSS (226 mW) | 010, 011 |
+| Cells | bank 54,000, top 28,000 ceilings | 26,876 | 20,842 synthesized | 010, 011 |
+| DRC, LVS | no error beyond a stock block's | pass | pass (203 of 1,015 windows) | 010, 011 |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.3%, 96.9% | 010, 011 |
+| Mutants | 26 of 30, 14 of 20 | 29, 14 | 26, 19 | 010, 011 |
+| Die area at RTL freeze | goal | 19,646 um2 | 100,806 um2 | 010, 011 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | 010, 011 |
 
+"flat" is `make flat-timing` on the routed netlists and parasitics of both levels (build/flat/summary.rpt);
+"flow" is the layout flow's final report (build/LEVEL/final_ss_summary.rpt).
 
 ## Build and test
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`scripts/ci_checks.sh`): sign-off of function at both levels, the flow through the bank's placement, equivalence, floorplan and early checks |
+| `make test` | the CI checks (`scripts/ci_checks.sh`): sign-off of function at both levels (lock, design, bench, coverage, mutants), the flow through the bank's placement, equivalence, floorplan and early checks |
 | `make` | synthesis and layout of both levels from the committed sources |
 | `make signoff` | both levels to GDS and a whole sign-off run of each, bank first |
 | `make model` | the protocol models (outside CI) |
 | `make tb-verilator`, `make tb-sim` | the twelve bench runs under both simulators |
-| `make check-reset-x`, `make check-scan-flush LEVEL=sf_bank` | the project's own four-state reset check and scan flush |
+| `make check-reset-x`, `make check-scan-flush LEVEL=sf_bank` (or `sf_slice`) | the project's own four-state reset check and scan flush; `NETLIST=` and `BANK_NETLIST=` take the routed netlists |
+| `make flat-timing` | the project's own flat timing of the slice through the banks, every mode at SS and FF |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
 run; CI starts with an empty one.
