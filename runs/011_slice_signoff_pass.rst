@@ -78,7 +78,29 @@ banks are timed through their own Liberty views, and flat timing through them pa
 flat-timing`` on this layout: setup +34.0 ps at SS, hold +5.6 ps at FF, insertion 303.2 to 418.2 ps,
 skew 63.1 ps).
 
-3 Weaknesses
+3 Project checks on this layout
+===============================
+
+Flat timing of the slice through the banks (``make flat-timing``, build/flat/summary.rpt) passed 24 of 24
+items on the layouts of commits c084bf7 and 8700eff:
+
+.. code-block:: text
+
+   mode   corner      setup_wns_ps      setup_tns_ps       hold_wns_ps       hold_tns_ps  insertion_min_ps  insertion_max_ps insertion_mean_ps           skew_ps
+   func   SS                  34.0               0.0              28.9               0.0             303.2             418.2             344.4              63.1
+   func   FF                 276.3               0.0               5.6               0.0             192.7             260.7             219.7              35.2
+   shift  SS                 646.7               0.0              28.9               0.0             303.2             418.2             344.4              63.1
+   shift  FF                 855.9               0.0               5.6               0.0             192.7             260.7             219.7              35.2
+   mbist  SS                  34.0               0.0              28.9               0.0             303.2             418.2             344.4              63.1
+   mbist  FF                 276.3               0.0               5.6               0.0             192.7             260.7             219.7              35.2
+   24 passed, 0 failed
+
+The scan flush (``make check-scan-flush LEVEL=sf_slice NETLIST=build/sf_slice/final.v
+BANK_NETLIST=build/sf_bank/final.v``) passed all 39 chains in 979 shift cycles on the same routed
+netlists, and its broken copy failed on chains 33 and 35 alone. The four-state reset check passed on the
+RTL (11 of 11 items) and on the routed netlists (10 of 10; the scan outputs are judged on the RTL only).
+
+4 Weaknesses
 ============
 
 The mutant check passes at its bar for all logic (26 of 30) with four survivors, and one more in control
