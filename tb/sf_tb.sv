@@ -1033,6 +1033,183 @@ module sf_tb;
     drain(4000, "collisions handover");
   endtask
 
+  // Set waiters at entries 8 to 19, every bank at once. Entries 0 to 7 hold
+  // the eight ways of one set while their BISnpCur waits, fillers take the
+  // entries up to the waiter, and a miss in the set parks as a set waiter.
+  // Once one holder retires, the waiter must take that holder's way at once:
+  // it waits for no other entry and keeps no way of its own.
+  localparam int WAITER_SET = 120;
+  localparam int FILLER_SET = 130;
+  localparam int FILLERS    = REQUEST_ENTRIES - 1;
+
+  // Fillers are owned by hosts 11 to 15, so that no port gets more of their
+  // BISnpCur than its credits and egress queue take while they wait
+  task automatic make_fillers(output line_t fillers [4][FILLERS]);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < FILLERS; index++) begin
+        fillers[bank][index] = make_line(bank, FILLER_SET + index, 64'h7100 + index);
+        send(RD_OWN, fillers[bank][index], 11 + index % 5);
+      end
+    end
+  endtask
+
+  task automatic hold_fillers(input bit hold);
+    for (int host = 11; host <= 15; host++)
+      hold_answers[host] = hold;
+  endtask
+
+  // Entry of the first BISnp logged for a line, from its BI tag
+  function automatic int logged_entry(input line_t line);
+    foreach (snoop_log[index])
+      if (snoop_log[index].line == line)
+        return int'(snoop_log[index].tag[9:4]);
+    return -1;
+  endfunction
+
+  task automatic set_waiter_rounds();
+    line_t  held    [4][8];
+    line_t  fillers [4][FILLERS];
+    line_t  waiter  [4];
+    int     freed;
+    bit     parked;
+    longint start_cycle;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 8; index++) begin
+        held[bank][index] = make_line(bank, WAITER_SET, 64'h7000 + index);
+        send(RD_OWN, held[bank][index], 1 + index);
+      end
+    end
+    make_fillers(fillers);
+    drain(4000, "collisions set waiter setup");
+
+    for (int round = 0; round < REQUEST_ENTRIES - 8; round++) begin
+      freed = 1 + round % 7;
+      snoop_log_clear();
+      for (int host = 1; host <= 8; host++)
+        hold_answers[host] = 1'b1;
+      hold_fillers(1'b1);
+      for (int index = 0; index < 8; index++)
+        for (int bank = 0; bank < 4; bank++)
+          send(RD_CUR, held[bank][index], 0);
+      for (int index = 0; index < round; index++)
+        for (int bank = 0; bank < 4; bank++)
+          send(RD_CUR, fillers[bank][index], 0);
+      for (int bank = 0; bank < 4; bank++) begin
+        waiter[bank] = make_line(bank, WAITER_SET, 64'h7200 + round);
+        send(RD_SHARED, waiter[bank], 10);
+      end
+      wait_accepted(2000);
+      wait_cycles(150);
+
+      // Entries as planned, and every waiter parked
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int index = 0; index < 8; index++)
+          check(logged_entry(held[bank][index]) == index,
+                $sformatf("collisions: bank %0d holder %0d in entry %0d, expected %0d (set waiter round %0d)",
+                          bank, index, logged_entry(held[bank][index]), index, round));
+        check(line_order.exists(waiter[bank]), $sformatf("collisions: bank %0d set waiter done while every way was held (round %0d)", bank, round));
+      end
+
+      hold_answers[1 + freed] = 1'b0;
+      start_cycle = cycle;
+      parked      = 1'b1;
+      while (parked && cycle - start_cycle < 400) begin
+        @(posedge clk);
+        parked = 1'b0;
+        for (int bank = 0; bank < 4; bank++)
+          parked |= line_order.exists(waiter[bank]);
+      end
+
+      // The victim's BISnpInv can follow the waiter's release
+      wait_cycles(100);
+      for (int bank = 0; bank < 4; bank++) begin
+        check(!line_order.exists(waiter[bank]),
+              $sformatf("collisions: bank %0d set waiter in entry %0d still parked 400 cycles after the holder of entry %0d retired",
+                        bank, 8 + round, freed));
+        check(logged_ports(held[bank][freed], BISNP_INV) == 16'(1) << (1 + freed),
+              $sformatf("collisions: bank %0d set waiter evicted %04h of the freed way's line, expected %04h (round %0d)",
+                        bank, logged_ports(held[bank][freed], BISNP_INV), 16'(1) << (1 + freed), round));
+      end
+      for (int host = 1; host <= 8; host++)
+        hold_answers[host] = 1'b0;
+      hold_fillers(1'b0);
+      settle(4000, "collisions set waiter");
+
+      // The waiter's line takes the freed holder's place and owner
+      for (int bank = 0; bank < 4; bank++) begin
+        held[bank][freed] = waiter[bank];
+        send(RD_OWN, waiter[bank], 1 + freed);
+      end
+      settle(2000, "collisions set waiter owner");
+    end
+    log_snoops = 1'b0;
+    drain(4000, "collisions set waiters");
+  endtask
+
+  // A line waiter behind an INVALIDATE finds its line gone, so its replay is
+  // a miss in a set that is full but for the way the line used. The waiter
+  // must take that way and evict nothing. The INVALIDATE is placed at each of
+  // entries 0 to 18 in turn.
+  localparam int DROPPED_SET = 124;
+
+  task automatic dropped_line_rounds();
+    line_t  dropped [4];
+    line_t  others  [4][7];
+    line_t  fillers [4][FILLERS];
+
+    for (int bank = 0; bank < 4; bank++) begin
+      dropped[bank] = make_line(bank, DROPPED_SET, 64'h7300);
+      send(RD_SHARED, dropped[bank], 3);
+      send(RD_SHARED, dropped[bank], 4);
+      for (int index = 0; index < 7; index++) begin
+        others[bank][index] = make_line(bank, DROPPED_SET, 64'h7310 + index);
+        send(RD_SHARED, others[bank][index], 5);
+        send(RD_SHARED, others[bank][index], 6);
+      end
+    end
+    make_fillers(fillers);
+    drain(4000, "collisions dropped line setup");
+
+    for (int first = 0; first < REQUEST_ENTRIES - 1; first++) begin
+      snoop_log_clear();
+      hold_answers[3] = 1'b1;
+      hold_fillers(1'b1);
+      for (int index = 0; index < first; index++)
+        for (int bank = 0; bank < 4; bank++)
+          send(RD_CUR, fillers[bank][index], 0);
+      for (int bank = 0; bank < 4; bank++) begin
+        send(INVALIDATE, dropped[bank], 4);
+        send(RD_SHARED, dropped[bank], 4);
+      end
+      wait_accepted(2000);
+      wait_cycles(100);
+      for (int bank = 0; bank < 4; bank++)
+        check(logged_entry(dropped[bank]) == first,
+              $sformatf("collisions: bank %0d INVALIDATE in entry %0d, expected %0d", bank, logged_entry(dropped[bank]), first));
+
+      hold_answers[3] = 1'b0;
+      wait_cycles(300);
+      for (int bank = 0; bank < 4; bank++) begin
+        check(!line_order.exists(dropped[bank]),
+              $sformatf("collisions: bank %0d waiter behind the INVALIDATE in entry %0d not done", bank, first));
+        for (int index = 0; index < 7; index++)
+          check(logged_ports(others[bank][index], BISNP_INV) == '0,
+                $sformatf("collisions: bank %0d evicted %012h although the invalidated line's way was free (INVALIDATE in entry %0d)",
+                          bank, others[bank][index], first));
+      end
+      hold_fillers(1'b0);
+      settle(2000, "collisions dropped line");
+
+      // Host 3 shares the line again for the next round
+      for (int bank = 0; bank < 4; bank++)
+        send(RD_SHARED, dropped[bank], 3);
+      settle(2000, "collisions dropped line sharer");
+    end
+    log_snoops = 1'b0;
+    drain(4000, "collisions dropped lines");
+  endtask
+
   task automatic test_collisions();
     line_t       lines [$];
     line_t       set_lines [$];
@@ -1156,6 +1333,8 @@ module sf_tb;
     drain(20000, "collisions starvation");
     held_line_rounds();
     handover_rounds();
+    set_waiter_rounds();
+    dropped_line_rounds();
     check_counters("collisions");
     check_idle("collisions");
   endtask
@@ -1246,6 +1425,66 @@ module sf_tb;
     end
   endtask
 
+  // BISnp age order up to the victim entries. Host 11 keeps its credits
+  // until its egress queue is full, so the messages of bank 0 wait in the
+  // tracker: nineteen requests in entries 0 to 18, then a miss in entry 19
+  // whose victim takes entry 20. They must reach host 11 oldest first.
+  localparam int ORDER_SET = 100;
+
+  task automatic message_order_round();
+    line_t blocking [$];
+    line_t ordered  [$];
+    line_t full_set [8];
+    line_t expected;
+    int    position;
+
+    for (int index = 0; index < 42; index++)
+      blocking.push_back(make_line(1 + index % 3, 60 + index / 3, 64'h8000 + index));
+    for (int index = 0; index < REQUEST_ENTRIES - 1; index++)
+      ordered.push_back(make_line(0, 60 + index, 64'h8100 + index));
+    for (int way = 0; way < 8; way++)
+      full_set[way] = make_line(0, ORDER_SET, 64'h8200 + way);
+    foreach (blocking[index])
+      send(RD_SHARED, blocking[index], 11);
+    foreach (ordered[index])
+      send(RD_SHARED, ordered[index], 11);
+    send(RD_SHARED, full_set[0], 11);
+    for (int way = 1; way < 8; way++) begin
+      send(RD_SHARED, full_set[way], 5);
+      send(RD_SHARED, full_set[way], 6);
+    end
+    drain(4000, "backpressure message order setup");
+
+    snoop_log_clear();
+    hold_credits[11] = 1'b1;
+    foreach (blocking[index])
+      send(RD_OWN, blocking[index], 0);
+    wait_accepted(2000);
+    wait_cycles(200);
+    foreach (ordered[index])
+      send(RD_OWN, ordered[index], 0);
+    send(RD_SHARED, make_line(0, ORDER_SET, 64'h8300), 0);
+    wait_accepted(2000);
+    wait_cycles(200);
+    hold_credits[11] = 1'b0;
+    drain(8000, "backpressure message order");
+
+    position = 0;
+    foreach (snoop_log[index]) begin
+      if (snoop_log[index].port == 11 && line_bank(snoop_log[index].line) == 0) begin
+        expected = position < ordered.size() ? ordered[position] : full_set[0];
+        check(snoop_log[index].line == expected,
+              $sformatf("backpressure: BISnp %0d of bank 0 to host 11 is for %012h (entry %0d), expected %012h",
+                        position, snoop_log[index].line, snoop_log[index].tag[9:4], expected));
+        position++;
+      end
+    end
+    check(position == ordered.size() + 1, $sformatf("backpressure: %0d BISnps of bank 0 reached host 11, expected %0d", position, ordered.size() + 1));
+    check(logged_entry(full_set[0]) == TRACKER_DEPTH - 2,
+          $sformatf("backpressure: victim in entry %0d, expected %0d", logged_entry(full_set[0]), TRACKER_DEPTH - 2));
+    log_snoops = 1'b0;
+  endtask
+
   task automatic test_backpressure();
     line_t  shared_lines [$];
     line_t  free_lines   [$];
@@ -1254,6 +1493,7 @@ module sf_tb;
     longint start_cycle;
 
     age_order_rounds();
+    message_order_round();
 
     for (int index = 0; index < 40; index++)
       shared_lines.push_back(any_line(index % 4, 10 + index, 800 + index));
