@@ -315,6 +315,10 @@ Bits    Field        Meaning
 [8]     idle         all banks idle and all egress queues empty
 ======  ===========  ===========================================================================
 
+The idle bit does not cover the request router. A request accepted on ``req_in`` passes the router's
+skid buffer and bank register before its bank counts it, and idle can read 1 while it is there, so
+software must not read idle as proof that no request is inside the slice.
+
 7 Memory BIST
 =============
 

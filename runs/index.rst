@@ -22,4 +22,6 @@ Run  Commit   Level     Stage        WNS     TNS  Hold    Overflow    DRC       
 009  fd000c0  sf_slice  sign-off     +12.8   0    +21.3   0           1,829      4,819     FAIL: ir 2.50% with banks, drc M4.W.3
 010  8700eff  sf_bank   sign-off     +92.2   0    +12.3   0           0 (pass)   4,867     SIGNOFF PASS, one-track SRAM via pads
 011  c084bf7  sf_slice  sign-off     +25.0   0    +17.5   0           0 (pass)   4,974     SIGNOFF PASS, IR 1.51%, 5 surviving mutants
+012  e999563  sf_bank   sign-off     +92.2   0    +12.3   0           0 (pass)   4,867     SIGNOFF PASS, new bench: mutants 29, 18
+013  e999563  sf_slice  sign-off     +25.0   0    +17.5   0           0 (pass)   4,974     SIGNOFF PASS, new bench: mutants 27, 19
 ===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================
