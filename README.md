@@ -34,8 +34,9 @@ table; runs/ holds their records.
   all twelve runs passed), and one, the input queue's part in the idle flag, shows for at most two
   cycles and has no test; the records give the reasons. The idle bit does not cover the request router,
   so it can read 1 while an accepted request is still in the router's two registers (Haskovo-SF
-  Interface Specification, section 6.3). The slice's deck ran on 203 of its 1,015 windows of 10 um, as sign-off samples a die of
-  this size; `--seed` draws others. SRAM timing and power rest on typical-only views.
+  Interface Specification, section 6.3). The slice's deck ran on 203 of its 1,015 windows of 10 um, as
+  sign-off samples a die of this size; `--seed` draws others. SRAM timing and power rest on
+  typical-only views.
 
 ## Targets and results
 
