@@ -495,8 +495,8 @@ the last change of all added assertions only, leaving both netlists unchanged. A
   sign-off run has judged each (runs/);
 * the sign-off coverage check passes at both levels: all bench runs together reach 90% of the RTL's lines
   and of its branches (runs 009 and 010);
-* the outlines that 53% utilization gives are recorded, and held as goals on ``die_area_um2`` in the
-  project's sign-off configurations, since the locked limits carry no area goal:
+* the outlines that 53% utilization gives are recorded, and the limits hold them as goals on
+  ``die_area_um2``:
 
   =========  ========================  ============
   Level      Die (um)                  Area (um2)

@@ -53,17 +53,6 @@ name  = "fakeregfile_128x64"
 model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
 # -----------------------------------------------------------------------------
-# Outline at RTL freeze
-# -----------------------------------------------------------------------------
-
-# The die that 53% utilization gives the frozen netlist (Haskovo-SF
-# Floorplan, 1.1): 137.808 x 142.560 um. The locked limits carry no area
-# goal, so the project holds its outline here.
-[[goal]]
-figure = "die_area_um2"
-max    = 19646
-
-# -----------------------------------------------------------------------------
 # Test logic added in layout
 # -----------------------------------------------------------------------------
 

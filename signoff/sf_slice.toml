@@ -146,18 +146,6 @@ from   = ["u_ctrl.u_tap_link.result_shadow"]
 reason = "MBIST result mailbox for the TAP: held while its phase bit is stable, and copied only after the synchronized phase changes"
 
 # -----------------------------------------------------------------------------
-# Outline at RTL freeze
-# -----------------------------------------------------------------------------
-
-# The die that the floorplan builds around four banks at 53% utilization,
-# the spine and the strips, frozen with the RTL (Haskovo-SF Floorplan, 2.1):
-# 289.872 x 347.760 um. The locked limits carry no area goal, so the
-# project holds its outline here.
-[[goal]]
-figure = "die_area_um2"
-max    = 100806
-
-# -----------------------------------------------------------------------------
 # Test logic added in layout
 # -----------------------------------------------------------------------------
 

@@ -27,8 +27,8 @@ table; runs/ holds their records.
   every mode and corner, with insertion and skew within their limits; the scan flush passes all 39
   chains and the four-state reset check passes on the routed netlists.
 - RTL freeze: declared at commit 2a8d7e8. CI runs coverage at both levels from then on, and the die
-  outlines at 53% utilization are held as goals on `die_area_um2` (19,646 and 100,806 um2) in the
-  project's sign-off configurations, since the locked limits carry no area goal.
+  outlines at 53% utilization are goals on `die_area_um2` (19,646 and 100,806 um2) in the locked
+  limits.
 - Open weaknesses: seven mutants survive, three of 30 and one of 20 at the top (run 013), one of 30 and
   two of 20 in the bank (run 012). Six change nothing at the slice's ports (each was applied by hand and
   all twelve runs passed), and one, the input queue's part in the idle flag, shows for at most two
