@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk : four-state reset check and scan flush simulation
+# checks.mk : reset check, scan flush and bench runs on netlists
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile, or run alone with make -f tests/checks.mk
@@ -86,3 +86,56 @@ check-scan-flush-fails: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BANK_INPUTS)
 	@test "$$(grep -c '^FAIL chain' $(CHECKS_DIR)/scan_flush/$(LEVEL)_broken.log)" -eq 2 || \
 	  { echo "chains other than $(BROKEN_CHAIN) and $(SHORT_CHAIN) failed"; exit 1; }
 	@echo "check-scan-flush-fails: the broken chains fail as they must"
+
+# -----------------------------------------------------------------------------
+# Bench runs on the routed netlists
+# -----------------------------------------------------------------------------
+
+ifndef TB_FILES
+include tb/tb.mk
+endif
+
+# The routed slice with the routed bank in all four places. The netlists are
+# no prerequisites, so that these targets never start a layout stage; the
+# script fails on a missing one.
+BENCH_NETLIST      := $(or $(NETLIST),$(BUILD)/sf_slice/final.v)
+BENCH_BANK_NETLIST := $(or $(BANK_NETLIST),$(BUILD)/sf_bank/final.v)
+BENCH_DIR          := $(CHECKS_DIR)/netlist_bench
+BENCH_RUNS         ?= test=mbist test=tap test=flows
+BENCH_JOBS         ?= 3
+BENCH_TIME_LIMIT   ?= 900
+
+# The bench, its models and the design package. The netlists take the kit's
+# clock gate model through the cell wrappers, not the bench's own.
+BENCH_FILES := rtl/sf_pkg.sv $(filter-out $(TB_RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv,$(TB_FILES))
+
+NETLIST_BENCH = python3 scripts/netlist_bench.py --simulate '$(CHECK_SIMULATE)' \
+  --cell-models $(CELL_MODELS) --bench-files $(BENCH_FILES) --period-ns $(TB_PERIOD_NS) \
+  --jobs $(BENCH_JOBS) --time-limit $(BENCH_TIME_LIMIT) --bank-netlist $(BENCH_BANK_NETLIST)
+
+.PHONY: check-netlist-bench check-netlist-bench-fails
+
+check-netlist-bench:
+	$(NETLIST_BENCH) --netlist $(BENCH_NETLIST) --runs $(BENCH_RUNS) --out $(BENCH_DIR)/routed
+
+# A copy of the slice whose egress SRAM 0 never records a fail and whose TAP
+# shift register loads 0 into bit 18, so IDCODE reads 0000_6001. test=mbist
+# must fail on BIST_FAIL_EGRESS and test=tap on IDCODE.
+BENCH_DEFECTS := tests/cases/netlist_bench_defects.sed
+BENCH_BROKEN  := $(BENCH_DIR)/sf_slice_defects.v
+
+check-netlist-bench-fails:
+	@mkdir -p $(BENCH_DIR)
+	sed -f $(BENCH_DEFECTS) $(BENCH_NETLIST) > $(BENCH_BROKEN)
+	@test "$$(diff $(BENCH_NETLIST) $(BENCH_BROKEN) | grep -c '^>')" -eq 2 || \
+	  { echo "the defects did not go into exactly two lines of $(BENCH_NETLIST)"; exit 1; }
+	! $(NETLIST_BENCH) --netlist $(BENCH_BROKEN) --runs test=mbist test=tap \
+	  --out $(BENCH_DIR)/defects > $(BENCH_DIR)/defects.log 2>&1
+	@cat $(BENCH_DIR)/defects.log
+	@grep -q '^FAIL  test=mbist ' $(BENCH_DIR)/defects.log && grep -q '^FAIL  test=tap ' $(BENCH_DIR)/defects.log || \
+	  { echo "a broken netlist passed"; exit 1; }
+	@grep -q '^ERROR.*BIST_FAIL_EGRESS' $(BENCH_DIR)/defects/test=mbist.log || \
+	  { echo "test=mbist did not fail on BIST_FAIL_EGRESS"; exit 1; }
+	@grep -q '^ERROR.*IDCODE' $(BENCH_DIR)/defects/test=tap.log || \
+	  { echo "test=tap did not fail on IDCODE"; exit 1; }
+	@echo "check-netlist-bench-fails: both runs fail on the planted defects as they must"
