@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/flat.mk
+include flow/handoff.mk
 include tb/tb.mk
 include model/murphi/model.mk
 include tests/checks.mk
@@ -24,7 +25,7 @@ include tests/checks.mk
 # Main targets
 # -----------------------------------------------------------------------------
 
-.PHONY: all test ci signoff lock-check early clean
+.PHONY: all test ci signoff handoff lock-check early clean
 
 all: route-sf_bank route-sf_slice
 
@@ -50,6 +51,12 @@ signoff: all
 early: place-sf_bank synth-sf_slice
 	signoff run signoff/sf_bank.toml  --early $(BUILD)/sf_bank/place.def --out $(SIGNOFF_OUT)/sf_bank.early
 	signoff run signoff/sf_slice.toml --early $(BUILD)/sf_slice/synth.v  --out $(SIGNOFF_OUT)/sf_slice.early
+
+# Hand-off views of both levels, from the routed levels and the last
+# sign-off run of each
+handoff: route-sf_bank route-sf_slice $(HANDOFF_DIR)/manifest.txt
+	@grep -h '^PASS' $(call HANDOFF_RECORDS,pin_check.txt)
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/manifest.txt"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,340 @@
+# -----------------------------------------------------------------------------
+# handoff.mk : hand-off views of both levels
+# -----------------------------------------------------------------------------
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_MODES   := func shift mbist
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_RAILS   := VDD VSS
+
+ROLE_SS := slow
+ROLE_TT := typical
+ROLE_FF := fast
+
+# VDD at SS, the corner of sign-off's drop analysis
+IR_SUPPLY_V           := 0.63
+IR_MAP_WIDTH_sf_bank  := 600
+IR_MAP_WIDTH_sf_slice := 800
+
+# Where 'make signoff' leaves its runs
+SIGNOFF_RUNS := $(BUILD)/signoff
+
+# The sign-off helper that both levels' SDC source for the port budgets
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+CHECK_PINS := python3 scripts/check_pins.py
+HANDOFF    := python3 scripts/handoff.py
+
+# -----------------------------------------------------------------------------
+# Slice views
+# -----------------------------------------------------------------------------
+
+# Written as the bank's are, one corner a session, each reading the bank's
+# view of its own corner. The sessions follow one another, so that they
+# never hold more than THREADS threads between them.
+SLICE_VIEWS := $(BUILD)/sf_slice/sf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),\
+  $(BUILD)/sf_slice/sf_slice_$(ROLE_$(corner)).lib)
+SLICE_ABSTRACT_INPUTS := $(COMMON_TCL) flow/sf_slice/settings.tcl flow/sf_slice/abstract.tcl \
+  $(BUILD)/sf_slice/final.sha constraints/sf_slice.sdc constraints/sf_slice.func.sdc $(BANK_VIEWS)
+
+$(BUILD)/sf_slice/abstract.sha: $(SLICE_ABSTRACT_INPUTS) layout-force
+	@$(call stamp,$(SLICE_ABSTRACT_INPUTS))
+
+# $(call slice_view,CORNER)
+slice_view = rm -f $(BUILD)/sf_slice/sf_slice_$(ROLE_$(1)).lib && \
+  $(call layout_run,sf_slice,abstract,abstract_$(ROLE_$(1)),SDC_FILE=constraints/sf_slice.func.sdc \
+  CORNER=$(1) ROLE=$(ROLE_$(1)) BANK_LIB=$(BUILD)/sf_bank/sf_bank_$(ROLE_$(1)).lib)
+
+$(BUILD)/sf_slice/sf_slice.lef $(BUILD)/sf_slice/sf_slice_slow.lib &: $(BUILD)/sf_slice/abstract.sha \
+  | $(BUILD)/sf_slice/final.spef $(BANK_VIEWS)
+	rm -f $(BUILD)/sf_slice/sf_slice.lef
+	$(call slice_view,SS)
+
+$(BUILD)/sf_slice/sf_slice_typical.lib: $(BUILD)/sf_slice/abstract.sha \
+  | $(BUILD)/sf_slice/final.spef $(BANK_VIEWS) $(BUILD)/sf_slice/sf_slice_slow.lib
+	$(call slice_view,TT)
+
+$(BUILD)/sf_slice/sf_slice_fast.lib: $(BUILD)/sf_slice/abstract.sha \
+  | $(BUILD)/sf_slice/final.spef $(BANK_VIEWS) $(BUILD)/sf_slice/sf_slice_typical.lib
+	$(call slice_view,FF)
+
+.PHONY: abstract-sf_slice
+abstract-sf_slice: $(SLICE_VIEWS)
+
+# -----------------------------------------------------------------------------
+# LVS netlists
+# -----------------------------------------------------------------------------
+
+# $(call lvs_netlist,LEVEL)
+define lvs_netlist
+LVS_INPUTS_$(1) := flow/common/setup.tcl flow/common/handoff.tcl $(BUILD)/$(1)/final.sha
+
+$(BUILD)/$(1)/lvs.sha: $$(LVS_INPUTS_$(1)) layout-force
+	@$$(call stamp,$$(LVS_INPUTS_$(1)))
+
+$(BUILD)/$(1)/final_lvs.v: $(BUILD)/$(1)/lvs.sha | $(BUILD)/$(1)/final.odb
+	rm -f $$@
+	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) NETLIST_FILE=$$@ $(LAYOUT_RUN) flow/common/handoff.tcl \
+	  > $(BUILD)/$(1)/lvs_netlist.log 2>&1 || { tail -30 $(BUILD)/$(1)/lvs_netlist.log; rm -f $$@; exit 1; }
+
+.PHONY: lvs-netlist-$(1)
+lvs-netlist-$(1): $(BUILD)/$(1)/final_lvs.v
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call lvs_netlist,$(level))))
+
+# -----------------------------------------------------------------------------
+# Sign-off run
+# -----------------------------------------------------------------------------
+
+# Parasitics, timing reports and drop maps come from the last whole
+# sign-off run of each level, which 'make signoff' makes and the hand-off
+# never starts.
+$(SIGNOFF_RUNS)/%:
+	@echo "handoff: $@ is missing. The hand-off takes the parasitics and reports of a whole sign-off run of" \
+	  "each level: run 'make signoff' first." >&2
+	@exit 1
+
+# The run must have passed on the files that are handed off now. Every
+# input that the run lists is compared, on each call.
+# $(call signoff_record,LEVEL)
+define signoff_record
+$(HANDOFF_DIR)/$(1)/reports/signoff_run.txt: $(SIGNOFF_RUNS)/$(1)/report.json FORCE \
+  | $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(if $(filter sf_slice,$(1)),$(BANK_VIEWS))
+	@mkdir -p $$(@D)
+	$(HANDOFF) run --report $(SIGNOFF_RUNS)/$(1)/report.json --build $(BUILD) --out $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_record,$(level))))
+
+# -----------------------------------------------------------------------------
+# Copies
+# -----------------------------------------------------------------------------
+
+# Each file of the hand-off, with the make target that made it and its
+# source, for the manifest
+HANDOFF_FILES   :=
+HANDOFF_ENTRIES :=
+
+# $(call handoff_copy,DESTINATION,SOURCE,TARGET,AFTER)
+define handoff_copy
+HANDOFF_FILES   += $(1)
+HANDOFF_ENTRIES += $(1)|$(3)|$(2)
+
+$(1): $(2) | $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# $(call handoff_level,LEVEL)
+define handoff_level
+$(eval level_dir := $(HANDOFF_DIR)/$(1))
+$(eval after_run := $(level_dir)/reports/signoff_run.txt)
+
+$(call handoff_copy,$(level_dir)/gds/$(1).gds,$(BUILD)/$(1)/final.gds,gds-$(1))
+$(call handoff_copy,$(level_dir)/lef/$(1).lef,$(BUILD)/$(1)/$(1).lef,abstract-$(1))
+$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_copy,$(level_dir)/lib/$(1)_$(corner).lib,$(BUILD)/$(1)/$(1)_$(ROLE_$(corner)).lib,abstract-$(1)))
+$(call handoff_copy,$(level_dir)/netlist/$(1).v,$(BUILD)/$(1)/final.v,final-$(1))
+$(call handoff_copy,$(level_dir)/netlist/$(1)_lvs.v,$(BUILD)/$(1)/final_lvs.v,lvs-netlist-$(1))
+$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_copy,$(level_dir)/spef/$(1)_$(corner).spef,$(SIGNOFF_RUNS)/$(1)/parasitics/$(corner).spef,signoff,$(after_run)))
+$(foreach file,constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc),
+$(call handoff_copy,$(level_dir)/sdc/$(notdir $(file)),$(file),source))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold,
+$(call handoff_copy,$(level_dir)/reports/timing/$(mode)_$(corner)_$(check).rpt,$(SIGNOFF_RUNS)/$(1)/timing/$(mode)/$(corner)/$(check).rpt,signoff,$(after_run)))))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+# $(call handoff_reports,LEVEL)
+define handoff_reports
+$(eval level_dir := $(HANDOFF_DIR)/$(1))
+$(eval level_report := $(SIGNOFF_RUNS)/$(1)/report.json)
+HANDOFF_FILES   += $(level_dir)/reports/signoff_run.txt
+HANDOFF_ENTRIES += $(level_dir)/reports/signoff_run.txt|handoff|$(level_report)
+HANDOFF_FILES   += $(level_dir)/reports/timing_summary.txt
+HANDOFF_ENTRIES += $(level_dir)/reports/timing_summary.txt|handoff|$(level_report)
+HANDOFF_FILES   += $(level_dir)/reports/ir_summary.txt
+HANDOFF_ENTRIES += $(level_dir)/reports/ir_summary.txt|handoff|$(level_report)
+HANDOFF_FILES   += $(level_dir)/reports/pin_check.txt
+HANDOFF_ENTRIES += $(level_dir)/reports/pin_check.txt|handoff|$(level_dir)
+HANDOFF_FILES   += $(level_dir)/reports/sdc_sources.txt
+HANDOFF_ENTRIES += $(level_dir)/reports/sdc_sources.txt|handoff|$(level_dir)/sdc
+HANDOFF_FILES   += $(level_dir)/reports/gds_cells.txt
+HANDOFF_ENTRIES += $(level_dir)/reports/gds_cells.txt|handoff|$(level_dir)/gds/$(1).gds
+
+$(level_dir)/reports/timing_summary.txt: $(level_report) | $(level_dir)/reports/signoff_run.txt
+	$(HANDOFF) timing --report $(level_report) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $$@
+
+$(level_dir)/reports/ir_summary.txt: $(level_report) | $(level_dir)/reports/signoff_run.txt
+	$(HANDOFF) ir --report $(level_report) --rails $(HANDOFF_RAILS) --out $$@
+
+$(foreach rail,$(HANDOFF_RAILS),
+HANDOFF_FILES   += $(level_dir)/reports/ir/$(1)_ir_$(rail).png
+HANDOFF_ENTRIES += $(level_dir)/reports/ir/$(1)_ir_$(rail).png|handoff|$(SIGNOFF_RUNS)/$(1)/ir/$(rail).voltage.csv
+
+$(level_dir)/reports/ir/$(1)_ir_$(rail).png: $(SIGNOFF_RUNS)/$(1)/ir/$(rail).voltage.csv scripts/ir_map.py \
+  | $(level_dir)/reports/signoff_run.txt
+	@mkdir -p $$(@D)
+	python3 scripts/ir_map.py --level $(1) --rail $(rail) --supply $(IR_SUPPLY_V) \
+	  --width $(IR_MAP_WIDTH_$(1)) --csv $$< --out $$@
+)
+
+# LEF pins against every Liberty and both netlists, on the copies
+$(level_dir)/reports/pin_check.txt: scripts/check_pins.py $(level_dir)/lef/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level_dir)/lib/$(1)_$(corner).lib) \
+  $(level_dir)/netlist/$(1).v $(level_dir)/netlist/$(1)_lvs.v
+	$(CHECK_PINS) --cell $(1) --lef $(level_dir)/lef/$(1).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(level_dir)/lib/$(1)_$(corner).lib) \
+	  --netlist $(level_dir)/netlist/$(1).v --power-netlist $(level_dir)/netlist/$(1)_lvs.v > $$@.new || \
+	  { cat $$@.new; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+	@cat $$@
+
+$(level_dir)/reports/sdc_sources.txt: scripts/handoff.py \
+  $(level_dir)/sdc/$(1).sdc $(foreach mode,$(HANDOFF_MODES),$(level_dir)/sdc/$(1).$(mode).sdc)
+	$(HANDOFF) sdc --files $$(filter %.sdc,$$^) --outside $(SDC_HELPER) --out $$@
+
+$(level_dir)/reports/gds_cells.txt: scripts/handoff.py $(level_dir)/gds/$(1).gds
+	$(PYTHON_EXE) scripts/handoff.py gds --gds $(level_dir)/gds/$(1).gds --top $(1) \
+	  --allow-empty $(EMPTY_CELLS) --out $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_reports,$(level))))
+
+# -----------------------------------------------------------------------------
+# Manifest
+# -----------------------------------------------------------------------------
+
+define HANDOFF_NOTES_HEAD
+Haskovo-SF hand-off of sf_bank and sf_slice
+
+Made by 'make handoff' from the routed databases that 'make' leaves (build/LEVEL/final.odb and the
+files written with it) and from the last whole sign-off run of each level (build/signoff/LEVEL).
+Parasitics, timing reports and drop maps are that run's, so the hand-off needs 'make signoff' on the
+same layout: it stops when a run is missing, did not pass, or read other files than those handed off.
+endef
+
+define HANDOFF_NOTES_VIEWS
+Views
+
+GDS: LEVEL.gds from the layout flow's stream. sf_slice.gds holds the slice, the banks' layout and the
+cells' layouts; sf_bank.gds is the bank alone. The kit's SRAMs fakeram_256x64 (in the bank) and
+fakeregfile_128x64 (in the slice) have no layout and stay empty cells, abstract by their kit LEF and
+Liberty (see GDS cells above).
+
+LEF: abstracts written from final.odb, with every layer in use blocked over the die.
+
+Liberty: LEVEL_SS.lib, LEVEL_TT.lib and LEVEL_FF.lib, one corner a session, from final.odb and the
+flow's own extraction (final.spef), without the input drivers. The library names keep the flow's
+roles (slow, typical, fast). The slice's views are written from its func constraints, with the banks
+timed by the bank's view of the same corner. The bank's views are those that the slice's layout and
+sign-off read, written from the flow's constraint set, which holds test_mode at 0 and leaves scan_en
+free. A timing model leaves out path exceptions given with -to or -through (in the slice, the bounds
+on its clock crossings), so a boundary path that one of them covers may be timed tighter in the views
+than in the slice.
+
+Netlists: LEVEL.v has neither supplies nor physical cells, for timing and simulation. LEVEL_lvs.v has
+VDD and VSS and every physical cell (taps and fillers; the flow places no decap cells). The slice's
+netlists instantiate sf_bank and the SRAMs as cells without a body.
+
+SPEF: LEVEL_SS.spef, LEVEL_TT.spef and LEVEL_FF.spef are the parasitics that sign-off timed, from its
+own extraction. That is a separate extraction from the flow's final.spef, from which the Liberty views
+were written, and the two differ in via resistance and wire capacitance. The kit has one set of
+extraction rules, so the three files hold the same parasitics.
+
+SDC: the mode files and the level's constraint file that they source, which in turn sources the
+sign-off helper (see SDC sources above). The helper is not handed off: a receiver must have it, or
+replace the reference pin of the port budgets.
+
+Reports: the sign-off run's worst slack of every check, mode and corner (timing_summary.txt), its
+five worst setup and hold paths of each path group (timing/), and the static drop of each rail with a
+map drawn from its voltage table (ir_summary.txt, ir/).
+endef
+
+HANDOFF_RECORDS = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/reports/$(1))
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff.py flow/handoff.mk
+	$(file >$@.head,$(HANDOFF_NOTES_HEAD))
+	$(file >$@.views,$(HANDOFF_NOTES_VIEWS))
+	$(file >$@.entries,$(HANDOFF_ENTRIES))
+	{ cat $@.head; \
+	  echo; echo "Sign-off runs"; sed 's/^/  /' $(call HANDOFF_RECORDS,signoff_run.txt); \
+	  echo; echo "Pin check"; sed 's/^/  /' $(call HANDOFF_RECORDS,pin_check.txt); \
+	  echo; echo "GDS cells"; sed 's/^/  /' $(call HANDOFF_RECORDS,gds_cells.txt); \
+	  echo; echo "SDC sources"; sed 's/^/  /' $(call HANDOFF_RECORDS,sdc_sources.txt); \
+	  echo; cat $@.views; echo; echo "Files"; } > $@.notes
+	$(HANDOFF) manifest --entries $@.entries --notes $@.notes --root $(HANDOFF_DIR) --out $@
+	rm -f $@.head $@.views $@.notes $@.entries
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: ir-pictures check-handoff-fails
+
+# The drop maps for the documents
+IR_PICTURES := $(foreach level,$(LEVELS),$(foreach rail,$(HANDOFF_RAILS),doc/images/$(level)_ir_$(rail).png))
+
+$(foreach level,$(LEVELS),$(foreach rail,$(HANDOFF_RAILS),$(eval \
+doc/images/$(level)_ir_$(rail).png: $(HANDOFF_DIR)/$(level)/reports/ir/$(level)_ir_$(rail).png ; cp $$< $$@)))
+
+ir-pictures: $(IR_PICTURES)
+
+# -----------------------------------------------------------------------------
+# The check seen to fail
+# -----------------------------------------------------------------------------
+
+# A toy block whose Liberty lacks pin b and has y as an input, and whose
+# netlist has a bus one bit too wide, must fail on exactly those three. An
+# empty view must stop the pin check and the manifest, and a sign-off run
+# that failed or read another file must stop the hand-off.
+HANDOFF_FAILS_DIR := $(BUILD)/handoff_fails
+BAD_CELL          := tests/cases/pins_bad_cell
+
+check-handoff-fails:
+	@rm -rf $(HANDOFF_FAILS_DIR)
+	@mkdir -p $(HANDOFF_FAILS_DIR)
+	! $(CHECK_PINS) --cell toy_cell --lef $(BAD_CELL).lef --liberty $(BAD_CELL).lib --netlist $(BAD_CELL).v \
+	  > $(HANDOFF_FAILS_DIR)/pins.log 2>&1
+	@cat $(HANDOFF_FAILS_DIR)/pins.log
+	@for fault in 'FAIL missing: b is in pins_bad_cell.lef but not in pins_bad_cell.lib' \
+	  'FAIL direction: y is output in pins_bad_cell.lef but input in pins_bad_cell.lib' \
+	  'FAIL missing: a[2] is in pins_bad_cell.v but not in pins_bad_cell.lef' \
+	  'FAIL toy_cell: 3 pin faults in 3 views'; do \
+	  grep -qxF "$$fault" $(HANDOFF_FAILS_DIR)/pins.log || { echo "not caught as expected: $$fault"; exit 1; }; \
+	done
+	: > $(HANDOFF_FAILS_DIR)/empty.lib
+	! $(CHECK_PINS) --cell toy_cell --lef $(BAD_CELL).lef --liberty $(HANDOFF_FAILS_DIR)/empty.lib \
+	  > $(HANDOFF_FAILS_DIR)/empty.log 2>&1
+	@cat $(HANDOFF_FAILS_DIR)/empty.log
+	@grep -qxF 'ERROR toy_cell: $(HANDOFF_FAILS_DIR)/empty.lib is empty' $(HANDOFF_FAILS_DIR)/empty.log || \
+	  { echo "the empty Liberty was not caught"; exit 1; }
+	@echo '$(HANDOFF_FAILS_DIR)/empty.lib|abstract-sf_slice|none' > $(HANDOFF_FAILS_DIR)/entries
+	@echo "notes" > $(HANDOFF_FAILS_DIR)/notes
+	! $(HANDOFF) manifest --entries $(HANDOFF_FAILS_DIR)/entries --notes $(HANDOFF_FAILS_DIR)/notes \
+	  --root $(HANDOFF_FAILS_DIR) --out $(HANDOFF_FAILS_DIR)/manifest.txt > $(HANDOFF_FAILS_DIR)/manifest.log 2>&1
+	@cat $(HANDOFF_FAILS_DIR)/manifest.log
+	@grep -qF 'FAIL empty: $(HANDOFF_FAILS_DIR)/empty.lib' $(HANDOFF_FAILS_DIR)/manifest.log || \
+	  { echo "the empty view was not caught by the manifest"; exit 1; }
+	@echo '{"version": "-", "name": "toy_cell", "verdict": "FAIL", "checks": {}, "inputs": {}}' \
+	  > $(HANDOFF_FAILS_DIR)/failed.json
+	! $(HANDOFF) run --report $(HANDOFF_FAILS_DIR)/failed.json --build $(BUILD) --out $(HANDOFF_FAILS_DIR)/failed.txt \
+	  > $(HANDOFF_FAILS_DIR)/failed.log 2>&1
+	@cat $(HANDOFF_FAILS_DIR)/failed.log
+	@grep -qF 'gives FAIL, not PASS' $(HANDOFF_FAILS_DIR)/failed.log || \
+	  { echo "the failed sign-off run was not caught"; exit 1; }
+	@echo '{"version": "-", "name": "toy_cell", "verdict": "PASS", "checks": {}, "inputs":' \
+	  '{"$(BAD_CELL).lef": "0000000000000000000000000000000000000000000000000000000000000000"}}' \
+	  > $(HANDOFF_FAILS_DIR)/stale.json
+	! $(HANDOFF) run --report $(HANDOFF_FAILS_DIR)/stale.json --build $(BUILD) --out $(HANDOFF_FAILS_DIR)/stale.txt \
+	  > $(HANDOFF_FAILS_DIR)/stale.log 2>&1
+	@cat $(HANDOFF_FAILS_DIR)/stale.log
+	@grep -qxF '  $(BAD_CELL).lef' $(HANDOFF_FAILS_DIR)/stale.log || \
+	  { echo "the sign-off run of another file was not caught"; exit 1; }
+	@echo "check-handoff-fails: the broken pins, the empty view and the wrong sign-off runs fail as they must"
