@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk : reset check, scan flush and bench runs on netlists
+# checks.mk : the project's own checks and their failing cases
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile, or run alone with make -f tests/checks.mk
@@ -139,3 +139,60 @@ check-netlist-bench-fails:
 	@grep -q '^ERROR.*IDCODE' $(BENCH_DIR)/defects/test=tap.log || \
 	  { echo "test=tap did not fail on IDCODE"; exit 1; }
 	@echo "check-netlist-bench-fails: both runs fail on the planted defects as they must"
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+
+# Read from the flow's final timing summary of each level at SS
+SLVT_SUMMARIES := $(BUILD)/sf_bank/final_ss_summary.rpt $(BUILD)/sf_slice/final_ss_summary.rpt
+CHECK_SLVT     := python3 scripts/check_slvt.py
+
+.PHONY: check-slvt check-slvt-fails
+
+check-slvt: $(SLVT_SUMMARIES)
+	$(CHECK_SLVT) $(SLVT_SUMMARIES)
+
+# A level just over the share and a level without its summary must both fail
+check-slvt-fails:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/no_summary.rpt
+	! $(CHECK_SLVT) tests/cases/slvt_over_summary.rpt $(CHECKS_DIR)/no_summary.rpt \
+	  > $(CHECKS_DIR)/slvt_fails.log 2>&1
+	@cat $(CHECKS_DIR)/slvt_fails.log
+	@grep -q '^FAIL tests/cases/slvt_over_summary.rpt: 25.4 % SLVT .*, over 25 %$$' $(CHECKS_DIR)/slvt_fails.log || \
+	  { echo "the SLVT share over the limit was not caught"; exit 1; }
+	@grep -q '^FAIL $(CHECKS_DIR)/no_summary.rpt: cannot read' $(CHECKS_DIR)/slvt_fails.log || \
+	  { echo "the missing summary was not caught"; exit 1; }
+	@echo "check-slvt-fails: the share over the limit and the missing summary fail as they must"
+
+# -----------------------------------------------------------------------------
+# Combined static drop
+# -----------------------------------------------------------------------------
+
+# The two levels' reports of one sign-off run
+IR_BANK_REPORT  ?= $(BUILD)/signoff/sf_bank/report.json
+IR_SLICE_REPORT ?= $(BUILD)/signoff/sf_slice/report.json
+IR_COMBINED     := python3 scripts/ir_combined.py
+
+.PHONY: check-ir-combined check-ir-combined-fails
+
+check-ir-combined:
+	$(IR_COMBINED) --bank $(IR_BANK_REPORT) --top $(IR_SLICE_REPORT)
+
+# A bank report without its VSS drop, and a top report over the limit on VDD
+# that names another bank GDS: each fault must fail on its own line
+check-ir-combined-fails:
+	@mkdir -p $(CHECKS_DIR)
+	! $(IR_COMBINED) --bank tests/cases/ir_bank_no_vss.json --top tests/cases/ir_slice_over.json \
+	  > $(CHECKS_DIR)/ir_combined_fails.log 2>&1
+	@cat $(CHECKS_DIR)/ir_combined_fails.log
+	@grep -q '^FAIL VDD .* = 3.125 %, over 3.0 %$$' $(CHECKS_DIR)/ir_combined_fails.log || \
+	  { echo "the VDD drop over the limit was not caught"; exit 1; }
+	@grep -q '^FAIL VSS .* 0 drop/VSS items' $(CHECKS_DIR)/ir_combined_fails.log || \
+	  { echo "the missing VSS drop was not caught"; exit 1; }
+	@grep -q '^FAIL layouts .* differs' $(CHECKS_DIR)/ir_combined_fails.log || \
+	  { echo "the other bank GDS was not caught"; exit 1; }
+	@grep -qx '0 passed, 3 failed' $(CHECKS_DIR)/ir_combined_fails.log || \
+	  { echo "the case did not run to its closing line"; exit 1; }
+	@echo "check-ir-combined-fails: the drop over the limit, the missing rail and the other GDS fail as they must"
