@@ -116,6 +116,11 @@ set_input_delay  {*}$core -min 0   $request_inputs
 set_output_delay {*}$core -max 450 $request_outputs
 set_output_delay {*}$core -min 0   $request_outputs
 
+# Drained flag on the east edge, a clk output held to the request budget
+set status_outputs [get_ports {idle}]
+set_output_delay {*}$core -max 450 $status_outputs
+set_output_delay {*}$core -min 0   $status_outputs
+
 # Host-port channels, north and south edges
 set host_inputs  [get_ports {bisnp_credit birsp_valid birsp_data}]
 set host_outputs [get_ports {bisnp_valid bisnp_data birsp_credit}]

@@ -133,3 +133,22 @@ C4     A request parked behind an entry in the   serious   The entry on the reti
 C5     A replay that compares lines parks        serious   Replays skip the line compare (DR-02).    pipeline model, test=collisions
        behind a younger request of its line.
 =====  ========================================  ========  ========================================  ================================
+
+5 After RTL freeze
+==================
+
+The fault below was found after the RTL freeze (Haskovo-SF Specification, section 12) and led to the
+one change made since.
+
+=====  ========================================  ========  ========================================  ================================
+ID     Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ================================
+RF-1   ``req_in_valid`` and ``req_in_ready``     serious   The router's transfer, skid buffer and    testbench: idle compared with the
+       high in cycle t, BIST_STATUS idle read              bank register join the idle flag, and     reference model in every cycle
+       in cycle t+1 reads 1. Idle also read 1              the bank register counts for one cycle
+       while the request sat in the router's               more, because the bank's flag shows its
+       skid buffer or bank register. Firmware              input register a cycle late. The flag
+       that polls idle before a clock stop or              is brought out as the port ``idle``.
+       a reset of the coherence domain can
+       then drop an accepted request.
+=====  ========================================  ========  ========================================  ================================

@@ -31,6 +31,7 @@ apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0]  in   pclk   APB request and 
 apb_pwdata[31:0]                                    in   pclk   write data
 apb_prdata[31:0], apb_pready, apb_pslverr           out  pclk   read data, completion, error
 irq                                                 out  pclk   interrupt, high active
+idle                                                out  clk    slice drained, registered (section 6.3)
 tck                                                 in          TAP clock
 trst_n                                              in          TAP reset, asynchronous, low active
 tms, tdi                                            in   tck    TAP mode select and data in
@@ -45,9 +46,10 @@ tdo                                                 out  tck    TAP data out, ch
 
 A transfer on ``req_in`` happens in a cycle in which ``req_in_valid`` and ``req_in_ready`` are both high.
 ``req_in_ready`` does not depend on ``req_in_valid`` in the same cycle. It is low while the clk domain is in
-reset, initializing or running MBIST. On ``req_out`` the slice holds ``req_out_valid`` and
-``req_out_data`` stable until ``req_out_ready`` is high. Every request leaves on ``req_out`` exactly once,
-bit for bit as it entered, unless ``rst_n`` intervenes.
+reset, initializing or running MBIST, apart from the first cycle of a run (section 5). On ``req_out`` the
+slice holds ``req_out_valid`` and ``req_out_data`` stable until ``req_out_ready`` is high. Every request
+leaves on ``req_out`` exactly once, bit for bit as it entered, unless ``rst_n`` intervenes. A request
+counts in the ``idle`` flag from its transfer on ``req_in`` (section 6.3).
 
 The switch must route to the slice only lines whose LA[1:0] is the slice's. The slice does not check
 LA[1:0], and it copies LA[1:0] of the request into the BI tag. Write-backs with data and BIConflict
@@ -237,8 +239,11 @@ Request and last BIRsp, same cycle      A request matching an entry whose last B
                                         parked, because the entry is live until it retires. It is woken at
                                         the retirement, never lost or released first.
 APB and TAP starts in one clk cycle     APB wins, TAP is refused (``tap_refused`` set).
-MBIST start near a req_in transfer      A run never starts with a request inside the slice. Either the start
-                                        is refused or ``req_in_ready`` is low before the transfer.
+MBIST start near a req_in transfer      A start accepted in the cycle of a transfer or in the cycle before
+                                        runs with that request held in the router's input registers, because
+                                        ``req_in_ready`` falls only in the cycle after the start. The request
+                                        enters its bank after the initialization that follows the run. A
+                                        later start is refused, because ``fresh`` is 0.
 Start while busy or not fresh           Refused, the requester's refused bit is set, a run continues.
 IRQ event and W1C in one pclk cycle     The event wins, the bit stays set.
 Several banks report a DED at once      Counted once per lookup. DED_LOCATION keeps one of them (free).
@@ -312,12 +317,46 @@ Bits    Field        Meaning
 [5]     fresh        no request accepted on ``req_in`` since ``rst_n`` was released
 [6]     apb_refused  the last APB start was refused
 [7]     tap_refused  the last TAP start was refused
-[8]     idle         all banks idle and all egress queues empty
+[8]     idle         the ``idle`` port, one clk cycle late (below)
 ======  ===========  ===========================================================================
 
-The idle bit does not cover the request router. A request accepted on ``req_in`` passes the router's
-skid buffer and bank register before its bank counts it, and idle can read 1 while it is there, so
-software must not read idle as proof that no request is inside the slice.
+The ``idle`` port is high when the slice holds no accepted request, none of its BISnps and no tracker
+entry that waits for a BIRsp. The switch's power controller reads it directly, and firmware reads it in
+BIST_STATUS, to see the slice drained before a clock stop or a reset of the coherence domain.
+
+A request is outstanding from the cycle of its transfer on ``req_in`` through the cycle of the last of
+its events, which are the following:
+
+* its transfer on ``req_out``,
+* each transfer on ``bisnp_valid`` of a BISnp that it caused, its own or its victim's,
+* each transfer on ``birsp_valid`` of a BIRsp that its tracker entry or its victim's entry awaited.
+
+The flag relies on the host rule of section 5, under which a BIRsp never comes before its BISnp. In the
+table below, cycle t holds a transfer on ``req_in``, and cycle E is the last cycle of a stretch in which
+some request is outstanding, so that none is outstanding in cycle E+1.
+
+==============  ========================================================================================
+Case            ``idle``
+==============  ========================================================================================
+Transfer        0 in cycle t+1.
+Outstanding     0 in every cycle that follows a cycle in which a request is outstanding.
+Drained         1 in cycle E+D at the latest, with D = 27 (Haskovo-SF Specification, section 3.5), if no
+                transfer on ``req_in`` takes place in cycles E+1 to E+D-1. It then stays 1 until the
+                cycle after the next transfer. The rise comes in cycle E+7 exactly when no two tracker
+                entries of one bank end in the same cycle. A request's entry ends with its transfer on
+                ``req_out``, and a victim's entry with the last BIRsp that it awaited.
+``rst_n``       0 from the first rising edge of ``clk`` at which ``rst_n`` is low. After ``rst_n`` is
+                released it rises at the sixth rising edge of ``clk``.
+MBIST run       Not changed by a run. A run starts only while ``fresh`` is 1, so ``idle`` stays 1
+                through it, unless a request was transferred in the cycle in which the start was
+                accepted or in the cycle after (section 5). That request waits at the input until
+                ``core_ready`` returns after the run, and ``idle`` is 0 until it has completed.
+``core_ready``  Not used by the flag. While ``core_ready`` is low no request enters, and ``idle`` is 1
+                unless a request waits at the input as in the MBIST case.
+BIST_STATUS     Bit 8 is ``idle`` delayed by one clk cycle. The clk side answers a read with the
+                register value of one clk cycle (the cycle at whose end the answer is registered), and
+                bit 8 is the value that ``idle`` had in the cycle before it.
+==============  ========================================================================================
 
 7 Memory BIST
 =============
@@ -376,6 +415,7 @@ req_out_valid, bisnp_valid      0 during ``rst_n`` and initialization
 birsp_credit                    0 during ``rst_n`` and initialization
 birsp_valid, birsp_data         ignored during ``rst_n`` and initialization, not counted, not credited
 bisnp_credit                    ignored during ``rst_n`` and initialization
+idle                            0 during ``rst_n`` (section 6.3)
 APB to clk registers            ``apb_pslverr`` during ``rst_n`` and initialization (section 6.1)
 apb_pready, irq                 0 during ``prst_n``
 tdo                             0 during ``trst_n`` and outside Shift-IR and Shift-DR

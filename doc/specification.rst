@@ -236,6 +236,85 @@ straight from flops. The MBIST broadcast (``bist_mode``, ``bist_clear``, ``bist_
 All crossings between clk, pclk and tck use the two-stage synchronizer wrapper ``sf_sync`` or a
 request and acknowledge handshake built from it. Either domain's reset clears both ends of a handshake.
 
+3.5 Idle flag
+-------------
+
+The slice's ``idle`` register drives the ``idle`` port and, through the clk-side register block,
+BIST_STATUS[8]. It is the AND of the terms below, each taken in the cycle before. Each bank's own
+``idle`` is a register as well, so a bank term reaches the slice's flag two cycles after the cycle it
+describes, one cycle later than a term of the top. The terms and the places they cover are listed below.
+
+=====  ==================================================  =================================================
+Level  Term                                                Covers
+=====  ==================================================  =================================================
+top    no transfer on ``req_in``                           the request in the cycle of its transfer
+top    router skid buffer empty, both entries              ``req_in`` input registers until dispatch
+top    no ``bank_valid``                                   the router's bank register on the request bus
+top    no ``bank_input_valid`` (``bank_valid`` a cycle     the bank's input register, which the bank's own
+       later)                                              flag shows a cycle late
+bank   no ``req_valid_q``                                  the bank's input register
+bank   input queue empty                                   the 4-entry input queue
+bank   no ``replay_valid``, ``lookup_valid``,              the replay register and the stage R and D
+       ``decide_valid``                                    registers
+bank   tracker empty                                       every live entry: parked, in the pipeline,
+                                                           waiting for BIRsps, or released and on its way
+                                                           to ``req_out`` until its credit has come back
+top    crossbar empty                                      both slots of each message buffer and the
+                                                           credits they still owe
+top    egress queues empty                                 every picked pair until its read, and the read
+                                                           data on its way to the port register
+=====  ==================================================  =================================================
+
+A place held in cycle k must make the flag low in cycle k+1, so a top term must cover it in cycle k and a
+bank term in cycle k-1. The hand-offs of a request dispatched in cycle d, issued in cycle p, sent to the
+message port in cycle s and read from an egress SRAM in cycle r are given below with the term that holds
+the flag low for each place.
+
+=====================================================  ===========  ========================================
+Place of the request or its BISnp                      Cycles       Term
+=====================================================  ===========  ========================================
+transfer on ``req_in``                                 t            top transfer
+router skid buffer                                     t+1 to d     top skid buffer
+router bank register                                   d+1          top ``bank_valid``
+bank input register                                    d+2          top ``bank_input_valid``
+input queue                                            d+3 to p     bank ``req_valid_q`` in d+2, then the
+                                                                    queue
+tracker entry                                          p+1 on       bank queue in p, then the tracker
+bank message register                                  s+1          bank tracker in s (message flag set)
+message buffer                                         s+2 on       top crossbar
+egress queue, SRAM read and port load                  to r+1       top egress queues
+BISnp output register, transfer on ``bisnp_valid``     r+2          bank tracker in r+1 (pending bit set)
+release register, release buffer, ``req_out`` skid     to the       bank tracker, live until 4 cycles after
+buffer                                                 transfer     the transfer
+=====================================================  ===========  ========================================
+
+The entry's pending bit covers the BISnp output register because a host answers a BISnp only after it
+(Haskovo-SF Interface Specification, section 5). An egress queue counts a pair from the cycle after it is
+picked, while the message buffer still holds it, so the hand-off from the crossbar has no gap either.
+
+The flag rises through the retirement of the last tracker entry. A request's entry ends with its
+transfer on ``req_out`` and a victim's entry with its last BIRsp, and from either event in cycle E the
+steps are as follows.
+
+=====  ====================================================================================
+Cycle  Step
+=====  ====================================================================================
+E+1    release credit register (top) or BIRsp input register
+E+2    bank input register (``rel_credit_q`` or ``rsp_valid_q``)
+E+3    released flag set or pending bit cleared, entry picked for the retire bus
+E+4    retire bus register
+E+5    entry free, tracker empty
+E+6    bank ``idle`` high
+E+7    slice ``idle`` high
+=====  ====================================================================================
+
+The retire bus takes one entry per bank and cycle, so an entry that is ready behind others waits one
+cycle for each. If no entry of the bank was ready in the cycle before, at most 17 become ready together
+(16 BIRsps and one release credit), and the last waits 16 cycles. Otherwise one entry is on the bus and
+still live, so at most ``TRACKER_DEPTH`` - 1 entries wait and the last waits ``TRACKER_DEPTH`` - 2
+cycles. With 22 entries the wait is at most 20 cycles, and the rise comes at most D = 27 cycles after
+the last event.
+
 4 Memories
 ==========
 
@@ -328,11 +407,11 @@ ends, and release buses are merged near the banks.
 6.3 Pins
 --------
 
-Request pins lie on the west edge at the spine, and APB, TAP, clock, reset and test pins on the east edge
-at the spine. Host ports 0 to 3 and 8 to 11 lie over the west banks on the north and south edges, and
-ports 4 to 7 and 12 to 15 over the east banks, so each egress SRAM is near its ports. Their wires cross
-the partitions on M7 from the spine to the strip registers. The pin list by edge is given in the
-Haskovo-SF Integration Notes, section 4.
+Request pins lie on the west edge at the spine, and APB, ``irq``, ``idle``, TAP, clock, reset and test
+pins on the east edge at the spine. Host ports 0 to 3 and 8 to 11 lie over the west banks on the north
+and south edges, and ports 4 to 7 and 12 to 15 over the east banks, so each egress SRAM is near its
+ports. Their wires cross the partitions on M7 from the spine to the strip registers. The pin list by edge
+is given in the Haskovo-SF Integration Notes, section 4.
 
 7 Timing budgets
 ================
@@ -340,7 +419,8 @@ Haskovo-SF Integration Notes, section 4.
 Setup is closed at SS, 0.63 V, 100 C with 5% OCV and 33 ps of uncertainty, and hold at SS and FF with
 8 ps. Port budgets count from the mean clock arrival at the registers, because the switch's clock tree
 balances this slice against the port stacks. Every top port is registered in the slice. The budgets
-inside the slice follow in the table below.
+inside the slice follow in the table below. The ``idle`` output is a clk output and takes the request
+budget.
 
 ================  =================  ============================
 Interface         Outside (ns)       Inside at 1.111 ns (ps)
@@ -507,3 +587,19 @@ the last change of all added assertions only, leaving both netlists unchanged. A
 
 From freeze on, CI runs the coverage check at both levels at every landing, and a change to rtl/ needs a
 reason from a report, a review or a failing test, named in its commit message.
+
+After the freeze the RTL was changed for one serious fault (Haskovo-SF Design Review, section 5, RF-1).
+BIST_STATUS idle could read 1 in the cycle after a transfer on ``req_in`` and while an accepted request
+sat in the request router's skid buffer or bank register. Firmware that polls idle to drain the slice
+before a clock stop or a reset of the coherence domain could then drop an accepted request. The change is
+the following:
+
+* the router's transfer, skid buffer and bank register join the flag, and the bank register counts for
+  one cycle more, because the bank's own flag shows its input register a cycle late (section 3.5),
+* the flag's register drives the new port ``idle``, placed after ``irq``, which BIST_STATUS[8] follows one
+  cycle later,
+* the release arbiter, the crossbar and the egress path are unchanged, and ``sf_bank`` is unchanged, so
+  its synthesized netlist is the same as before the change.
+
+The top needs synthesis, layout and a whole sign-off run again. The bank's layout and its sign-off
+stand.

@@ -83,7 +83,8 @@ module sf_release_arbiter
     .in_data   ({grant_bank, output_data}),
     .out_valid (req_out_valid),
     .out_ready (req_out_ready),
-    .out_data  (output_word)
+    .out_data  (output_word),
+    .empty     ()
   );
 
   assign req_out_data = output_word[REQ_BITS-1:0];

@@ -17,11 +17,14 @@ module sf_request_router
 
   input  logic [BANKS-1:0]    bank_credit,
   output logic [BANKS-1:0]    bank_valid,
-  output logic [REQ_BITS-1:0] bank_data
+  output logic [REQ_BITS-1:0] bank_data,
+  output logic                empty
 );
 
   localparam int BANK_LSB = REQ_LA_LSB + 2;
 
+  logic                input_empty;
+  logic                bank_input_valid;
   logic                head_valid;
   logic [REQ_BITS-1:0] head_data;
   logic [1:0]          head_bank;
@@ -44,7 +47,8 @@ module sf_request_router
     .in_data   (req_in_data),
     .out_valid (head_valid),
     .out_ready (dispatch),
-    .out_data  (head_data)
+    .out_data  (head_data),
+    .empty     (input_empty)
   );
 
   always_ff @(posedge clk) begin
@@ -91,5 +95,24 @@ module sf_request_router
     if (dispatch)
       bank_data <= head_data;
   end
+
+  // ---------------------------------------------------------------------------
+  // Occupancy
+  // ---------------------------------------------------------------------------
+
+  // A bank's idle flag is a register and shows its input register a cycle
+  // late, so each request is counted here for one cycle more, while it sits
+  // in that input register.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bank_input_valid <= 1'b0;
+    else
+      bank_input_valid <= bank_valid != '0;
+  end
+
+  // The transfer on req_in is counted too, so that the slice's idle flag
+  // falls in the very next cycle
+  assign empty = !(req_in_valid && req_in_ready) && input_empty && bank_valid == '0
+               && !bank_input_valid;
 
 endmodule

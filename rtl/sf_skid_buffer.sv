@@ -13,7 +13,8 @@ module sf_skid_buffer #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             empty
 );
 
   logic             skid_valid;
@@ -25,8 +26,9 @@ module sf_skid_buffer #(
   logic             main_valid_next;
   logic             skid_valid_next;
 
-  assign push = in_valid && in_ready;
-  assign pop  = out_valid && out_ready;
+  assign push  = in_valid && in_ready;
+  assign pop   = out_valid && out_ready;
+  assign empty = !out_valid && !skid_valid;
 
   // Next occupancy
   // in_ready is low whenever the skid entry is full, so a push never meets a

@@ -45,6 +45,7 @@ module sf_slice
   output logic                           apb_pready,
   output logic                           apb_pslverr,
   output logic                           irq,
+  output logic                           idle,
 
   // TAP
   input  logic                           tck,
@@ -63,8 +64,8 @@ module sf_slice
   logic                          rst_n_sync;
   logic [BANKS-1:0]              bank_rst_n;
   logic                          core_ready;
-  logic                          slice_idle;
   logic                          request_accepted;
+  logic                          router_empty;
 
   logic [BANKS-1:0]              bank_req_valid;
   logic [REQ_BITS-1:0]           bank_req_data;
@@ -139,10 +140,10 @@ module sf_slice
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       core_ready <= 1'b0;
-      slice_idle <= 1'b0;
+      idle       <= 1'b0;
     end else begin
       core_ready <= &bank_init_done;
-      slice_idle <= &bank_idle && crossbar_empty && &egress_empty;
+      idle       <= router_empty && &bank_idle && crossbar_empty && &egress_empty;
     end
   end
 
@@ -161,7 +162,8 @@ module sf_slice
     .request_accepted (request_accepted),
     .bank_credit      (bank_req_credit),
     .bank_valid       (bank_req_valid),
-    .bank_data        (bank_req_data)
+    .bank_data        (bank_req_data),
+    .empty            (router_empty)
   );
 
   sf_release_arbiter u_release_arbiter (
@@ -509,7 +511,7 @@ module sf_slice
     .irq              (irq),
     .core_ready       (core_ready),
     .request_accepted (request_accepted),
-    .idle             (slice_idle),
+    .idle             (idle),
     .bank_ce          (bank_ce),
     .bank_ded         (bank_ded),
     .bank_ded_way     (bank_ded_way),

@@ -49,7 +49,7 @@ set tap_distance      24.0      ;# taps in checkerboard, one per well every 24 u
 set host_pin_layers   {M5 M7}
 set side_pin_layers   {M4 M6}
 set request_pins      {req_in_* req_out_*}
-set control_pins      {clk rst_n pclk prst_n test_mode scan_en scan_in* scan_out* apb_* irq tck trst_n tms tdi tdo}
+set control_pins      {clk rst_n pclk prst_n test_mode scan_en scan_in* scan_out* apb_* irq idle tck trst_n tms tdi tdo}
 
 # -----------------------------------------------------------------------------
 # Power grid
