@@ -99,6 +99,7 @@ Ports                                     Clock  Outside (max)       Origin
 ``req_in_*``, ``req_out_*``               clk    450 ps              specification
 ``bisnp_*``, ``birsp_*``                  clk    550 ps              specification
 ``apb_*``, ``irq``                        pclk   4.5 ns              specification
+``idle``                                  clk    450 ps              the request interface's budget
 ``tms``, ``tdi``, ``tdo``                 tck    18 ns               the APB's share (45%) of the period
 ``scan_in[36:0]``, ``scan_out[36:0]``,    clk    4.5 ns in shift,    the tester at the east edge
 ``test_mode``, ``scan_en``                       450 ps otherwise

@@ -53,7 +53,7 @@ West   196    ``req_in_*`` and ``req_out_*``, at the spine
 North  736    host ports 0 to 7 (``bisnp_*``, ``birsp_*``), ports 0 to 3 over the west half and
               4 to 7 over the east half
 South  736    host ports 8 to 15, ports 8 to 11 over the west half and 12 to 15 over the east half
-East   169    ``apb_*``, ``irq``, TAP, ``clk``, ``rst_n``, ``pclk``, ``prst_n``, ``test_mode``,
+East   170    ``apb_*``, ``irq``, ``idle``, TAP, ``clk``, ``rst_n``, ``pclk``, ``prst_n``, ``test_mode``,
               ``scan_en``, ``scan_in[38:0]``, ``scan_out[38:0]``, at the spine
 =====  =====  ===================================================================================
 
@@ -72,6 +72,7 @@ Ports                        Driving cell               Load (fF)  Outside delay
 ``req_*``                    BUFx4_ASAP7_75t_L          10         450 ps
 ``bisnp_*``, ``birsp_*``     BUFx4_ASAP7_75t_L          10         550 ps
 ``apb_*``, ``irq``           BUFx4_ASAP7_75t_L          10         4.5 ns of the 10 ns pclk
+``idle``                     none (output)              10         450 ps
 clocks                       BUFx4_ASAP7_75t_L          none       none
 ===========================  =========================  =========  ==============================
 
