@@ -101,9 +101,9 @@ Ports                                     Clock  Outside (max)       Origin
 ``apb_*``, ``irq``                        pclk   4.5 ns              specification
 ``idle``                                  clk    450 ps              the request interface's budget
 ``tms``, ``tdi``, ``tdo``                 tck    18 ns               the APB's share (45%) of the period
-``scan_in[36:0]``, ``scan_out[36:0]``,    clk    4.5 ns in shift,    the tester at the east edge
+``scan_in[37:0]``, ``scan_out[37:0]``,    clk    4.5 ns in shift,    the tester at the east edge
 ``test_mode``, ``scan_en``                       450 ps otherwise
-``scan_in[37]``, ``scan_out[37]``         pclk   4.5 ns in shift,    the tester at the east edge
+``scan_in[38]``, ``scan_out[38]``         pclk   4.5 ns in shift,    the tester at the east edge
                                                  450 ps otherwise
 ========================================  =====  ==================  ====================================
 

@@ -2,69 +2,111 @@
 Haskovo-SF Integration Notes
 ==============================
 
-1 Coherence-domain reset
-========================
+The slice ``sf_slice`` is placed on the switch as a hard macro, four times, each next to the memory-side
+neighbour and the stacks of the 16 host ports. Each slice holds four copies of the hardened bank
+``sf_bank``. The ports and their behaviour are given in the Haskovo-SF Interface Specification, and this
+document gives what chip integration needs beyond it.
 
-``rst_n`` resets the coherence domain of the slice. The directory, the tracker and the egress queues
-restart empty and the credit counters at their initial counts, so the switch must reset the 16 host-port
-stacks and the memory-side neighbour together with it. No host may keep a line that the slice serves, and
-no request, BISnp, BIRsp or credit sent before the reset may arrive after it. Requests inside the slice
-at the reset are lost.
+A measured figure names its run in a "Run" column. The runs are recorded in runs/. "011 (flat)" is the
+flat timing of the slice through the banks, recorded with run 011, on the layouts of commit c084bf7 (top)
+and commit 8700eff (bank), which runs 012 and 013 signed off again. Those layouts predate the ``idle``
+port and the change to the idle flag (Haskovo-SF Specification, section 12), so every measured figure
+here is of the slice without ``idle`` and will be replaced by the figures of the sign-off run of the
+layout that has it.
 
-``rst_n`` and ``prst_n`` must be held low for at least 4 cycles of their clock while that clock runs,
-because the logic behind the reset synchronizers uses synchronous reset. ``trst_n`` acts asynchronously
-and needs no clock. After ``rst_n`` is released the slice initializes its array and raises
-``req_in_ready`` within the bound of the Haskovo-SF Interface Specification, section 8.2.
+1 Outline and layers
+====================
 
-A reset of ``rst_n`` is also the only recovery from an uncorrectable directory error (DED interrupt), and
-it is needed before an MBIST run once traffic has passed.
+1.1 Outline
+-----------
 
-2 Credits
-=========
+The outlines are the goals of the locked limits at RTL freeze, and the signed-off layouts have exactly
+these dies.
 
-Both host channels are credited as given in the Haskovo-SF Interface Specification, section 4.3, and both
-sides restart at the initial counts when the coherence domain is reset. Each host-port stack must buffer
-at least 8 BISnps (the slice's initial credit) and return a pulse on ``bisnp_credit[p]`` per freed slot.
-A host sends a BIRsp only with a credit, and sends one BIRsp for each BISnp. The BIRsp channel has no
-other backpressure.
+=========  ===================  ==========  ==========================================  =====
+Level      Die (um)             Area (um2)  Placement                                   Run
+=========  ===================  ==========  ==========================================  =====
+sf_bank    137.808 x 142.560    19,646      four copies inside each slice               012
+sf_slice   289.872 x 347.760    100,806     four copies on the switch                   013
+=========  ===================  ==========  ==========================================  =====
 
-A host must answer a BISnp for a line only after its own outstanding request for that line has completed.
-The BIConflict handshake outside the slice gives this order. Without it a shared copy can escape the
-directory, as the message model of the protocol models document shows (counterexample C2).
+1.2 Pins per edge
+-----------------
 
-3 Clocks
-========
+The pins lie on the edges given in the following table. The counts follow from the port list of the
+Haskovo-SF Interface Specification, section 1, and the pin layers from the Haskovo-SF Floorplan, section
+2.2.
 
-The three clocks are asynchronous to one another, and no port uses a divided clock. ``clk`` runs at 900 MHz,
-``pclk`` at 100 MHz and ``tck`` at 25 MHz. The insertion delay from the ``clk`` pin to every flop and SRAM,
-through the partitions, is at most 600 ps with skew within 100 ps, and the switch balances its tree to
-the port stacks at that figure. Port delays count from the mean clock arrival at the slice's port
-registers. In scan shift, ``clk`` and ``pclk`` run at 100 MHz with ``test_mode`` = 1 and ``scan_en`` = 1.
-
-4 Ports per edge
-================
-
-The pins lie on the edges given in the following table.
-
-=====  =====  ===================================================================================
-Edge   Pins   Ports
-=====  =====  ===================================================================================
-West   196    ``req_in_*`` and ``req_out_*``, at the spine
-North  736    host ports 0 to 7 (``bisnp_*``, ``birsp_*``), ports 0 to 3 over the west half and
-              4 to 7 over the east half
-South  736    host ports 8 to 15, ports 8 to 11 over the west half and 12 to 15 over the east half
-East   170    ``apb_*``, ``irq``, ``idle``, TAP, ``clk``, ``rst_n``, ``pclk``, ``prst_n``, ``test_mode``,
-              ``scan_en``, ``scan_in[38:0]``, ``scan_out[38:0]``, at the spine
-=====  =====  ===================================================================================
+=====  =====  ======  ===================================================================================
+Edge   Pins   Layers  Ports
+=====  =====  ======  ===================================================================================
+West   196    M4, M6  ``req_in_*`` and ``req_out_*``, at the spine
+North  736    M5, M7  host ports 0 to 7 (``bisnp_*``, ``birsp_*``), ports 0 to 3 over the west half and
+                      4 to 7 over the east half
+South  736    M5, M7  host ports 8 to 15, ports 8 to 11 over the west half and 12 to 15 over the east half
+East   172    M4, M6  ``apb_*``, ``irq``, ``idle``, TAP, ``clk``, ``rst_n``, ``pclk``, ``prst_n``,
+                      ``test_mode``, ``scan_en``, ``scan_in[38:0]``, ``scan_out[38:0]``, at the spine
+=====  =====  ======  ===================================================================================
 
 Each host port has 92 pins (64 + 24 data, valid and credit in each direction). The request interface has
-two 96-bit words with two handshake pins each.
+two 96-bit words with two handshake pins each. The east edge holds 81 APB pins, ``irq``, ``idle``, five
+TAP pins, four clock and reset pins, two test pins and 78 scan pins. ``idle`` is the one pin added after
+the signed-off layout, which has 171 pins on the east edge and 1,841 ports with VDD and VSS (run 013).
 
-5 Driving cells, loads and port delays
-======================================
+1.3 Routing layers
+------------------
+
+The layers that each level uses are listed below. The routing check of each run found no net above the
+level's top layer.
+
+=========  ==============  ===================  ===========================  =====
+Level      Signal layers   Supply layers        Supply pins                  Run
+=========  ==============  ===================  ===========================  =====
+sf_bank    M1 to M6        M1, M2, M5, M6       M6 straps                    012
+sf_slice   M1 to M7        M1, M2, M5 to M9     M9 straps under the bumps    013
+=========  ==============  ===================  ===========================  =====
+
+The slice's LEF blocks every layer that it uses over the whole die, so the chip routes nothing across
+it. Power reaches the slice only through the bumps of section 5.
+
+1.4 Abstract cells in the GDS
+-----------------------------
+
+The kit's SRAMs have no layout. They stay empty cells in the GDS, described by the kit's LEF and
+Liberty, and the chip's GDS must take the same cell names. They are listed below.
+
+======================  ================  ======================  =============
+Cell                    Instances         Where                   Size (um)
+======================  ================  ======================  =============
+``fakeram_256x64``      8 per bank, 32    each ``sf_bank``        16.72 x 42.00
+``fakeregfile_128x64``  4                 the top's spine         8.36 x 33.60
+======================  ================  ======================  =============
+
+Every other cell of both GDS files has its layout, the banks' included.
+
+2 Clocks and port timing
+========================
+
+2.1 Clocks
+----------
+
+The three clocks are asynchronous to one another, and no port uses a divided clock. They are listed
+below.
+
+=======  ==================  ================  =========================================
+Clock    Mission             Scan shift        Ports timed on it
+=======  ==================  ================  =========================================
+clk      900 MHz (1.111 ns)  100 MHz (10 ns)   request, host ports, ``idle``, scan 0 to 37
+pclk     100 MHz (10 ns)     100 MHz (10 ns)   APB, ``irq``, scan 38
+tck      25 MHz (40 ns)      not used          TAP
+=======  ==================  ================  =========================================
+
+2.2 Driving cells, loads and port budgets
+-----------------------------------------
 
 The slice is timed with the boundary conditions below. Input and output delays are the part of the
-period spent outside the slice.
+period spent outside the slice, counted from the mean clock arrival at the slice's port registers
+(section 2.3).
 
 ===========================  =========================  =========  ==============================
 Ports                        Driving cell               Load (fF)  Outside delay
@@ -79,41 +121,325 @@ clocks                       BUFx4_ASAP7_75t_L          none       none
 ``rst_n`` and ``prst_n`` assert asynchronously and are released through synchronizers, so they need no
 port delay. ``test_mode`` is static in each mode. The TAP ports are timed at 40 ns. The crossings between
 clk, pclk and tck pass only through synchronizers or handshakes, and their constraints carry a written
-reason for each exception.
+reason for each exception (Haskovo-SF Timing Constraints, section 7).
 
-6 Timing views and hand-off
-===========================
+2.3 Clock latency
+-----------------
 
-The Makefile builds the views below for chip integration. Figures that rest on the SRAM macros'
-typical-only views (derated by 10%) are estimates.
+The insertion delay from the ``clk`` pin to every flop and SRAM, through the partitions, is at most 600
+ps, with skew of at most 100 ps. The port budgets assume that the registers on the far side of each port
+are clocked at the mean arrival at the slice's port registers. The switch's tree must therefore reach the
+slice's ``clk`` pin earlier than the port stacks' registers by that mean arrival, at each corner. The
+measured figures are given in the following table.
 
-===========  ===========================  ============================================
-View         Levels                       Corners or modes
-===========  ===========================  ============================================
-GDS          ``sf_slice``                 partitions merged
-LEF          ``sf_bank``, ``sf_slice``    abstract with pins and obstructions
-Liberty      ``sf_bank``, ``sf_slice``    SS 0.63 V 100 C (setup), FF (hold)
-Netlist      ``sf_bank``, ``sf_slice``    routed, with scan stitched
-SPEF         ``sf_bank``, ``sf_slice``    each extraction corner
-SDC          ``sf_bank``, ``sf_slice``    func, shift and mbist
-===========  ===========================  ============================================
+============================================================  =================  =================  ==========
+Figure                                                        SS                 FF                 Run
+============================================================  =================  =================  ==========
+Insertion, ``clk`` pin to every flop and SRAM, flat           303.2 to 418.2 ps  192.7 to 260.7 ps  011 (flat)
+Mean insertion over every register, flat                      344.4 ps           219.7 ps           011 (flat)
+Skew, flat                                                    63.1 ps            35.2 ps            011 (flat)
+Mean arrival at the 1,691 clk port registers                  378.4 ps           240.5 ps           013
+Largest offset of a clk port register from that mean          11.7 ps            12.3 ps            013
+Mean arrival at the 49 pclk port registers                    57.3 ps            34.9 ps            013
+Mean arrival at the 10 tck port registers                     68.2 ps            42.4 ps            013
+``sf_bank`` alone, mean arrival at its 536 port registers     197.6 ps           124.3 ps           012
+``sf_bank`` alone, skew                                       29.6 ps            not measured       012
+============================================================  =================  =================  ==========
 
-The partition's Liberty is made from an SDC without driving-cell lines that name the slow library, so it
-stays valid at each corner. Timing across the hierarchy is checked flat, with each partition's parasitics
-read under its instance path.
+The SS figures are at 0.63 V and 100 C with 5% OCV. The mean arrivals are those of sign-off's clock
+check, and the port delays of the handed-off constraints count from them (section 8). Flat timing takes
+the mean over every register, the banks' included, as its port reference, so its mean differs from
+sign-off's.
+
+3 Channels and credits
+======================
+
+Both host channels are credited as given in the Haskovo-SF Interface Specification, section 4.3, and both
+sides restart at the initial counts when the coherence domain is reset. Each host-port stack must buffer
+at least 8 BISnps (the slice's initial credit) and return a pulse on ``bisnp_credit[p]`` per freed slot.
+A host sends a BIRsp only with a credit, and sends one BIRsp for each BISnp. The BIRsp channel has no
+other backpressure.
+
+A host must answer a BISnp for a line only after its own outstanding request for that line has completed.
+The BIConflict handshake outside the slice gives this order. Without it a shared copy can escape the
+directory, as the message model of the protocol models document shows (counterexample C2).
+
+The switch must route to a slice only the lines whose LA[1:0] is that slice's, because the slice does not
+check LA[1:0] (Haskovo-SF Interface Specification, section 2.1).
+
+4 Resets
+========
+
+Each clock domain has its own reset, and each can be asserted alone. The effect of a reset of one domain
+alone is given in the Haskovo-SF Interface Specification, section 8.1. The following table gives what the
+integrator must provide for each.
+
+=======  =====  ======================  ==================================  =====================  ==============================
+Reset    Clock  Minimum assertion       Clears                              Reset with it          First access after
+=======  =====  ======================  ==================================  =====================  ==============================
+rst_n    clk    4 clk cycles, clk       tracker, queues, egress queues,     the 16 host-port       ``req_in_ready`` rises within
+                running                 credits, counters, DED_LOCATION,    stacks and the         300 clk cycles, and a request
+                                        BIST_STATUS, fail registers and a   memory-side neighbour  may be offered in that cycle.
+                                        running MBIST. The array is                                APB access to clk registers
+                                        initialized again (256 cycles).                            answers ``apb_pslverr`` until
+                                                                                                   ``core_ready`` is 1.
+prst_n   pclk   4 pclk cycles, pclk     IRQ_ENABLE, IRQ_STATUS, the APB     none                   from the third rising edge of
+                and clk running         handshake on both sides and an                             pclk after the release
+                                        APB start not yet at the clk side
+trst_n   none   asynchronous            the TAP, to Test-Logic-Reset with   none                   at once, from Test-Logic-Reset
+                                        IR = IDCODE, and a TAP start not
+                                        yet at the clk side
+=======  =====  ======================  ==================================  =====================  ==============================
+
+``rst_n`` and ``prst_n`` need their clock running because the logic behind each reset synchronizer uses
+synchronous reset. ``prst_n`` also needs ``clk``, because the clk end of the APB handshake takes the pclk
+reset through a synchronizer on ``clk``. The pclk release passes a two-stage synchronizer, which sets the
+first access in the table. The Interface Specification gives no bound for it. A running MBIST continues
+through ``prst_n`` and ``trst_n`` and is aborted only by ``rst_n``.
+
+``rst_n`` resets the coherence domain of the slice. The directory, the tracker and the egress queues
+restart empty and the credit counters at their initial counts, so the switch must reset the host-port
+stacks and the memory-side neighbour together with it. No host may keep a line that the slice serves, and
+no request, BISnp, BIRsp or credit sent before the reset may arrive after it. Requests inside the slice
+at the reset are lost, so the slice is drained first where they matter (section 6).
+
+At power-up all three resets are asserted together with the clocks running and are released in any
+order. ``rst_n`` is also the only recovery from an uncorrectable directory error (DED interrupt), and it
+is needed before an MBIST run once traffic has passed (section 7.2).
+
+5 Power supply
+==============
+
+5.1 Bumps
+---------
+
+The slice takes VDD and VSS from bumps over its area, which feed M9 straps. The bump grid of the
+sign-off power sources is given below.
+
+=====  =====  =============  ============  =======  ==========================================
+Rail   Bumps  Columns, rows  First bump    Pitch    Pad and feed
+=====  =====  =============  ============  =======  ==========================================
+VDD    42     6 x 7          8.0, 11.38    50 um    16 um pad over three M9 straps, 27 points
+VSS    35     5 x 7          33.0, 36.38   50 um    16 um pad over three M9 straps, 27 points
+=====  =====  =============  ============  =======  ==========================================
+
+The VSS grid is the VDD grid shifted by 25 um in x and y. Positions are in um from the die's lower left
+corner. Each bump column has three M9 straps of 2 um, 3 um apart, over M8 straps of 2 um at 6.25 um per
+net. The top drops M7 stubs onto the partitions' M6 supply pins. The grids are given in the Haskovo-SF
+Floorplan, sections 1.4 and 2.3.
+
+5.2 Current and static drop
+---------------------------
+
+The static drop limit is 3% per rail at 1.25 times the peak workload's power, which is 2.4% at peak,
+shared as 0.6% inside a partition and 1.8% from the bumps to the partition pins and top cells
+(Haskovo-SF Specification, section 8.2). Power is taken at the SS corner, 0.63 V, in the peak window of
+the workload bench run. Each rail carries the whole current. The following table gives the power, the
+current and the measured drops. The combined rows add the drops of the two levels.
+
+==========================================  ======  ===============  ========  ========  ========
+Figure                                      Limit   Power, current   VDD       VSS       Run
+==========================================  ======  ===============  ========  ========  ========
+``sf_slice`` at peak, banks included                226.3 mW,                            013
+                                                    359.3 mA
+``sf_slice`` at 1.25 x peak                         282.9 mW,                            013
+                                                    449.1 mA
+Mean current per bump at peak                                        8.55 mA   10.26 mA  013
+``sf_bank`` at peak                                 47.2 mW,                             012
+                                                    74.9 mA
+Drop inside a partition at peak             0.6%                     0.319%    0.290%    012
+Drop, bumps to partitions and top cells     1.8%                     1.131%    1.509%    013
+Combined at peak                            2.4%                     1.449%    1.799%    012, 013
+Combined at 1.25 x peak                     3.0%                     1.811%    2.249%    012, 013
+==========================================  ======  ===============  ========  ========  ========
+
+Of the slice's 226.3 mW, 215.9 mW is in macros, the four banks at 47.2 mW each and the four egress
+SRAMs. The largest top drops are 7.12 mV on VDD at bank 2 and 9.51 mV on VSS at bank 3, and the bank's
+are 2.01 mV on VDD and 1.83 mV on VSS. SRAM power rests on the macros' typical views and is an estimate.
+
+6 Drain flag
+============
+
+The registered clk output ``idle`` is high when the slice holds no accepted request, none of its BISnps
+and no tracker entry that waits for a BIRsp. The switch's power controller reads the port, and firmware
+reads the same flag one clk cycle later as BIST_STATUS[8] (APB offset 0x020). Its timing is given in the
+Haskovo-SF Interface Specification, section 6.3. The figures that a drain sequence needs are listed
+below.
+
+=============================================  ==================================================================
+Event                                          ``idle``
+=============================================  ==================================================================
+transfer on ``req_in`` in cycle t              0 in cycle t+1
+last event of the last request in cycle E      1 by cycle E+27 with no transfer on ``req_in`` meanwhile, and in
+                                               E+7 when no two tracker entries of one bank end in the same cycle
+``rst_n`` asserted                             0 from the first rising edge of ``clk``
+``rst_n`` released                             1 at the sixth rising edge of ``clk``
+=============================================  ==================================================================
+
+Before a clock stop or a reset of the coherence domain, the switch stops offering requests on
+``req_in``, waits for ``idle`` to be 1, and only then stops ``clk`` or asserts ``rst_n``. The host-port
+stacks must keep returning BIRsps and credits until then. ``idle`` has the request budget of 450 ps.
+
+The layouts of runs 012 and 013 have no ``idle`` port, and in them BIST_STATUS idle can read 1 while an
+accepted request is still in the request router's skid buffer or bank register (run 013). The RTL of
+commit 0159bfc corrects the flag and adds the port, and its layout has no sign-off run yet.
 
 7 Test access
 =============
 
-Scan uses 39 chains with the mapping of the Haskovo-SF Specification, section 9.1, shifted at 100 MHz.
-In test mode the reset synchronizers' outputs are held inactive. MBIST is started from APB (BIST_CONTROL)
-or from the TAP (BIST_START) only before the first request after ``rst_n``. The IDCODE manufacturer field
-is 0 and is set at chip integration.
+7.1 Scan
+--------
 
-8 Power
-=======
+Scan uses 39 mux-D chains with the mapping of the Haskovo-SF Specification, section 9.1, as given below.
+The chain lengths are given in the Haskovo-SF Floorplan, section 3.
 
-The slice takes VDD and VSS from bumps at 50 um pitch over its area, each a 16 um pad, through M9 and M8
-straps of at least 1.6 um. The partitions' supply pins are on M6. The slice's static drop budget is
-1.8% at peak power from the bumps to the partition pins and top cells, and 0.6% inside each partition,
-at 0.63 V (Haskovo-SF Specification, section 8.2).
+========================================  =====  ======  =====================================
+Ports                                     Clock  Chains  Logic
+========================================  =====  ======  =====================================
+``scan_in[8b+c]``, ``scan_out[8b+c]``     clk    32      chain c (0 to 7) of bank b (0 to 3)
+``scan_in[37:32]``, ``scan_out[37:32]``   clk    6       the top's clk logic
+``scan_in[38]``, ``scan_out[38]``         pclk   1       the top's pclk logic
+========================================  =====  ======  =====================================
+
+Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1, and ``clk`` and ``pclk`` at 100 MHz. Each scan
+port has 4.5 ns outside the slice in shift. In test mode the reset synchronizers' outputs are held
+inactive and the clock gates are enabled. The TAP's flops and the reset synchronizers' flops are not
+scanned. In mission mode ``test_mode`` and ``scan_en`` must be held at 0. The scan flush passed all 39
+chains in 979 shift cycles on the routed netlists (run 011).
+
+7.2 Memory BIST
+---------------
+
+The memory BIST runs March C- over all 36 SRAMs. Its start, conditions and results are given below and
+in the Haskovo-SF Interface Specification, section 7.
+
+=====================  ==============================================================================
+Item                   Value
+=====================  ==============================================================================
+Start by APB           write 1 to BIST_CONTROL[0] (offset 0x024)
+Start by TAP           instruction BIST_START, Update-DR with 1
+Start accepted when    no run is busy, every bank has finished initialization, and no request has
+                       been accepted on ``req_in`` since ``rst_n`` was released (BIST_STATUS fresh)
+Both in one cycle      APB wins, the TAP start is refused (``tap_refused``)
+Run length             2,560 clk cycles plus at most 32 for broadcast and compare, then 256 cycles of
+                       initialization. ``req_in_ready`` returns within 300 cycles of the run's end.
+Results by APB         BIST_STATUS (0x020) done and fail, BIST_FAIL_BANKS (0x028, bit 8b+w for way w
+                       of bank b), BIST_FAIL_EGRESS (0x02C, bit k for egress SRAM k)
+Results by TAP         instruction BIST_RESULT, 45 bits: [8:0] BIST_STATUS, [40:9] BIST_FAIL_BANKS,
+                       [44:41] BIST_FAIL_EGRESS, stable while done is 1
+Done interrupt         IRQ_STATUS[1] ``bist_done``, on ``irq`` when IRQ_ENABLE[1] is 1, cleared by
+                       writing 1
+Abort                  ``rst_n`` only
+=====================  ==============================================================================
+
+The run erases the directory. A run after traffic therefore needs a reset of the coherence domain first,
+with the host-port stacks and the memory-side neighbour reset with it (section 4). The mbist mode is
+timed at 1.111 ns at sign-off (runs 012 and 013).
+
+7.3 TAP
+-------
+
+The TAP is IEEE 1149.1-compatible with a 4-bit instruction register. Its instructions are listed below,
+and their data registers are given in the Haskovo-SF Interface Specification, section 9.
+
+=======  ==============
+IR       Instruction
+=======  ==============
+4'b0000  EXTEST
+4'b0001  SAMPLE/PRELOAD
+4'b0010  IDCODE
+4'b1000  BIST_START
+4'b1001  BIST_RESULT
+4'b1111  BYPASS
+others   BYPASS
+=======  ==============
+
+EXTEST and SAMPLE/PRELOAD select the bypass register, because the slice has no boundary register. The
+IDCODE manufacturer field is 0 and is set at chip integration. ``tdo`` changes on the falling edge of
+``tck`` and is 0 outside Shift-IR and Shift-DR, because the slice has no output enable for it.
+
+8 Hand-off views
+================
+
+8.1 Files
+---------
+
+``make handoff`` builds the views below into ``build/handoff/LEVEL`` for both levels, from the routed
+layouts and from the last whole sign-off run of each level. It stops when a run is missing, did not pass,
+or read other files than those handed off.
+
+==============================================  ===========================================================
+File                                            Content
+==============================================  ===========================================================
+``gds/LEVEL.gds``                               the layout flow's stream, ``sf_slice.gds`` with the banks'
+                                                layout merged in and ``sf_bank.gds`` the bank alone
+``lef/LEVEL.lef``                               abstract with pins, every layer in use blocked over the die
+``lib/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``  Liberty at each corner, one corner a session, without the
+                                                input drivers
+``netlist/LEVEL.v``                             netlist without supplies and physical cells, for timing and
+                                                simulation
+``netlist/LEVEL_lvs.v``                         netlist with VDD, VSS, taps and fillers
+``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``        the parasitics that sign-off timed, from its own extraction
+``sdc/LEVEL.sdc``, ``sdc/LEVEL.MODE.sdc``       the constraint file and the func, shift and mbist files
+``reports/timing_summary.txt``                  sign-off's worst slack of every check, mode and corner
+``reports/timing/``                             sign-off's worst setup and hold paths of each path group,
+                                                mode and corner
+``reports/ir_summary.txt``, ``reports/ir/``     the static drop of each rail and its map
+``reports/signoff_run.txt``                     the sign-off run, its verdict and its inputs
+``reports/pin_check.txt``                       LEF pins against every Liberty view and both netlists
+``reports/sdc_sources.txt``                     the files that the SDC sources from outside the hand-off
+``reports/gds_cells.txt``                       the cells of the GDS, and those left empty
+``manifest.txt``                                every file with the target and source that made it
+==============================================  ===========================================================
+
+The slice's netlists instantiate ``sf_bank`` and the SRAMs as cells without a body. The SDC sources the
+sign-off tool's SDC helper (``sdc.tcl``), whose ``at_mean_arrival`` sets the reference of the port budgets
+at the mean register clock arrival of section 2.3. The helper is not handed off, so a receiver must have
+it or replace that reference.
+
+8.2 Limits of the views
+-----------------------
+
+The views have the following known limits.
+
+=====================  ================================================================================  =====
+Limit                  Detail                                                                            Run
+=====================  ================================================================================  =====
+Two extractions        The Liberty views are written from the flow's extraction, while the SPEF handed   012
+                       off is sign-off's own. The bank's total net capacitance is 43.13 pF in the
+                       flow's extraction and 39.72 pF in sign-off's.
+Func arcs only         The slice's Liberty views are written from its func constraints, so shift and
+                       mbist timing at chip level needs the netlist, SPEF and SDC.
+Bank constraints       The bank's views come from the flow's constraints, which hold ``test_mode`` at 0
+                       and leave ``scan_en`` free.
+Exceptions left out    A timing model leaves out exceptions given with ``-to`` or ``-through``. A
+                       boundary path under the slice's clock-crossing bounds may therefore be timed
+                       tighter in the views than in the slice.
+One extraction corner  The kit has one set of extraction rules, so the three SPEF files hold the same
+                       parasitics.
+=====================  ================================================================================  =====
+
+9 Known limits
+==============
+
+The following limits stand at sign-off and are reported in full in runs/ and the README.
+
+=====================  ================================================================================  ========
+Limit                  Detail                                                                            Run
+=====================  ================================================================================  ========
+SRAM views             SRAM timing and power come from the kit's typical-only views, derated by 10% in
+                       timing. Every figure that rests on them is an estimate.
+Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um. Another seed draws     013
+                       others.
+Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um.                            012
+Kit SRAMs in the DRC   The slice's run does not draw the SRAMs nested in the bank. The bank's own run    012, 013
+                       draws them as their M4 LEF pins and never their obstructions.
+Surviving mutants      Three of 30 and one of 20 in control logic survive at the top, and one of 30 and  012, 013
+                       two of 20 in the bank. Six change nothing at the slice's ports. One, the input
+                       queue left out of the bank's idle flag, shows for at most two cycles and has no
+                       test.
+Cells as placed        178,589 cells are placed against the plan's 122,000 (four banks at 34,444 and     012, 013
+                       the top at 40,813). Of them 27,351 are hold cells (4,262 in each bank and 10,303
+                       in the top).
+``idle``               The port and the corrected flag are not in the signed-off layouts (section 6).    013
+=====================  ================================================================================  ========
