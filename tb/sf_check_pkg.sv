@@ -192,6 +192,9 @@ package sf_check_pkg;
   int     unmatched_snoops;
   longint last_release_cycle [int];
 
+  // Last transfer of a request that can evict, per bank and set
+  longint allocating_accept [int];
+
   // Driver and release knobs
   int in_valid_percent;
   int out_ready_percent;
@@ -210,6 +213,7 @@ package sf_check_pkg;
       release_script[bank].delete();
     directory_reset();
     copies_reset();
+    occupancy_reset();
   endfunction
 
   function automatic int outstanding();
@@ -258,6 +262,9 @@ package sf_check_pkg;
     next_seq++;
     accepted_count++;
     last_accept_cycle = cycle;
+    if (record.request_class == RD_SHARED || record.request_class == RD_OWN)
+      allocating_accept[line_set_key(record.line)] = cycle;
+    occupied($sformatf("transfer on req_in of %s", request_text(word)));
   endfunction
 
   function automatic void grant_record(input int seq);
@@ -314,6 +321,8 @@ package sf_check_pkg;
       line_order.delete(line);
     records.delete(seq);
     released_count++;
+    entry_ended(line_bank(line));
+    occupied($sformatf("release on req_out of %s", request_text(word)));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -328,6 +337,7 @@ package sf_check_pkg;
     logic [15:0] own;
     own = 16'(1) << port;
     snoop_count++;
+    occupied($sformatf("BISnp to port %0d for line %012h (tag %03h)", port, line, tag));
     if (log_snoops)
       snoop_log.push_back('{cycle: cycle, port: port, opcode: opcode, line: line, tag: tag});
 
@@ -381,6 +391,7 @@ package sf_check_pkg;
       snoop(line, port, opcode, 1'b0);
     end else begin
       unmatched_snoops++;
+      victim_snoop(port, line, tag);
       if (set_is_exact(line))
         fail($sformatf("unexpected %s to port %0d for line %012h (tag %03h)", snoop_name(opcode), port, line, tag));
       if (line_order.exists(line)) begin
@@ -401,12 +412,196 @@ package sf_check_pkg;
     int key;
     key = int'(tag[9:2]);
     if (live_tags.exists(key)) begin
+      occupied($sformatf("BIRsp from port %0d for line %012h (tag %03h)", port, live_tags[key].line, tag));
       live_tags[key].count--;
-      if (live_tags[key].count <= 0)
+      if (live_tags[key].count <= 0) begin
         live_tags.delete(key);
+
+        // A victim's entry ends with its last BIRsp. Unpredicted BISnps of
+        // a loose set count too, which can only skip the exact rise.
+        if (!(seq >= 0 && records.exists(seq)))
+          entry_ended(key % 4);
+      end
     end
     if (seq >= 0 && records.exists(seq))
       records[seq].answered |= 16'(1) << port;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Occupancy and the idle port
+  // ---------------------------------------------------------------------------
+
+  // A request is outstanding from its transfer on req_in through the last of
+  // its transfer on req_out, each BISnp it or its victim causes and each BIRsp
+  // that its entry or its victim's entry awaits. Cycles are numbered by the
+  // falling edge inside them. With E the last outstanding cycle, idle rises
+  // in E+7 if no two entries of one bank ended in one cycle, else by E+27.
+  localparam int IDLE_RISE       = 7;
+  localparam int IDLE_DELAY      = 27;
+  localparam int IDLE_RESET_RISE = 6;
+
+  longint last_inside_cycle;
+  longint last_idle_cycle;
+  string  last_leaving;
+  logic   last_seen;
+
+  // Statistics
+  longint idle_cycles_judged;
+  int     idle_rises_exact;
+  int     idle_rises_bounded;
+  int     idle_rise_worst;
+  int     idle_rise_last;
+  int     victim_waits;
+
+  // Entries of one bank that end in one cycle share the retire bus, which
+  // delays the rise; a flag per stretch of outstanding cycles
+  int bank_ends [4];
+  bit ends_together;
+
+  // A victim's BISnp is not predicted in a loose set, so idle low with
+  // nothing known outstanding is judged once the slice sends its next
+  // unpredicted BISnp or raises idle
+  longint unexplained_since;
+
+  function automatic void occupancy_reset();
+    last_inside_cycle = -1_000_000;
+    last_idle_cycle   = -1;
+    last_leaving      = "nothing since reset";
+    unexplained_since = -1;
+    ends_together     = 1'b0;
+    last_seen         = 1'b1;
+    allocating_accept.delete();
+    foreach (bank_ends[bank])
+      bank_ends[bank] = 0;
+  endfunction
+
+  function automatic bit slice_holds();
+    return records.num() != 0 || live_tags.num() != 0;
+  endfunction
+
+  function automatic void occupied(input string what);
+    last_inside_cycle = cycle;
+    last_leaving      = what;
+  endfunction
+
+  function automatic string inside_text();
+    string text;
+    int    seq;
+    int    key;
+    text = "";
+    if (records.num() != 0 && records.first(seq))
+      text = $sformatf("%0d requests outstanding, the oldest %s accepted in cycle %0d", records.num(), request_text(records[seq].word), records[seq].accept_cycle);
+    if (live_tags.num() != 0 && live_tags.first(key)) begin
+      if (text != "")
+        text = {text, ", "};
+      text = {text, $sformatf("%0d entries await BIRsps, the first bank %0d entry %0d for %s line %012h",
+                              live_tags.num(), key % 4, key / 4, snoop_name(live_tags[key].opcode), live_tags[key].line)};
+    end
+    if (text == "")
+      text = $sformatf("nothing outstanding, the last event %s in cycle %0d", last_leaving, last_inside_cycle);
+    return text;
+  endfunction
+
+  function automatic void idle_expect_high(input logic seen, input string rule);
+    if (seen)
+      return;
+    if (set_loose.num() == 0)
+      fail($sformatf("idle is 0 in cycle %0d, expected 1 (%s): nothing outstanding after cycle %0d, the last event %s",
+                     cycle, rule, last_inside_cycle, last_leaving));
+    else if (unexplained_since < 0)
+      unexplained_since = cycle;
+  endfunction
+
+  // The port in this cycle against what was outstanding up to the last one
+  function automatic void idle_check(input logic seen);
+    longint gap;
+    idle_cycles_judged++;
+    if ($isunknown(seen)) begin
+      fail($sformatf("idle is %b in cycle %0d, expected %0d: %s", seen, cycle, cycle - last_inside_cycle >= IDLE_DELAY, inside_text()));
+      return;
+    end
+    gap = cycle - last_inside_cycle;
+    if (gap == 1 && seen)
+      fail($sformatf("idle is 1 in cycle %0d, expected 0: %s", cycle, inside_text()));
+    else if (gap < IDLE_RISE && !ends_together && seen)
+      fail($sformatf("idle is 1 in cycle %0d, expected 0 until cycle %0d: %s, and no two entries of one bank ended together",
+                     cycle, last_inside_cycle + IDLE_RISE, inside_text()));
+    else if (gap >= IDLE_RISE && !ends_together)
+      idle_expect_high(seen, $sformatf("rise %0d cycles after the last event", IDLE_RISE));
+    else if (gap >= IDLE_DELAY)
+      idle_expect_high(seen, $sformatf("at most %0d cycles after the last event", IDLE_DELAY));
+    if (seen) begin
+      if (unexplained_since >= 0)
+        fail($sformatf("idle is 1 in cycle %0d after 0 from cycle %0d, where 1 was expected: nothing outstanding after cycle %0d and no victim BISnp came",
+                       cycle, unexplained_since, last_inside_cycle));
+      if (!last_seen) begin
+        if (ends_together)
+          idle_rises_bounded++;
+        else
+          idle_rises_exact++;
+        if (gap < 1_000_000) begin
+          idle_rise_last  = int'(gap);
+          idle_rise_worst = gap > idle_rise_worst ? int'(gap) : idle_rise_worst;
+        end
+      end
+      unexplained_since = -1;
+      last_idle_cycle   = cycle;
+      ends_together     = 1'b0;
+    end
+    last_seen = seen;
+  endfunction
+
+  // During rst_n idle is 0; it rises at the sixth rising edge after release
+  function automatic void idle_reset_check(input logic seen, input bit in_reset, input int since_release);
+    bit expected;
+    expected = !in_reset && since_release >= IDLE_RESET_RISE;
+    idle_cycles_judged++;
+    if (seen !== expected)
+      fail($sformatf("idle is %b in cycle %0d, expected %0d: %s", seen, cycle, expected,
+                     in_reset ? "rst_n low" : $sformatf("cycle %0d after the release of rst_n", since_release)));
+  endfunction
+
+  // Tracker entry ends of this cycle
+  function automatic void entry_ended(input int bank);
+    bank_ends[bank]++;
+  endfunction
+
+  // End of a cycle: what stays outstanding counts for the next one
+  function automatic void occupancy_update();
+    if (slice_holds())
+      last_inside_cycle = cycle;
+    foreach (bank_ends[bank]) begin
+      if (bank_ends[bank] > 1)
+        ends_together = 1'b1;
+      bank_ends[bank] = 0;
+    end
+  endfunction
+
+  // A BISnp that no request expects comes from a victim entry, allocated by
+  // a request to the same set that could evict; idle must have stayed low
+  // from that request's transfer on
+  function automatic void victim_snoop(input int port, input line_t line, input logic [11:0] tag);
+    int key;
+    key = line_set_key(line);
+    if (unexplained_since >= 0)
+      victim_waits++;
+    unexplained_since = -1;
+    if (line_order.exists(line) || last_idle_cycle < 0)
+      return;
+    if (!allocating_accept.exists(key))
+      fail($sformatf("idle was 1 in cycle %0d, expected 0: victim BISnp for line %012h (tag %03h) to port %0d in cycle %0d, and no request since reset could evict in its set",
+                     last_idle_cycle, line, tag, port, cycle));
+    else if (allocating_accept[key] < last_idle_cycle)
+      fail($sformatf("idle was 1 in cycle %0d, expected 0: victim BISnp for line %012h (tag %03h) to port %0d in cycle %0d, and the last request that could evict in its set was accepted in cycle %0d",
+                     last_idle_cycle, line, tag, port, cycle, allocating_accept[key]));
+  endfunction
+
+  // An idle low with nothing known outstanding must be resolved by now
+  function automatic void occupancy_close(input string what);
+    if (unexplained_since >= 0)
+      fail($sformatf("%s: idle read 0 from cycle %0d to cycle %0d, where 1 was expected: nothing outstanding after cycle %0d and no victim BISnp came",
+                     what, unexplained_since, cycle, last_inside_cycle));
+    unexplained_since = -1;
   endfunction
 
 endpackage

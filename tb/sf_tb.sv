@@ -130,6 +130,7 @@ module sf_tb;
   wire            apb_pready;
   wire            apb_pslverr;
   wire            irq;
+  wire            idle;
   wire            tms;
   wire            tdi;
   wire            tdo;
@@ -164,6 +165,7 @@ module sf_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .irq           (irq),
+    .idle          (idle),
     .tck           (tck),
     .trst_n        (trst_n),
     .tms           (tms),
@@ -214,6 +216,10 @@ module sf_tb;
   int          extra_credits [HOSTS];
   longint      first_run_cycle;
   int          irq_expected;
+
+  // Idle port of the last cycles, for BIST_STATUS reads
+  localparam int IDLE_HISTORY = 4096;
+  logic        idle_history [IDLE_HISTORY];
 
   // Test selection
   int          run_seed;
@@ -267,6 +273,12 @@ module sf_tb;
       extra_credits[port] = 0;
     cycle              = 0;
     error_count        = 0;
+    idle_cycles_judged = 0;
+    idle_rises_exact   = 0;
+    idle_rises_bounded = 0;
+    idle_rise_worst    = 0;
+    idle_rise_last     = 0;
+    victim_waits       = 0;
     next_seq           = 0;
     last_accept_cycle  = -1;
     accepted_count     = 0;
@@ -312,6 +324,15 @@ module sf_tb;
     snoop_valid   = bisnp_valid;
     credit_pulses = birsp_credit;
 
+    // Idle port against what the last cycle left outstanding
+    if (phase == PHASE_RUN)
+      idle_check(idle);
+    else if (phase == PHASE_INIT)
+      idle_reset_check(idle, 1'b0, init_age);
+    else if (reset_age > 0)
+      idle_reset_check(idle, 1'b1, 0);
+    idle_history[cycle % IDLE_HISTORY] = idle;
+
     // Reset edges
     if (core_reset_request && rst_n) begin
       rst_n       = 1'b0;
@@ -319,6 +340,7 @@ module sf_tb;
       reset_age   = 0;
       presenting  = 1'b0;
       out_waiting = 1'b0;
+      occupancy_close("rst_n");
       scoreboard_reset();
       hosts_reset();
       foreach (extra_credits[port])
@@ -429,6 +451,7 @@ module sf_tb;
     birsp_data   = drive_birsp_data;
     bisnp_credit = drive_bisnp_credit;
     last_ready   = ready;
+    occupancy_update();
   end
 
   // ---------------------------------------------------------------------------
@@ -439,6 +462,52 @@ module sf_tb;
     #2;
     if (prst_n === 1'b1 && irq_expected >= 0)
       check(irq === 1'(irq_expected), $sformatf("irq is %b, expected %0d", irq, irq_expected));
+  end
+
+  // ---------------------------------------------------------------------------
+  // BIST_STATUS idle against the idle port
+  // ---------------------------------------------------------------------------
+
+  // The clk side answers a read with BIST_STATUS of one cycle of the access,
+  // whose bit 8 is the idle port of the cycle before. The bit is judged
+  // where the port held one value from a cycle before psel rose to the end.
+  localparam int STATUS_IDLE_LAG = 1;
+
+  longint status_read_start;
+  int     status_reads_judged;
+
+  initial begin
+    status_read_start   = -1;
+    status_reads_judged = 0;
+  end
+
+  always @(posedge apb_psel)
+    status_read_start = cycle;
+
+  always @(posedge pclk) begin
+    longint first;
+    int     ones;
+    int     zeros;
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pwrite === 1'b0 &&
+        apb_paddr === ADDRESS_BIST_STATUS && apb_pslverr === 1'b0 && status_read_start >= 0 && phase == PHASE_RUN) begin
+      first = status_read_start - STATUS_IDLE_LAG;
+      ones  = 0;
+      zeros = 0;
+      if (first >= first_run_cycle && cycle - first < IDLE_HISTORY) begin
+        for (longint index = first; index <= cycle; index++) begin
+          if (idle_history[index % IDLE_HISTORY] === 1'b1)
+            ones++;
+          else
+            zeros++;
+        end
+        if (ones == 0 || zeros == 0) begin
+          status_reads_judged++;
+          check(apb_prdata[BIST_STATUS_IDLE] === (ones != 0),
+                $sformatf("BIST_STATUS idle bit %b, expected %b: the idle port read %b in every cycle from %0d to %0d",
+                          apb_prdata[BIST_STATUS_IDLE], ones != 0, ones != 0, first, cycle));
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1485,6 +1554,190 @@ module sf_tb;
     log_snoops = 1'b0;
   endtask
 
+  // The idle port must read 0 from the cycle after each transfer on req_in
+  // for as long as the request, its messages or its victim's are inside.
+  // The monitor in the cycle engine judges every cycle; this phase places
+  // requests where a missing term of the flag would show.
+  localparam int IDLE_SINGLE_SET = 180;
+  localparam int IDLE_FULL_SET   = 196;
+  localparam int IDLE_CREDIT_SET = 240;
+  localparam int IDLE_VICTIM_SET = 250;
+  localparam int IDLE_RETIRE_SET = 112;
+
+  task automatic wait_idle(input string what);
+    int waited;
+    int high;
+    waited = 0;
+    high   = 0;
+    while (high < 4 && waited < 4000) begin
+      @(posedge clk);
+      high = idle === 1'b1 && traffic_quiet() ? high + 1 : 0;
+      waited++;
+    end
+    check(high >= 4, $sformatf("%s: idle did not rise with the slice empty", what));
+  endtask
+
+  task automatic wait_phase(input int phase_of_four);
+    while (cycle % 4 != phase_of_four)
+      @(posedge clk);
+  endtask
+
+  task automatic idle_rounds();
+    line_t  shared   [$];
+    line_t  victims  [8];
+    line_t  owned    [8];
+    line_t  newcomer;
+    longint judged;
+    longint start_cycle;
+    int     snoops_before;
+    int     held;
+
+    judged = idle_cycles_judged;
+
+    // One request into an empty slice, each bank in every phase of the slot
+    // and the router: a miss, a hit that snoops a sharer, and a hit whose
+    // BIRsp is held
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        line_t line;
+        line = make_line(bank, IDLE_SINGLE_SET + offset, 64'h9000 + bank);
+        wait_idle("idle single");
+        wait_phase(offset);
+        send(RD_SHARED, line, bank);
+        wait_idle("idle miss");
+        wait_phase((offset + 1) % 4);
+        send(RD_OWN, line, 8 + bank);
+        wait_idle("idle snoop");
+        wait_phase((offset + 2) % 4);
+        hold_answers[8 + bank] = 1'b1;
+        send(RD_SHARED, line, bank);
+        wait_cycles(60);
+        hold_answers[8 + bank] = 1'b0;
+      end
+    end
+    wait_idle("idle single");
+
+    // Back-to-back requests queue in one bank's input queue
+    for (int index = 0; index < 12; index++)
+      send(RD_SHARED, make_line(3, IDLE_SINGLE_SET + 4 + index, 64'h9400), index);
+    wait_idle("idle queue");
+
+    // Bank 0's tracker fills with requests waiting for host 1, its input
+    // queue behind them, and the router holds the rest without a bank credit
+    for (int index = 0; index < REQUEST_ENTRIES; index++) begin
+      shared.push_back(make_line(0, IDLE_FULL_SET + index, 64'h9100));
+      send(RD_SHARED, shared[index], 1);
+    end
+    drain(4000, "idle full bank setup");
+    hold_answers[1] = 1'b1;
+    foreach (shared[index])
+      send(RD_OWN, shared[index], 2);
+    for (int index = 0; index < 10; index++)
+      send(RD_SHARED, make_line(0, IDLE_FULL_SET + index, 64'h9200), 3);
+    send(RD_SHARED, make_line(1, IDLE_FULL_SET, 64'h9300), 3);
+    start_cycle = cycle;
+    while (!(presenting && last_ready === 1'b0) && cycle - start_cycle < 1000)
+      @(posedge clk);
+    check(presenting && last_ready === 1'b0, "idle: req_in_ready stayed high with bank 0's tracker full");
+    wait_cycles(20);
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h100, 32'h000, "idle: BIST_STATUS with the router holding a request");
+    wait_cycles(20);
+    check(presenting, "idle: the router took a request while bank 0 had no credit");
+    hold_answers[1] = 1'b0;
+    drain(4000, "idle full bank");
+    wait_idle("idle full bank");
+
+    // A victim's BISnpInv waits in the egress queue after the request that
+    // evicted it has left: host 13, the victim's one sharer, has no credit
+    for (int way = 0; way < 8; way++) begin
+      victims[way] = make_line(1, IDLE_VICTIM_SET, 64'h9500 + way);
+      if (way == 0) begin
+        send(RD_SHARED, victims[way], 13);
+      end else begin
+        send(RD_SHARED, victims[way], 2);
+        send(RD_SHARED, victims[way], 3);
+      end
+      owned[way] = make_line(2, IDLE_CREDIT_SET + way, 64'h9600);
+      send(RD_OWN, owned[way], 13);
+    end
+    drain(4000, "idle victim setup");
+    hold_credits[13] = 1'b1;
+    foreach (owned[index])
+      send(RD_CUR, owned[index], 0);
+    start_cycle = cycle;
+    while ((request_queue.size() != 0 || presenting || outstanding() != 0 || inbox[13].size() != 0) && cycle - start_cycle < 2000)
+      @(posedge clk);
+    wait_cycles(20);
+    check(slice_credits[13] == 0, $sformatf("idle: host 13 left the slice %0d BISnp credits, expected none", slice_credits[13]));
+    snoop_log_clear();
+    snoops_before = snoops_at_port[13];
+    newcomer = make_line(1, IDLE_VICTIM_SET, 64'h9508);
+    send(RD_SHARED, newcomer, 4);
+    wait_accepted(100);
+    start_cycle = cycle;
+    while (outstanding() != 0 && cycle - start_cycle < 500)
+      @(posedge clk);
+    check(outstanding() == 0, "idle: the evicting request was not released");
+    for (int waited = 0; waited < 100; waited++) begin
+      @(negedge clk);
+      check(idle !== 1'b1, $sformatf("idle: idle read 1 in cycle %0d while the victim BISnpInv for line %012h waited for a credit of host 13", cycle, victims[0]));
+      @(posedge clk);
+    end
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h100, 32'h000, "idle: BIST_STATUS with a victim's BISnp waiting for a credit");
+    check(snoops_at_port[13] == snoops_before, "idle: a BISnp reached host 13 without a credit");
+    hold_credits[13] = 1'b0;
+    drain(4000, "idle victim");
+    check(logged_ports(victims[0], BISNP_INV) == 16'h2000,
+          $sformatf("idle: victim BISnpInv went to %04h, expected 2000 for the one-sharer line", logged_ports(victims[0], BISNP_INV)));
+    log_snoops = 1'b0;
+    wait_idle("idle victim");
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h100, 32'h100, "idle: BIST_STATUS with the slice drained");
+
+    // Fifteen victim entries of bank 0 get their one BIRsp each in the same
+    // cycle and queue for the retire bus, so the rise comes late. Host 5 is
+    // left out, because a later phase counts every BISnp it receives.
+    for (int host = 0; host < HOSTS; host++) begin
+      if (host == 5)
+        continue;
+      for (int way = 0; way < 8; way++) begin
+        line_t line;
+        line = make_line(0, IDLE_RETIRE_SET + host, 64'h9700 + way);
+        if (way == 0) begin
+          send(RD_SHARED, line, host);
+        end else begin
+          send(RD_SHARED, line, (host + 1) % HOSTS);
+          send(RD_SHARED, line, (host + 2) % HOSTS);
+        end
+      end
+    end
+    drain(8000, "idle retire setup");
+    for (int host = 0; host < HOSTS; host++)
+      hold_answers[host] = 1'b1;
+    for (int host = 0; host < HOSTS; host++)
+      if (host != 5)
+        send(RD_SHARED, make_line(0, IDLE_RETIRE_SET + host, 64'h9708), host);
+    start_cycle = cycle;
+    held        = 0;
+    while ((outstanding() != 0 || request_queue.size() != 0 || presenting || held < HOSTS - 1) && cycle - start_cycle < 2000) begin
+      @(posedge clk);
+      held = 0;
+      for (int host = 0; host < HOSTS; host++)
+        held += inbox[host].size();
+    end
+    check(held == HOSTS - 1, $sformatf("idle: %0d of 15 victim BISnps held at the hosts", held));
+    wait_cycles(20);
+    for (int host = 0; host < HOSTS; host++) begin
+      delay_low[host]    = 0;
+      delay_high[host]   = 0;
+      hold_answers[host] = 1'b0;
+    end
+    drain(4000, "idle retire");
+    hosts_default_behaviour();
+    $display("NOTE idle: fifteen victim entries ending together, idle rose %0d cycles after the last event", idle_rise_last);
+    check(idle_rise_last > IDLE_RISE, $sformatf("idle: fifteen victim entries ending together, idle rose %0d cycles after the last event", idle_rise_last));
+    $display("NOTE idle: port judged in %0d cycles of the directed phase", idle_cycles_judged - judged);
+  endtask
+
   task automatic test_backpressure();
     line_t  shared_lines [$];
     line_t  free_lines   [$];
@@ -1492,6 +1745,7 @@ module sf_tb;
     int     stuck;
     longint start_cycle;
 
+    idle_rounds();
     age_order_rounds();
     message_order_round();
 
@@ -2384,7 +2638,10 @@ module sf_tb;
     while (!test_finished)
       @(posedge clk);
 
+    occupancy_close("end of run");
     $display("NOTE initialization took %0d cycles after rst_n", init_length);
+    $display("NOTE idle port judged in %0d cycles: %0d rises in the seventh cycle, %0d within %0d cycles, the latest %0d cycles after the last event, %0d waits for a victim's BISnp; BIST_STATUS idle judged in %0d reads",
+             idle_cycles_judged, idle_rises_exact, idle_rises_bounded, IDLE_DELAY, idle_rise_worst, victim_waits, status_reads_judged);
     $display("FIGURE cycles %0d", cycle);
     $display("NOTE %s: %0d requests accepted, %0d released, %0d BISnps, %0d BIRsps, %0d stray BIRsps sent",
              test_name, accepted_count, released_count, bisnp_total, birsp_total, strays_sent);

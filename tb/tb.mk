@@ -96,3 +96,39 @@ tb-sim: $(TB_OUT)/files.f
 	  $(call tb_judge,$$log,$$took); \
 	done; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Idle monitor on a broken flag
+# -----------------------------------------------------------------------------
+
+# Each case is a sed script that takes one term out of the idle flag in a
+# copy of the RTL. The backpressure run, whose first phase places requests
+# where each term counts, must fail on the idle port in every copy.
+TB_IDLE_CASES := tests/cases/idle_without_queue.sed tests/cases/idle_without_router.sed
+TB_IDLE_DIR   := $(TB_OUT)/idle_fails
+TB_IDLE_RUN   := test=backpressure
+
+.PHONY: bench-idle-fails
+
+bench-idle-fails: $(TB_OUT)/files.f
+	failed=0; \
+	for case in $(TB_IDLE_CASES); do \
+	  dir=$(TB_IDLE_DIR)/$$(basename $$case .sed); \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp rtl/*.sv $$dir/rtl/; \
+	  sed -i -f $$case $$dir/rtl/*.sv; \
+	  changed=$$({ diff -r rtl $$dir/rtl || true; } | grep -c '^>' || true); \
+	  if [ "$$changed" -ne 1 ]; then echo "FAIL  $$case changed $$changed lines, expected 1"; failed=1; continue; fi; \
+	  sed "s|^rtl/|$$dir/rtl/|" $(TB_OUT)/files.f > $$dir/files.f; \
+	  verilator --binary --timing -j $(TB_THREADS) --top-module sf_tb -Wno-fatal -Wno-lint -Wno-style \
+	    --Mdir $$dir/obj -f $$dir/files.f -o sf_tb > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; echo "FAIL  $$case did not build"; failed=1; continue; }; \
+	  log=$$dir/$(TB_IDLE_RUN).log; \
+	  $$dir/obj/sf_tb $$(echo "+$(TB_IDLE_RUN)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 \
+	    || echo "exit status $$?" >> $$log; \
+	  grep -m 3 '^ERROR.*idle' $$log || true; \
+	  if grep -q 'BENCH FAIL' $$log && grep -qE '^ERROR.* idle (is|was) 1 in cycle [0-9]+, expected 0' $$log; \
+	  then echo "PASS  $$case fails the bench on the idle port"; \
+	  else echo "FAIL  $$case did not fail the bench on the idle port"; failed=1; fi; \
+	done; \
+	exit $$failed
