@@ -70,8 +70,8 @@ INPUTS_sf_bank_place      := $(FLOW_SDC_sf_bank)
 INPUTS_sf_slice_place     := $(FLOW_SDC_sf_slice)
 INPUTS_sf_bank_cts        := $(FLOW_SDC_sf_bank) flow/common/clock.tcl
 INPUTS_sf_slice_cts       := $(FLOW_SDC_sf_slice) flow/common/clock.tcl
-INPUTS_sf_bank_route      := $(FLOW_SDC_sf_bank)
-INPUTS_sf_slice_route     := $(FLOW_SDC_sf_slice)
+INPUTS_sf_bank_route      := $(FLOW_SDC_sf_bank) tools/tools.mk
+INPUTS_sf_slice_route     := $(FLOW_SDC_sf_slice) tools/tools.mk
 
 # $(call stage_inputs,LEVEL,STAGE,PREVIOUS)
 stage_inputs = $(COMMON_TCL) flow/$(1)/settings.tcl flow/$(1)/$(SCRIPT_$(2)).tcl \

@@ -87,6 +87,11 @@ equivalence_check = cd $$(realpath $(1)) && status=0 && \
 LAYOUT_RUN := $(LAYOUT_TOOL) -exit -no_init -no_splash
 SIMULATE   := $(SIMULATOR) sim
 
+# Hold repair up to the margin and no further: by default the layout tool
+# also pads ends that already meet it
+LAYOUT_HOLD_OPTIONS := -hold_missed_only
+export LAYOUT_HOLD_OPTIONS
+
 # -----------------------------------------------------------------------------
 # Project checks: four-state reset check and scan flush
 # -----------------------------------------------------------------------------

@@ -295,3 +295,236 @@ proc scan_stitch {chains sync_first band_height max_length} {
   }
   return $summary
 }
+
+# -----------------------------------------------------------------------------
+# Stitch again along the clock tree
+# -----------------------------------------------------------------------------
+
+# Repair can put buffers or pairs of inverters on scan links
+proc is_buffer_cell {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc load_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Net at the first scan input of a chain, behind the port's buffers and
+# inverter pairs
+proc chain_head_net {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    flow_error "scan port $port_name has no net"
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set loads [load_iterms $net]
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [[[$iterm getInst] getMaster] getName]]} {
+        return $net
+      }
+    }
+    if {[llength $loads] != 1 || ![is_buffer_cell [[lindex $loads 0] getInst]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  flow_error "$port_name reaches no scan input through buffers"
+}
+
+# Pin that the last flop of a chain drives: the port, or the input of the
+# first buffer or inverter on the way to it. Repair can share a buffer
+# between the scan output and functional loads, so the walk ends at a net
+# with other loads: only what serves the port alone moves to the new last
+# flop.
+proc chain_tail {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    flow_error "scan port $port_name has no net"
+  }
+  set tail $bterm
+  set net  [$bterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop [[$inst getMaster] getName]]} {
+      return $tail
+    }
+    if {![is_buffer_cell $inst]} {
+      break
+    }
+    if {[llength [load_iterms $net]] + [llength [$net getBTerms]] > 1} {
+      return $tail
+    }
+    set tail [$inst findITerm A]
+    set net  [$tail getNet]
+  }
+  flow_error "$port_name is driven by no scan flop through buffers"
+}
+
+# Leaf nets of a clock in the order of a walk down its tree. At each level
+# the walk takes next the branch whose driver stands nearest to where the
+# last leaf ended, so that leaves in turn share a parent and lie close.
+proc tree_leaf_order {net cursor_name} {
+  upvar 1 $cursor_name cursor
+  set order    {}
+  set children {}
+  set sinks    {}
+  foreach iterm [load_iterms $net] {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend children [$output getNet]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $inst
+    }
+  }
+  if {[llength $sinks] > 0} {
+    lappend order $net
+  }
+  while {[llength $children] > 0} {
+    set best     0
+    set distance ""
+    for {set index 0} {$index < [llength $children]} {incr index} {
+      lassign [[net_driver [lindex $children $index]] getAvgXY] found x y
+      set length [expr {abs($x - [lindex $cursor 0]) + abs($y - [lindex $cursor 1])}]
+      if {$distance eq "" || $length < $distance} {
+        set distance $length
+        set best     $index
+      }
+    }
+    set child    [lindex $children $best]
+    set children [lreplace $children $best $best]
+    set order    [concat $order [tree_leaf_order $child cursor]]
+    lassign [[net_driver $child] getAvgXY] found x y
+    set cursor [list $x $y]
+  }
+  return $order
+}
+
+# Takes out buffers and inverters that lost every load, and their nets
+proc remove_unloaded {nets} {
+  set removed 0
+  set gone    {}
+  set nets    [lsort -unique $nets]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $gone $net]} {
+      continue
+    }
+    if {[llength [load_iterms $net]] > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [is_buffer_cell [$driver getInst]]} {
+      set inst  [$driver getInst]
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      dict set gone $net 1
+      incr removed
+      if {$input ne "NULL"} {
+        lappend nets $input
+      }
+    }
+  }
+  return $removed
+}
+
+# The chains are built again once the tree stands: flops that share a leaf
+# net follow one another, and leaves follow the walk down the tree, so that
+# most links see no skew and the rest see that of neighbouring leaves. Each
+# chain keeps its ports, its clock and its share of the flops.
+proc scan_restitch {chains sync_first band_height max_length} {
+  set block   [ord::get_db_block]
+  set summary {}
+  foreach {domain indexes} $chains {
+    set flops {}
+    foreach inst [scan_candidates [list $domain]] {
+      if {[is_scan_flop [[$inst getMaster] getName]]} {
+        lappend flops $inst
+      }
+    }
+    set groups {}
+    foreach inst $flops {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set root   [[$block findBTerm $domain] getNet]
+    set cursor [port_center $domain]
+    set order  {}
+    foreach leaf [tree_leaf_order $root cursor] {
+      if {[dict exists $groups [$leaf getName]]} {
+        set order [concat $order [serpentine_order [dict get $groups [$leaf getName]] $band_height]]
+        dict unset groups [$leaf getName]
+      }
+    }
+    dict for {name rest} $groups {
+      set order [concat $order [serpentine_order $rest $band_height]]
+    }
+
+    set count [llength $indexes]
+    set total [llength $order]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set first [expr {$total * $chain / $count}]
+      set last  [expr {$total * ($chain + 1) / $count - 1}]
+      set index [lindex $indexes $chain]
+      set head  [chain_head_net "scan_in\[$index\]"]
+      set tail  [chain_tail "scan_out\[$index\]"]
+      set run   [chain_rotate [lrange $order $first $last] "scan_in\[$index\]" "scan_out\[$index\]"]
+      set run   [chain_fixup $run $sync_first]
+      if {[llength $run] > $max_length} {
+        flow_error "chain $index has [llength $run] flops, more than $max_length"
+      }
+      lappend summary [list $index $domain [llength $run] $head $tail $run]
+    }
+  }
+
+  # Rewired once every chain's ends are known
+  set result {}
+  set old    {}
+  foreach item $summary {
+    lassign $item index domain length head tail run
+    set previous $head
+    foreach inst $run {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        lappend old [$si getNet]
+      }
+      $si disconnect
+      $si connect $previous
+      set previous [output_net $inst QN]
+    }
+    set net [$tail getNet]
+    $tail disconnect
+    $tail connect $previous
+    if {$net ne "NULL"} {
+      lappend old $net
+    }
+    lappend result [list $index $domain $length]
+  }
+  set removed [remove_unloaded $old]
+  puts "Scan: chains stitched again along the clock tree, $removed unloaded buffers removed"
+  return $result
+}
+
+proc write_scan_chains {path chains} {
+  set stream [open $path w]
+  foreach chain $chains {
+    lassign $chain index domain length
+    puts $stream [format "chain %2d  clock %-5s  flops %4d" $index $domain $length]
+  }
+  close $stream
+}

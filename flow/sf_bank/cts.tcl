@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
-# cts.tcl : sf_bank clock tree, timing and hold repair
+# cts.tcl : sf_bank clock tree, scan chains and setup repair
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/common/scan.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/clock.tcl
 source $flow_dir/sf_bank/settings.tcl
@@ -38,12 +39,20 @@ estimate_parasitics -placement
 report_clock_tree $build_dir/cts $joined
 
 # -----------------------------------------------------------------------------
+# Scan chains along the tree
+# -----------------------------------------------------------------------------
+
+# Stitched by location at placement, a chain crossed leaves at most of its
+# links, and the skew between them made most of the hold misses
+set chains [scan_restitch $scan_chains $scan_sync_first $scan_band $scan_max_length]
+write_scan_chains $build_dir/scan_chains.rpt $chains
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -27,7 +27,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired here alone, where the estimate is near extraction. The
+# layout tool's options keep the repair to the ends under the margin: its
+# default also pads ends that meet it, with two to five times the cells
+# (run 014).
+repair_timing -hold -hold_margin $hold_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
 detailed_placement
 connect_supplies
 global_route -end_incremental

@@ -89,9 +89,11 @@ set clock_max_slew    60        ;# ps at the slow corner
 set macro_clock_pins  {fakeram_256x64 clk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 
-# Flat timing reads hold inside a block a few ps worse than the block alone
+# Flat timing can read hold inside a block 4 to 6 ps worse than the block
+# alone, and extraction after routing read up to 4 ps less than the global
+# route estimate at ends repaired to the margin (run 014)
 set setup_margin      15        ;# ps
-set hold_margin       15        ;# ps
+set hold_margin       10        ;# ps
 
 # -----------------------------------------------------------------------------
 # Routing

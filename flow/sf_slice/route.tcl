@@ -30,7 +30,21 @@ global_route -start_incremental
 # (run 007)
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired here alone, where the estimate is near extraction. The
+# layout tool's options keep the repair to the ends under the margin: its
+# default also pads ends that meet it, with two to five times the cells
+# (run 014).
+repair_timing -hold -hold_margin $hold_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
+
+# Flat timing takes its port reference from the mean arrival of every
+# register, the banks' included, and read the host ports' hold 8 to 10 ps
+# worse than the top alone. Their paths are repaired to a margin of their
+# own, with the paths from registers and blocks set false for hold in this
+# one call.
+set launch_pins [all_registers -clock_pins]
+set_false_path -hold -from $launch_pins
+repair_timing -hold -hold_margin $port_hold_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
+unset_path_exceptions -hold -from $launch_pins
 
 # One delay cell more behind each scan input of the top's own chains. Their
 # chain heads sit late on the tree, and flat timing, whose port reference is

@@ -135,7 +135,8 @@ set macro_clock_pins  {fakeregfile_128x64 {rclk wclk}}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set setup_margin      15        ;# ps
 set slew_margin       15        ;# percent of the slew limit kept in hand at global route
-set hold_margin       25        ;# ps; 10 left -3.9 ps at FF after routing (run 006)
+set hold_margin       10        ;# ps, as in the bank
+set port_hold_margin  18        ;# ps from input ports; 10 left -1.7 ps at FF in flat timing (run 014)
 
 # -----------------------------------------------------------------------------
 # Routing
