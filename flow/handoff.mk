@@ -126,6 +126,9 @@ $(1): $(2) | $(4)
 	cp $$< $$@
 endef
 
+# The constraints source sign-off's helper for the port budgets, so each
+# mode is also handed off as sign-off resolved it at each corner, with the
+# reference register of every port delay written out
 # $(call handoff_level,LEVEL)
 define handoff_level
 $(eval level_dir := $(HANDOFF_DIR)/$(1))
@@ -141,6 +144,8 @@ $(foreach corner,$(HANDOFF_CORNERS),
 $(call handoff_copy,$(level_dir)/spef/$(1)_$(corner).spef,$(SIGNOFF_RUNS)/$(1)/parasitics/$(corner).spef,signoff,$(after_run)))
 $(foreach file,constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc),
 $(call handoff_copy,$(level_dir)/sdc/$(notdir $(file)),$(file),source))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_copy,$(level_dir)/sdc/resolved/$(1).$(mode).$(corner).sdc,$(SIGNOFF_RUNS)/$(1)/timing/$(mode)/$(corner)/effective.sdc,signoff,$(after_run))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold,
 $(call handoff_copy,$(level_dir)/reports/timing/$(mode)_$(corner)_$(check).rpt,$(SIGNOFF_RUNS)/$(1)/timing/$(mode)/$(corner)/$(check).rpt,signoff,$(after_run)))))
 endef
