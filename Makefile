@@ -77,6 +77,8 @@ signoff_step = echo "=== $(1)"; status=0; \
 # The slice's run reads the committed bump feed points, so the ones that the
 # rebuilt power grid lists must equal them
 signoff:
+	@if [ "$(filter 1,$(RECORD))$(filter 1,$(RELEASE))" = 11 ]; then \
+	  echo "RECORD=1 and RELEASE=1 need runs of their own: a release compares with the record"; exit 2; fi
 	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_OUT)/summary.txt
 	@mkdir -p $(SIGNOFF_STEPS)
 	@$(if $(SIGNOFF_LEVELS),$(call signoff_step,rebuild,$(SIGNOFF_MAKE) $(addprefix route-,$(SIGNOFF_LEVELS))))

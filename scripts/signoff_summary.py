@@ -8,6 +8,7 @@ import fnmatch
 import hashlib
 import json
 import re
+import subprocess
 import sys
 import tomllib
 from pathlib import Path
@@ -330,7 +331,9 @@ def main():
                 rows = pending_rows(level)
                 lines += [f"  open: {row}" for row in rows] or ["  open: no pending row names this level"]
     if arguments.record:
-        lines.append("runs/signoff.csv was rewritten by the command and is to be committed")
+        changed = subprocess.run(["git", "diff", "--quiet", "--", "runs/signoff.csv"]).returncode != 0
+        lines.append("runs/signoff.csv was rewritten by the command and is to be committed" if changed
+                     else "runs/signoff.csv is unchanged")
 
     if failed:
         lines.append(f"Sign-off FAIL: {len(failed)} of {len(STEPS)} steps failed ({', '.join(failed)})")

@@ -44,6 +44,7 @@ module sf_slice_scan_flush;
   logic                        apb_pready;
   logic                        apb_pslverr;
   logic                        irq;
+  logic                        idle;
   logic                        tms = 1'b1;
   logic                        tdi = 1'b0;
   logic                        tdo;

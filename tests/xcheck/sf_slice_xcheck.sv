@@ -47,6 +47,7 @@ module sf_slice_xcheck;
   logic                        apb_pready;
   logic                        apb_pslverr;
   logic                        irq;
+  logic                        idle;
   logic                        tms = 1'b1;
   logic                        tdi = 1'b0;
   logic                        tdo;
