@@ -9,18 +9,18 @@ sf_bank,bench_peak_bisnp_per_kcycle,3728
 sf_bank,bench_peak_end_ns,11692
 sf_bank,bench_peak_start_ns,11463
 sf_bank,bench_req_per_kcycle,1000
-sf_bank,cell_area_um2,4866.86
+sf_bank,cell_area_um2,4651.06
 sf_bank,core_area_um2,18752
 sf_bank,die_area_um2,19645.9
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,8
-sf_bank,hold_slack_ns,0.012301
+sf_bank,hold_slack_ns,0.010369
 sf_bank,period_ns,1.111
-sf_bank,power_mw,47.1872
-sf_bank,setup_slack_ns,0.092228
+sf_bank,power_mw,47.1776
+sf_bank,setup_slack_ns,0.086371
 sf_bank,synth_cells,26876
 sf_bank,timed_endpoints,35497
-sf_bank,wire_length_um,236589
+sf_bank,wire_length_um,251839
 sf_slice,bench_bank0_req_per_kcycle,500
 sf_slice,bench_bank_peak_end_ns,3059
 sf_slice,bench_bank_peak_start_ns,1947
@@ -31,16 +31,16 @@ sf_slice,bench_peak_bisnp_per_kcycle,3728
 sf_slice,bench_peak_end_ns,11692
 sf_slice,bench_peak_start_ns,11463
 sf_slice,bench_req_per_kcycle,1000
-sf_slice,cell_area_um2,4974.05
+sf_slice,cell_area_um2,4234.97
 sf_slice,core_area_um2,98663.4
 sf_slice,die_area_um2,100806
 sf_slice,excepted_endpoints,1426
 sf_slice,exceptions,11
-sf_slice,hold_slack_ns,0.017532
+sf_slice,hold_slack_ns,0.007676
 sf_slice,max_delays_ns,1.111
 sf_slice,period_ns,1.111
-sf_slice,power_mw,226.342
-sf_slice,setup_slack_ns,0.025039
-sf_slice,synth_cells,20842
-sf_slice,timed_endpoints,40803
-sf_slice,wire_length_um,493957
+sf_slice,power_mw,225.768
+sf_slice,setup_slack_ns,0.084972
+sf_slice,synth_cells,20828
+sf_slice,timed_endpoints,40812
+sf_slice,wire_length_um,444978
