@@ -183,9 +183,17 @@ def place_on_axis(low, high, pitch, count):
 
     if low_fits and high_fits and from_low != from_high:
         return None
-    if not (low_fits or high_fits):
-        return None
-    index = from_low if low_fits else from_high
+    if low_fits or high_fits:
+        index = from_low if low_fits else from_high
+    else:
+        # Neither edge reaches the halo's edge: the one window whose box and
+        # halo hold the whole extent, if there is exactly one
+        holding = [index for index in range(count)
+                   if low >= index * pitch - HALO_UM - EDGE_TOLERANCE_UM
+                   and high <= (index + 1) * pitch + HALO_UM + EDGE_TOLERANCE_UM]
+        if len(holding) != 1:
+            return None
+        index = holding[0]
     if not 0 <= index < count:
         return None
     if low < index * pitch - HALO_UM - EDGE_TOLERANCE_UM:
