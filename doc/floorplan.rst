@@ -194,11 +194,22 @@ bank's middle, and there each strap carried 2.5 mA along 4 um of M6 to the neare
 banks the M7 straps were therefore drawn as adjacent VDD and VSS pairs with one pair over each bank's
 middle, and the bump columns were moved so that neither net's column is 25 um from a middle. A
 diagnostic ``--only ir`` run read 0.85% and 1.74% after the first change, 1.13% and 1.51% after both.
+Run 015 reads 1.130% on VDD and 1.509% on VSS.
+
+The analysis takes each bank as a single load: the bank's current from its own run enters the top's
+grid at the bank's middle, on each of the bank's M6 pin straps, and the bank's own drop (0.319% on VDD
+and 0.267% on VSS in run 015) is judged in the bank's run and added to the top's by ``make
+check-ir-combined``. A real bank draws its current through the whole length of its M6 pin straps, which
+cross the M7 straps of the top every 10.8 um, so the point at the middle is the harder case for the top.
+The M7 pair over the middle shortens the M6 path for that point. With the current spread along the
+pin straps, every M7 crossing takes a share of it, and the drop should not be larger than with all of
+it at the middle, so the figure does not rest on the pair. This is reasoning, not a run: no analysis
+with a bank's current spread over its pins was made, because sign-off feeds a partition at one point.
 
 .. figure:: images/sf_slice_grid.png
    :width: 600
 
-   The top's routed layout with its power grid, from the layout of commit c084bf7 (``make
+   The top's routed layout with its power grid, from the layout of run 015, commit 6e7e10d (``make
    picture-sf_slice``): three M9 straps for each bump column, M8 every 3.125 um, the M7 pairs over
    the banks, and the denser M7 over the four egress SRAMs at the spine's ends.
 
@@ -224,6 +235,15 @@ sf_slice    pclk   38        67
 Five clk chains at the top would have held 1,040 flops each, over the target of about 1,000, so the top
 has six; the chain lengths above are from the run that added the sixth chain.
 
+The chains are stitched again once the clock tree is built. Stitched by location, a chain crossed from
+one leaf buffer to another at about half of its links in the bank, and the skew between leaves, 14 to
+38 ps at FF, made every scan link that missed hold (run 014). The flops of each chain are now grouped by
+leaf net, the leaves are taken in the order of a walk down the tree, and each group is laid as a
+serpentine. Each chain keeps its ports, clock, length and the rule on synchronizers, and
+``scan_chains.rpt`` is written again from the new order. Links across leaves fell from 2,803 to 167 in
+the bank and from 1,261 to 216 in the top. The floorplan check still traces the chains of the placed
+DEF; the scan flush runs on the routed netlists and their final chain lists.
+
 After hold repair at global route, the top's routing stage puts one more delay cell (HB3xp67) behind each
 of the scan inputs 32 to 37. The heads of those chains sit late on the clock tree, and flat timing, whose
 port reference is the mean arrival of all registers, the banks' included, read hold at FF at -3.0 ps
@@ -239,22 +259,23 @@ The placement runs global placement driven by timing, stitches the chains, place
 puts a buffer on every port, repairs slew, capacitance and setup, and legalizes. Timing is then read at
 the SS corner with the func constraints, ideal clocks and placement parasitics. The top reads the bank
 through its abstract and the slow timing view of the routed bank, so its figures leave out the paths
-inside the banks. The results are given in the following table.
+inside the banks. The results of the layout of run 015 (commit 6e7e10d) are given in the following
+table.
 
 =========================  ===========  ===========
 Figure                     sf_bank      sf_slice
 =========================  ===========  ===========
-Setup WNS at SS            +116.3 ps    +51.6 ps
+Setup WNS at SS            +92.7 ps     +70.6 ps
 Setup TNS at SS            0            0
-Hold WNS at SS             +13.2 ps     +23.9 ps
-Standard cells             30,218       29,435
-SLVT share                 0.8%         6.2%
-Placed utilization         54.3%        85.2%
+Hold WNS at SS             +13.3 ps     +22.9 ps
+Standard cells             30,191       29,222
+SLVT share                 0.6%         3.8%
+Placed utilization         54.2%        85.0%
 Placement overflow         0.099        0.099
 =========================  ===========  ===========
 
-The top's utilization counts the banks as macros. Hold is repaired after the clock tree, not here. The
-port buffers are 538 cells in the bank and 1,593 in the top. The SRAM timing rests on typical-only
+The top's utilization counts the banks as macros. Hold is repaired at global route, not here. The
+port buffers are 538 cells in the bank and 1,589 in the top. The SRAM timing rests on typical-only
 views, so these figures are estimates.
 
 5 Clock trees
@@ -273,10 +294,10 @@ the leaf buffer that stands nearest, so the SRAM is clocked with its neighbours 
 stays off their leaf net.
 
 The constraints are then read again with propagated clocks, because the port budgets count from the
-mean register clock arrival, which only the built tree defines. Setup is repaired at the SS corner with a
-15 ps margin, and hold at the SS and FF corners together with a 15 ps margin. The hold margin covers the
-4 to 6 ps by which hold inside a block reads worse in flat timing than in the block alone. The flow
-constraints leave ``scan_en`` free, so the shift paths are repaired with the functional ones.
+mean register clock arrival, which only the built tree defines. The chains are stitched again along the
+tree (section 3), and setup is repaired at the SS corner with a 15 ps margin. Hold is not repaired here,
+but once, at global route (section 6). The flow constraints leave ``scan_en`` free, so the shift paths
+are repaired with the functional ones.
 
 5.2 Top level
 -------------
@@ -293,27 +314,27 @@ small trees of their own.
 5.3 Results
 -----------
 
-The clock figures below are read on the extracted routed layout, one corner a session, with the 5%
-derates. Early is the earliest early arrival and late the latest late arrival at any register or SRAM
-clock pin. At the top they include the banks' own trees as their timing views give them.
+The clock figures below are read on the extracted routed layout of run 015, one corner a session, with
+the 5% derates. Early is the earliest early arrival and late the latest late arrival at any register or
+SRAM clock pin. At the top they include the banks' own trees as their timing views give them.
 
 =========================  ==================  ==================
 Figure                     sf_bank             sf_slice
 =========================  ==================  ==================
-Clock buffers of clk       224                 202
-Largest register slew      60.0 ps             60.1 ps
-Arrival at SS              171.7 to 244.7 ps   272.1 to 372.8 ps
-Arrival at FF              104.5 to 164.9 ps   165.8 to 227.0 ps
-Hold buffers               3,985               3,629
+Clock buffers              264                 209
+Largest register slew, TT  41.1 ps             40.5 ps
+Arrival at SS              179.3 to 245.1 ps   283.4 to 358.6 ps
+Arrival at FF              110.6 to 163.1 ps   174.8 to 229.8 ps
+Hold cells                 717                 1,024
 =========================  ==================  ==================
 
-The latest arrival, 372.8 ps at SS, stays well within the 600 ps that the specification allows from the
-slice's clock pin. The spread between earliest and latest is 100.7 ps at SS and 61.2 ps at FF. It takes
-the early derate at one end and the late derate at the other, about 30 ps at SS, so it is more than the
-skew between any two registers. Flat timing, which would give that skew across the hierarchy, has not
-been run. The slew figures are the tree builder's own
-estimates at SS. Most hold buffers sit on scan shift paths, where a flop drives the next flop's scan
-input directly.
+The latest arrival, 358.6 ps at SS, stays well within the 600 ps that the specification allows from the
+slice's clock pin. The spread between earliest and latest takes the early derate at one end and the
+late derate at the other, so it is more than the skew between any two registers. Flat timing gives that
+skew across the hierarchy: 39.2 ps at SS and 38.1 ps at FF, with insertion from 274.0 to 360.8 ps at SS
+(run 015). The slew figures are sign-off's at TT, where its clock check reads them. Clock buffers count
+the tree's buffers and the SRAMs' clock buffers. Hold cells are the delay cells of hold repair; before
+run 014 they were 4,262 and 10,303, most of them on scan links that crossed from one leaf to another.
 
 6 Routing
 =========
@@ -323,20 +344,35 @@ back a quarter of every layer's tracks and stops with an error on any overflow. 
 starts at M4. Once it has routed, the
 design is repaired again on the routed parasitics (slew, setup, then hold at both corners), legalized,
 and the changed nets are routed again incrementally. Detailed routing starts only when setup slack at
-this point is above -20 ps. The rows are then filled with plain LVT and SLVT filler cells, which carry
-nothing but the rails and cannot break spacing to the routed wires. The router's checker runs again on
+this point is above -20 ps.
+
+Hold is repaired at this point only, because here the estimate comes within 4 ps of the extracted figure
+at the repaired ends (run 014), and only the ends under the margin are repaired. The margin is 10 ps at
+both levels, over the 8 ps of hold uncertainty in the constraints. It covers that estimate and the 4 to
+6 ps by which flat timing can read hold inside a block worse than the block alone. At the top the paths
+from input ports are repaired to 18 ps in a second call, because flat timing takes its port reference
+from the mean arrival of every register, the banks' included, and read those paths 8 to 10 ps worse than
+the top alone. For that call only, the paths from registers and blocks are set false for hold, and the
+setting is removed straight after it. It only keeps the call to the port paths: the constraint files
+have no such exception, and sign-off and flat timing time every path. FF binds: at both levels no end
+was under the margin at SS alone. The repair uses the kit's HB delay cells (HB1xp67 to HB4xp67) alone.
+
+The rows are then filled with plain LVT and SLVT filler cells, which carry nothing but the rails and
+cannot break spacing to the routed wires. The router's checker runs again on
 the filled design, and the step stops on any violation. ASAP7 has no antenna rules.
+
+The figures of the layout of run 015 are given in the following table.
 
 =========================  ==================  ==================
 Figure                     sf_bank             sf_slice
 =========================  ==================  ==================
-Setup WNS at global route  +124.4 ps           +69.0 ps
-Hold WNS at global route   +15.0 ps            +10.0 ps
+Setup WNS at global route  +71.6 ps            +32.7 ps
+Hold WNS at global route   +10.1 ps            +10.3 ps
 Overflow                   0                   0
-Edges over adjusted cap.   4                   21
+Edges over adjusted cap.   17                  19
 Router violations, final   0                   0
-Signal wire                239,685 um          464,670 um
-Vias                       377,415             346,598
+Signal wire                251,839 um          444,978 um
+Vias                       372,659             316,214
 =========================  ==================  ==================
 
 An edge over its adjusted capacity still has free tracks among the quarter held back. The global route
@@ -364,25 +400,27 @@ together.
 ================
 
 The final timing is read on the extracted layout with the func constraints, one corner a session. The
-results are given in the following table.
+results of the layout of run 015 (commit 6e7e10d) are given in the following table.
 
 =========================  ===========  ===========
 Figure                     sf_bank      sf_slice
 =========================  ===========  ===========
-Setup WNS at SS            +131.5 ps    +50.9 ps
+Setup WNS at SS            +82.1 ps     +70.9 ps
 Setup TNS at SS            0            0
-Setup WNS at FF            +322.4 ps    +278.6 ps
-Hold WNS at SS             +24.9 ps     +24.8 ps
-Hold WNS at FF             +11.6 ps     +9.2 ps
-Standard cells             34,155       34,483
-Cell area                  4,851.3 um2  4,514.4 um2
-SLVT share                 1.1%         9.2%
-Utilization                55.8%        85.4%
+Setup WNS at FF            +297.2 ps    +290.9 ps
+Hold WNS at SS             +31.9 ps     +25.3 ps
+Hold WNS at FF             +7.9 ps      +9.3 ps
+Standard cells             30,934       29,368
+Cell area                  4,651.1 um2  4,235.0 um2
+SLVT share                 0.8%         3.0%
+Utilization                55.3%        85.1%
 =========================  ===========  ===========
 
-The top's figures read the banks through their views, so they leave out the paths inside the banks, and
-flat timing across the hierarchy has not been run. The shift and mbist modes are timed at sign-off,
-not here. The SRAM timing rests on typical-only views, so these figures are estimates.
+The top's figures read the banks through their views, so they leave out the paths inside the banks.
+Flat timing (``make flat-timing``) reads both routed netlists with their parasitics: in run 015 it gave
+setup +70.9 ps at SS and hold +7.9 ps at FF in every mode, and it is part of ``make signoff``. The shift
+and mbist modes are timed at sign-off and in flat timing, not here. The SRAM timing rests on
+typical-only views, so these figures are estimates.
 
 9 Checks
 ========

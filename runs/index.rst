@@ -24,4 +24,8 @@ Run  Commit   Level     Stage        WNS     TNS  Hold    Overflow    DRC       
 011  c084bf7  sf_slice  sign-off     +25.0   0    +17.5   0           0 (pass)   4,974     SIGNOFF PASS, IR 1.51%, 5 surviving mutants
 012  e999563  sf_bank   sign-off     +92.2   0    +12.3   0           0 (pass)   4,867     SIGNOFF PASS, new bench: mutants 29, 18
 013  e999563  sf_slice  sign-off     +25.0   0    +17.5   0           0 (pass)   4,974     SIGNOFF PASS, new bench: mutants 27, 19
+014  0b49e0a  sf_bank   routed       +82.1   0    +7.9    0           0          n/a       chains along the tree: 717 hold cells
+014  0b49e0a  sf_slice  routed       +27.2   0    +6.6    0           0          n/a       flat hold +6.6 ps; 818 hold cells
+015  6e7e10d  sf_bank   sign-off     +86.4   0    +10.4   0           0 (pass)   4,651     SIGNOFF PASS, clean make signoff
+015  6e7e10d  sf_slice  sign-off     +85.0   0    +7.7    0           0 (pass)   4,235     SIGNOFF PASS, idle port; all own checks
 ===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================
