@@ -7,12 +7,9 @@ neighbour and the stacks of the 16 host ports. Each slice holds four copies of t
 ``sf_bank``. The ports and their behaviour are given in the Haskovo-SF Interface Specification, and this
 document gives what chip integration needs beyond it.
 
-A measured figure names its run in a "Run" column. The runs are recorded in runs/. "011 (flat)" is the
-flat timing of the slice through the banks, recorded with run 011, on the layouts of commit c084bf7 (top)
-and commit 8700eff (bank), which runs 012 and 013 signed off again. Those layouts predate the ``idle``
-port and the change to the idle flag (Haskovo-SF Specification, section 12), so every measured figure
-here is of the slice without ``idle`` and will be replaced by the figures of the sign-off run of the
-layout that has it.
+A measured figure names its run in a "Run" column. The runs are recorded in runs/. Run 015 is the clean
+sign-off of commit 6e7e10d (release 1.0), and "015 (flat)" is the flat timing of the slice through the
+banks that ``make signoff`` ran on the same layouts.
 
 1 Outline and layers
 ====================
@@ -26,8 +23,8 @@ these dies.
 =========  ===================  ==========  ==========================================  =====
 Level      Die (um)             Area (um2)  Placement                                   Run
 =========  ===================  ==========  ==========================================  =====
-sf_bank    137.808 x 142.560    19,646      four copies inside each slice               012
-sf_slice   289.872 x 347.760    100,806     four copies on the switch                   013
+sf_bank    137.808 x 142.560    19,646      four copies inside each slice               015
+sf_slice   289.872 x 347.760    100,806     four copies on the switch                   015
 =========  ===================  ==========  ==========================================  =====
 
 1.2 Pins per edge
@@ -50,8 +47,8 @@ East   172    M4, M6  ``apb_*``, ``irq``, ``idle``, TAP, ``clk``, ``rst_n``, ``p
 
 Each host port has 92 pins (64 + 24 data, valid and credit in each direction). The request interface has
 two 96-bit words with two handshake pins each. The east edge holds 81 APB pins, ``irq``, ``idle``, five
-TAP pins, four clock and reset pins, two test pins and 78 scan pins. ``idle`` is the one pin added after
-the signed-off layout, which has 171 pins on the east edge and 1,841 ports with VDD and VSS (run 013).
+TAP pins, four clock and reset pins, two test pins and 78 scan pins, 172 pins in all. The slice has
+1,842 ports with VDD and VSS (run 015).
 
 1.3 Routing layers
 ------------------
@@ -62,8 +59,8 @@ level's top layer.
 =========  ==============  ===================  ===========================  =====
 Level      Signal layers   Supply layers        Supply pins                  Run
 =========  ==============  ===================  ===========================  =====
-sf_bank    M1 to M6        M1, M2, M5, M6       M6 straps                    012
-sf_slice   M1 to M7        M1, M2, M5 to M9     M9 straps under the bumps    013
+sf_bank    M1 to M6        M1, M2, M5, M6       M6 straps                    015
+sf_slice   M1 to M7        M1, M2, M5 to M9     M9 straps under the bumps    015
 =========  ==============  ===================  ===========================  =====
 
 The slice's LEF blocks every layer that it uses over the whole die, so the chip routes nothing across
@@ -135,15 +132,15 @@ measured figures are given in the following table.
 ============================================================  =================  =================  ==========
 Figure                                                        SS                 FF                 Run
 ============================================================  =================  =================  ==========
-Insertion, ``clk`` pin to every flop and SRAM, flat           303.2 to 418.2 ps  192.7 to 260.7 ps  011 (flat)
-Mean insertion over every register, flat                      344.4 ps           219.7 ps           011 (flat)
-Skew, flat                                                    63.1 ps            35.2 ps            011 (flat)
-Mean arrival at the 1,691 clk port registers                  378.4 ps           240.5 ps           013
-Largest offset of a clk port register from that mean          11.7 ps            12.3 ps            013
-Mean arrival at the 49 pclk port registers                    57.3 ps            34.9 ps            013
-Mean arrival at the 10 tck port registers                     68.2 ps            42.4 ps            013
-``sf_bank`` alone, mean arrival at its 536 port registers     197.6 ps           124.3 ps           012
-``sf_bank`` alone, skew                                       29.6 ps            not measured       012
+Insertion, ``clk`` pin to every flop and SRAM, flat           274.0 to 360.8 ps  169.1 to 237.3 ps  015 (flat)
+Mean insertion over every register, flat                      310.6 ps           194.7 ps           015 (flat)
+Skew, flat                                                    39.2 ps            38.1 ps            015 (flat)
+Mean arrival at the 1,690 clk port registers                  329.3 ps           206.5 ps           015
+Largest offset of a clk port register from that mean          13.8 ps            8.9 ps             015
+Mean arrival at the 49 pclk port registers                    57.7 ps            35.6 ps            015
+Mean arrival at the 10 tck port registers                     81.4 ps            50.2 ps            015
+``sf_bank`` alone, mean arrival at its 536 port registers     202.4 ps           127.9 ps           015
+``sf_bank`` alone, skew                                       30.6 ps            not measured       015
 ============================================================  =================  =================  ==========
 
 The SS figures are at 0.63 V and 100 C with 5% OCV. The mean arrivals are those of sign-off's clock
@@ -240,20 +237,20 @@ current and the measured drops. The combined rows add the drops of the two level
 ==========================================  ======  ===============  ========  ========  ========
 Figure                                      Limit   Power, current   VDD       VSS       Run
 ==========================================  ======  ===============  ========  ========  ========
-``sf_slice`` at peak, banks included                226.3 mW,                            013
-                                                    359.3 mA
-``sf_slice`` at 1.25 x peak                         282.9 mW,                            013
-                                                    449.1 mA
-Mean current per bump at peak                                        8.55 mA   10.26 mA  013
-``sf_bank`` at peak                                 47.2 mW,                             012
+``sf_slice`` at peak, banks included                225.8 mW,                            015
+                                                    358.4 mA
+``sf_slice`` at 1.25 x peak                         282.2 mW,                            015
+                                                    448.0 mA
+Mean current per bump at peak                                        8.53 mA   10.24 mA  015
+``sf_bank`` at peak                                 47.2 mW,                             015
                                                     74.9 mA
-Drop inside a partition at peak             0.6%                     0.319%    0.290%    012
-Drop, bumps to partitions and top cells     1.8%                     1.131%    1.509%    013
-Combined at peak                            2.4%                     1.449%    1.799%    012, 013
-Combined at 1.25 x peak                     3.0%                     1.811%    2.249%    012, 013
+Drop inside a partition at peak             0.6%                     0.319%    0.267%    015
+Drop, bumps to partitions and top cells     1.8%                     1.130%    1.509%    015
+Combined at peak                            2.4%                     1.449%    1.776%    015
+Combined at 1.25 x peak                     3.0%                     1.811%    2.220%    015
 ==========================================  ======  ===============  ========  ========  ========
 
-Of the slice's 226.3 mW, 215.9 mW is in macros, the four banks at 47.2 mW each and the four egress
+Of the slice's 225.8 mW, 215.8 mW is in macros, the four banks at 47.2 mW each and the four egress
 SRAMs. The largest top drops are 7.12 mV on VDD at bank 2 and 9.51 mV on VSS at bank 3, and the bank's
 are 2.01 mV on VDD and 1.83 mV on VSS. SRAM power rests on the macros' typical views and is an estimate.
 
@@ -280,9 +277,9 @@ Before a clock stop or a reset of the coherence domain, the switch stops offerin
 ``req_in``, waits for ``idle`` to be 1, and only then stops ``clk`` or asserts ``rst_n``. The host-port
 stacks must keep returning BIRsps and credits until then. ``idle`` has the request budget of 450 ps.
 
-The layouts of runs 012 and 013 have no ``idle`` port, and in them BIST_STATUS idle can read 1 while an
-accepted request is still in the request router's skid buffer or bank register (run 013). The RTL of
-commit 0159bfc corrects the flag and adds the port, and its layout has no sign-off run yet.
+The flag covers the request router since commit 0159bfc (Haskovo-SF Design Review, RF-1). Earlier
+layouts, up to runs 012 and 013, have no ``idle`` port, and in them BIST_STATUS idle could read 1 while
+an accepted request was still in the router.
 
 7 Test access
 =============
@@ -305,7 +302,7 @@ Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1, and ``clk`` and ``pclk`` 
 port has 4.5 ns outside the slice in shift. In test mode the reset synchronizers' outputs are held
 inactive and the clock gates are enabled. The TAP's flops and the reset synchronizers' flops are not
 scanned. In mission mode ``test_mode`` and ``scan_en`` must be held at 0. The scan flush passed all 39
-chains in 979 shift cycles on the routed netlists (run 011).
+chains in 979 shift cycles on the routed netlists (run 015).
 
 7.2 Memory BIST
 ---------------
@@ -334,7 +331,7 @@ Abort                  ``rst_n`` only
 
 The run erases the directory. A run after traffic therefore needs a reset of the coherence domain first,
 with the host-port stacks and the memory-side neighbour reset with it (section 4). The mbist mode is
-timed at 1.111 ns at sign-off (runs 012 and 013).
+timed at 1.111 ns at sign-off (run 015).
 
 7.3 TAP
 -------
@@ -381,6 +378,8 @@ File                                            Content
 ``netlist/LEVEL_lvs.v``                         netlist with VDD, VSS, taps and fillers
 ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``        the parasitics that sign-off timed, from its own extraction
 ``sdc/LEVEL.sdc``, ``sdc/LEVEL.MODE.sdc``       the constraint file and the func, shift and mbist files
+``sdc/resolved/LEVEL.MODE.CORNER.sdc``          each mode as sign-off resolved it at each corner, with the
+                                                reference register of every port delay written out
 ``reports/timing_summary.txt``                  sign-off's worst slack of every check, mode and corner
 ``reports/timing/``                             sign-off's worst setup and hold paths of each path group,
                                                 mode and corner
@@ -394,8 +393,8 @@ File                                            Content
 
 The slice's netlists instantiate ``sf_bank`` and the SRAMs as cells without a body. The SDC sources the
 sign-off tool's SDC helper (``sdc.tcl``), whose ``at_mean_arrival`` sets the reference of the port budgets
-at the mean register clock arrival of section 2.3. The helper is not handed off, so a receiver must have
-it or replace that reference.
+at the mean register clock arrival of section 2.3. The helper is not handed off. A receiver without it reads
+the resolved files, which name the reference register of each port delay at each corner.
 
 8.2 Limits of the views
 -----------------------
@@ -406,8 +405,8 @@ The views have the following known limits.
 Limit                  Detail                                                                            Run
 =====================  ================================================================================  =====
 Two extractions        The Liberty views are written from the flow's extraction, while the SPEF handed   012
-                       off is sign-off's own. The bank's total net capacitance is 43.13 pF in the
-                       flow's extraction and 39.72 pF in sign-off's.
+                       off is sign-off's own. On the layout of run 012 the bank's total net capacitance
+                       was 43.13 pF in the flow's extraction and 39.72 pF in sign-off's.
 Func arcs only         The slice's Liberty views are written from its func constraints, so shift and
                        mbist timing at chip level needs the netlist, SPEF and SDC.
 Bank constraints       The bank's views come from the flow's constraints, which hold ``test_mode`` at 0
@@ -429,17 +428,14 @@ Limit                  Detail                                                   
 =====================  ================================================================================  ========
 SRAM views             SRAM timing and power come from the kit's typical-only views, derated by 10% in
                        timing. Every figure that rests on them is an estimate.
-Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um. Another seed draws     013
-                       others.
-Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um.                            012
-Kit SRAMs in the DRC   The slice's run does not draw the SRAMs nested in the bank. The bank's own run    012, 013
+Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um. Runs with other seeds  016
+                       cover more of the die (run 016).
+Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um.                            015
+Kit SRAMs in the DRC   The slice's run does not draw the SRAMs nested in the bank. The bank's own run    015
                        draws them as their M4 LEF pins and never their obstructions.
-Surviving mutants      Three of 30 and one of 20 in control logic survive at the top, and one of 30 and  012, 013
-                       two of 20 in the bank. Six change nothing at the slice's ports. One, the input
-                       queue left out of the bank's idle flag, shows for at most two cycles and has no
-                       test.
-Cells as placed        178,589 cells are placed against the plan's 122,000 (four banks at 34,444 and     012, 013
-                       the top at 40,813). Of them 27,351 are hold cells (4,262 in each bank and 10,303
-                       in the top).
-``idle``               The port and the corrected flag are not in the signed-off layouts (section 6).    013
+Surviving mutants      Three of 30 and two of 20 in control logic survive at the top, and one of 30 and  015
+                       one of 20 in the bank. They have no test yet.
+Cells as placed        153,104 cells are placed against the plan's 122,000 (four banks at 30,934 and     015
+                       the top at 29,368), 129,000 as synthesized. Of them 3,892 are hold cells (717 in
+                       each bank and 1,024 in the top).
 =====================  ================================================================================  ========
