@@ -144,9 +144,9 @@ one change made since.
 ID     Failing case                              Severity  Fix                                       Covered by
 =====  ========================================  ========  ========================================  ================================
 RF-1   ``req_in_valid`` and ``req_in_ready``     serious   The router's transfer, skid buffer and    testbench: idle compared with the
-       high in cycle t, BIST_STATUS idle read              bank register join the idle flag, and     reference model in every cycle
-       in cycle t+1 reads 1. Idle also read 1              the bank register counts for one cycle
-       while the request sat in the router's               more, because the bank's flag shows its
+       high in cycle t, BIST_STATUS idle read              bank register join the idle flag, and     port traffic in every cycle, in
+       in cycle t+1 reads 1. Idle also read 1              the bank register counts for one cycle    every run; bench-idle-fails;
+       while the request sat in the router's               more, because the bank's flag shows its   run 015
        skid buffer or bank register. Firmware              input register a cycle late. The flag
        that polls idle before a clock stop or              is brought out as the port ``idle``.
        a reset of the coherence domain can

@@ -2,8 +2,9 @@
 Haskovo-SF
 ==========
 
-Haskovo-SF is a CXL 3.0 back-invalidate snoop filter slice in ASAP7 at 900 MHz. Its documents are listed
-below.
+Haskovo-SF is a CXL 3.0 back-invalidate snoop filter slice in ASAP7 at 900 MHz. This is release 1.0,
+commit 6e7e10d, signed off at both levels in run 015 (Haskovo-SF Specification, section 13). Its
+documents are listed below.
 
 ==================================  ==========================================================================
 Document                            Content

@@ -601,5 +601,27 @@ the following:
 * the release arbiter, the crossbar and the egress path are unchanged, and ``sf_bank`` is unchanged, so
   its synthesized netlist is the same as before the change.
 
-The top needs synthesis, layout and a whole sign-off run again. The bank's layout and its sign-off
-stand.
+The top was then synthesized and laid out again, and the whole sign-off of run 015 judged both levels.
+
+13 Release 1.0
+==============
+
+Release 1.0 is commit 6e7e10d. ``make signoff RECORD=1`` in a fresh clone of that commit, with an empty
+build folder, rebuilt both levels to GDS and gave SIGNOFF PASS at ``sf_bank`` and ``sf_slice``, and the
+project's own checks passed on the same layouts (run 015). ``signoff run --release`` at both levels on
+that build is run 016. Later commits change documents, records and hand-off rules only, and no input of
+synthesis, layout or sign-off.
+
+The changes since the RTL freeze are the following:
+
+* the idle flag covers every accepted request and its BISnps, and leaves the slice as the output
+  ``idle`` (section 12, Haskovo-SF Design Review RF-1), and the testbench judges it in every cycle;
+* the scan chains are stitched again along the clock tree, and hold is repaired once, at global route,
+  to 10 ps and to 18 ps on the top's input ports, which took the slice's hold cells from 27,351 to 3,892
+  (run 014);
+* ``make signoff`` rebuilds both levels and runs the command and every own check with one closing
+  summary, the combined static drop of both levels is checked against 3%, and MBIST and the TAP are
+  simulated on the routed netlists of both levels together;
+* ``make handoff`` builds the hand-off views and their manifest (Haskovo-SF Integration Notes,
+  section 8);
+* the locked limits hold the outline goals of section 12.
