@@ -7,81 +7,92 @@ is built as four hardened bank partitions (`sf_bank`, each a 22-entry tracker an
 directory in eight 256x64 SRAMs) under a top (`sf_slice`) with the request router, the BISnp crossbar
 and four egress SRAMs, APB registers, memory BIST and an IEEE 1149.1 TAP.
 
-![sf_slice after routing](doc/images/sf_slice.png)
+![sf_slice after routing, run 015](doc/images/sf_slice.png)
 
 ## Status
 
-Both levels are signed off: `sf_bank` gave SIGNOFF PASS in run 012 and `sf_slice` in run 013, each in a
-whole run of every check and mode, on the sources of commit e999563.
+Release 1.0 is commit 6e7e10d. One `make signoff` in a fresh clone of that commit, with an empty build
+folder, rebuilt both levels to GDS and gave SIGNOFF PASS at `sf_bank` and at `sf_slice`, and every own
+check of the project passed on the same layouts (run 015). `make signoff RELEASE=1` on the same build
+gave SIGNOFF PASS with the release bars at both levels, its figures equal to run 015's, and the hand-off
+views were built with `make handoff` (run 016). Every figure below comes from run 015 unless its row
+names another run; the runs are recorded in runs/. Later commits change documents, records and
+hand-off rules only.
 
-Both levels are placed, routed and streamed to GDS at 1.111 ns from committed sources (`make`). The
-layout is that of commit c084bf7 for the top and of commit 8700eff for the bank; the RTL is frozen at
-commit 2a8d7e8 (Haskovo-SF Specification, section 12). The figures below come from the runs named in the
-table; runs/ holds their records.
-
-- Closed: the full-size RTL (tracker depth 22) passes all twelve bench runs in both simulators and every
-  sign-off function check at both levels, coverage included (lines 100% and 99.3%, branches 100% and
-  96.9%); the protocol models pass (`make model`); the bank passes every sign-off check (run 012); at the
-  top, setup and hold pass in every mode and corner, the static drop with the banks' power counted is
-  1.13% on VDD and 1.51% on VSS against 1.8% (run 013); flat timing through the partitions passes in
-  every mode and corner, with insertion and skew within their limits; the scan flush passes all 39
-  chains and the four-state reset check passes on the routed netlists.
-- RTL freeze: declared at commit 2a8d7e8. CI runs coverage at both levels from then on, and the die
-  outlines at 53% utilization are goals on `die_area_um2` (19,646 and 100,806 um2) in the locked
-  limits.
-- Open weaknesses: seven mutants survive, three of 30 and one of 20 at the top (run 013), one of 30 and
-  two of 20 in the bank (run 012). Six change nothing at the slice's ports (each was applied by hand and
-  all twelve runs passed), and one, the input queue's part in the idle flag, shows for at most two
-  cycles and has no test; the records give the reasons. The idle bit does not cover the request router,
-  so it can read 1 while an accepted request is still in the router's two registers (Haskovo-SF
-  Interface Specification, section 6.3). The slice's deck ran on 203 of its 1,015 windows of 10 um, as
-  sign-off samples a die of this size; `--seed` draws others. SRAM timing and power rest on
-  typical-only views.
+- Closed: both levels are signed off (SIGNOFF PASS in run 015). Flat timing through the partitions
+  passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes through
+  all 8 chains of the bank and all 39 of the slice on the routed netlists, the four-state reset check
+  passes on the routed netlists, MBIST with planted faults and the TAP pass on the routed netlists of
+  both levels together, the floorplan checks and the SLVT share pass, and the combined static drop is
+  1.81% on VDD and 2.22% on VSS at 1.25 times peak power. The hand-off views build with `make handoff`,
+  and their pins agree across LEF, Liberty and netlists. Drop maps: doc/images/sf_*_ir_*.png (run 016).
+- Changed since the RTL freeze (commit 2a8d7e8): the idle flag now covers every accepted request and
+  leaves the slice as the output `idle` (Haskovo-SF Design Review, RF-1), and the bench judges it in
+  every cycle. Chains are stitched again along the clock tree and hold is repaired once, at global
+  route, which took the slice's hold cells from 27,351 to 3,892 (run 014). `make signoff` now runs the
+  whole sign-off and `make handoff` builds the views.
+- Open weaknesses: seven mutants survive, three of 30 and two of 20 at the top, one of 30 and one of 20
+  in the bank; their reasons are in the run records, and they have no test yet. Sign-off's DRC samples
+  a fifth of each die's 10 um windows; other seeds are recorded in run 016. The slice's DRC does not
+  draw the kit SRAMs nested in the bank (the bank's own run draws their M4 pins, never their
+  obstructions). Through the TAP only 18 of the 36 SRAMs are ever seen failing, and no bench run starts
+  MBIST in the cycle of a request transfer. SRAM timing and power rest on typical-only views, so those
+  figures are estimates. The bank's equivalence to its RTL rests for 555 of 17,323 compare points on
+  random simulation, as sign-off's rtl check notes.
 
 ## Targets and results
 
-The table below holds the specification's targets against the measured figures. "Run" names the record
-in runs/. Flow and flat figures are from the same layouts (`make flat-timing`). SRAM timing and power
+The table below holds the specification's targets against the measured figures. SRAM timing and power
 rest on typical-only views and are estimates.
 
 | Target | Limit | sf_bank | sf_slice | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps | >= 0 in func, shift, mbist | +92.2 ps | +25.0 ps | 012, 013 |
-| Hold at SS and FF, 8 ps | >= 0 in every mode | +12.3 ps (FF) | +17.5 ps (FF) | 012, 013 |
-| Flat timing through the partitions | >= 0 in every mode and corner | | setup +34.0 ps (SS), hold +5.6 ps (FF) | flat |
-| Clock insertion, clk pin to every flop and SRAM | <= 600 ps | 197.6 ps (bank alone) | 303.2 to 418.2 ps at SS, flat | 012, flat |
-| Clock skew | <= 100 ps | 29.6 ps | 63.1 ps at SS, flat | 012, flat |
-| SLVT share | <= 25% of cells | 0.5% | 3.6% | flow |
-| Starting utilization | 53% | 53.0% (55.9% routed) | banks at 53%, top 85.8% routed | 003, flow |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 33 ps | >= 0 in func, shift, mbist | +86.4 ps | +85.0 ps | 015 |
+| Hold at SS and FF, 8 ps | >= 0 in every mode | +10.4 ps (FF) | +7.7 ps (FF) | 015 |
+| Flat timing through the partitions | >= 0 in every mode and corner | | setup +70.9 ps (SS), hold +7.9 ps (FF) | 015 flat |
+| Clock insertion, clk pin to every flop and SRAM | <= 600 ps | 202.4 ps mean (bank alone) | 274.0 to 360.8 ps at SS, flat | 015 |
+| Clock skew | <= 100 ps | 30.6 ps | 39.2 ps at SS, 38.1 ps at FF, flat | 015 |
+| SLVT share | <= 25% of cells | 0.8% | 3.0% | 015 flow |
+| Starting utilization | 53% | 53.0% (55.3% routed) | banks at 53%, top 85.2% routed | 003, 015 |
 | Channels between partitions | <= 12 um | | 11.66 um | 003 |
-| Port budgets | 450 / 550 / 4,500 ps | 600 ps outside (derived) | sign-off sdc and clocks checks | 012, 013 |
-| Request throughput | >= 950 per 1,000 cycles | | 1,000 | 013 |
-| Partition latency, input register to BISnp | <= 10 cycles | 7 | | 012 |
-| Static IR drop at peak (2.4% at 1.25 x peak) | 0.6% bank, 1.8% top | 0.319% (47.2 mW) | 1.13% VDD, 1.51% VSS (226 mW) | 012, 013 |
-| Cells | bank 54,000, top 28,000 ceilings | 26,876 | 20,842 synthesized | 012, 013 |
-| DRC, LVS | no error beyond a stock block's | pass | pass (203 of 1,015 windows) | 012, 013 |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.3%, 96.9% | 012, 013 |
-| Mutants | 26 of 30, 14 of 20 | 29, 18 | 27, 19 | 012, 013 |
-| Die area at RTL freeze | goal | 19,646 um2 | 100,806 um2 | 012, 013 |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | 012, 013 |
+| Port budgets | 450 / 550 / 4,500 ps | 600 ps outside (derived) | sign-off sdc and clocks checks | 015 |
+| Request throughput | >= 950 per 1,000 cycles | | 1,000 | 015 |
+| Partition latency, input register to BISnp | <= 10 cycles | 7 | | 015 |
+| Static IR drop at peak, each level | 0.6% bank, 1.8% top | 0.319% VDD, 0.267% VSS (47.2 mW) | 1.130% VDD, 1.509% VSS (225.8 mW) | 015 |
+| Static IR drop, bank plus top, at 1.25 x peak | <= 3% per rail | | 1.811% VDD, 2.220% VSS | 015 |
+| Cells, synthesized | bank 54,000, top 28,000 ceilings | 26,876 | 20,828 (top's own) | 015 |
+| Cells as placed | about 122,000 for the slice | 30,934 | 29,368 top, 153,104 slice | 015 |
+| DRC, LVS | no error beyond a stock block's | pass | pass | 015 |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.3%, 96.9% | 015 |
+| Mutants | 26 of 30, 14 of 20 | 29, 19 | 27, 18 | 015 |
+| Die area at RTL freeze | goal | 19,646 um2 | 100,806 um2 | 015 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | 015 |
 
-"flat" is `make flat-timing` on the routed netlists and parasitics of both levels (build/flat/summary.rpt);
-"flow" is the layout flow's final report (build/LEVEL/final_ss_summary.rpt).
+"flat" is `make flat-timing` on the routed netlists and parasitics of both levels; "flow" is the layout
+flow's final report. The slice's cells as placed are four banks (30,934 each) and the top (29,368). The
+specification planned 27,000 per bank and 14,000 for the top's own logic; the top synthesizes to 20,828
+cells, of which 5,384 are flops and 5,517 buffers, so its planned size is corrected to 21,000 and the
+slice's to 129,000 as synthesized. Placement then adds port buffers, repair buffers, the clock trees and
+3,892 hold cells, 19% over the corrected size (Haskovo-SF Specification, section 10).
 
 ## Build and test
 
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks (`scripts/ci_checks.sh`): sign-off of function at both levels (lock, design, bench, coverage, mutants), the flow through the bank's placement, equivalence, floorplan and early checks |
-| `make` | synthesis and layout of both levels from the committed sources |
-| `make signoff` | both levels to GDS and a whole sign-off run of each, bank first |
+| `make` | synthesis and layout of both levels to GDS from the committed sources |
+| `make signoff` | the sign-off: both levels rebuilt to GDS at a pinned thread count, a whole run of the command at the bank and then the slice, and every own check on the same layouts, with one closing summary (`build/signoff/summary.txt`); `RECORD=1` renews runs/signoff.csv, and `RELEASE=1` makes the command's runs release runs |
+| `make handoff` | the hand-off views of both levels under `build/handoff/` with a manifest, after `make signoff` |
 | `make model` | the protocol models (outside CI) |
 | `make tb-verilator`, `make tb-sim` | the twelve bench runs under both simulators |
-| `make check-reset-x`, `make check-scan-flush LEVEL=sf_bank` (or `sf_slice`) | the project's own four-state reset check and scan flush; `NETLIST=` and `BANK_NETLIST=` take the routed netlists |
-| `make flat-timing` | the project's own flat timing of the slice through the banks, every mode at SS and FF |
+| `make flat-timing` | flat timing of the slice through the banks, every mode at SS and FF |
+| `make check-scan-flush LEVEL=sf_bank` (or `sf_slice`), `make check-reset-x` | scan flush and four-state reset check; `NETLIST=` and `BANK_NETLIST=` take the routed netlists |
+| `make check-netlist-bench` | MBIST, TAP and traffic bench runs on the routed netlists of both levels |
+| `make check-floorplan`, `check-floorplan-sf_slice`, `check-slvt`, `check-ir-combined` | floorplan and scan targets, SLVT share, combined static drop |
+| `make check-*-fails`, `make bench-idle-fails` | each own check on a bad input, where it must fail |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
-run; CI starts with an empty one.
+run; CI starts with an empty one. `make signoff` takes about 80 minutes on 15 cores.
 
 ## Tools
 
