@@ -28,4 +28,6 @@ Run  Commit   Level     Stage        WNS     TNS  Hold    Overflow    DRC       
 014  0b49e0a  sf_slice  routed       +27.2   0    +6.6    0           0          n/a       flat hold +6.6 ps; 818 hold cells
 015  6e7e10d  sf_bank   sign-off     +86.4   0    +10.4   0           0 (pass)   4,651     SIGNOFF PASS, clean make signoff
 015  6e7e10d  sf_slice  sign-off     +85.0   0    +7.7    0           0 (pass)   4,235     SIGNOFF PASS, idle port; all own checks
+016  6e7e10d  sf_bank   release      +86.4   0    +10.4   0           0 (pass)   4,651     SIGNOFF PASS with release bars
+016  6e7e10d  sf_slice  release      +85.0   0    +7.7    0           0 (pass)   4,235     SIGNOFF PASS with release bars; hand-off
 ===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================

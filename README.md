@@ -32,7 +32,8 @@ hand-off rules only.
   route, which took the slice's hold cells from 27,351 to 3,892 (run 014). `make signoff` now runs the
   whole sign-off and `make handoff` builds the views.
 - Open weaknesses: seven mutants survive, three of 30 and two of 20 at the top, one of 30 and one of 20
-  in the bank; their reasons are in the run records, and they have no test yet. Sign-off's DRC samples
+  in the bank (run 015). Runs 012 and 013 give reasons for the kinds drawn before; the others are not
+analyzed, and none has a test yet. Sign-off's DRC samples
   a fifth of each die's 10 um windows; other seeds are recorded in run 016. The slice's DRC does not
   draw the kit SRAMs nested in the bank (the bank's own run draws their M4 pins, never their
   obstructions). Through the TAP only 18 of the 36 SRAMs are ever seen failing, and no bench run starts
