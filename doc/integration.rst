@@ -428,8 +428,8 @@ Limit                  Detail                                                   
 =====================  ================================================================================  ========
 SRAM views             SRAM timing and power come from the kit's typical-only views, derated by 10% in
                        timing. Every figure that rests on them is an estimate.
-Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um. Runs with other seeds  016
-                       cover more of the die (run 016).
+Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um. With five more seeds    016
+                       508 windows were checked, half of the die, with no judged marker.
 Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um.                            015
 Kit SRAMs in the DRC   The slice's run does not draw the SRAMs nested in the bank. The bank's own run    015
                        draws them as their M4 LEF pins and never their obstructions.

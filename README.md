@@ -34,7 +34,8 @@ hand-off rules only.
 - Open weaknesses: seven mutants survive, three of 30 and two of 20 at the top, one of 30 and one of 20
   in the bank (run 015). Runs 012 and 013 give reasons for the kinds drawn before; the others are not
 analyzed, and none has a test yet. Sign-off's DRC samples
-  a fifth of each die's 10 um windows; other seeds are recorded in run 016. The slice's DRC does not
+  a fifth of each die's 10 um windows; with five more seeds, half of the slice's windows (508 of 1,015)
+  were checked, with no judged marker, and the other half were not (run 016). The slice's DRC does not
   draw the kit SRAMs nested in the bank (the bank's own run draws their M4 pins, never their
   obstructions). Through the TAP only 18 of the 36 SRAMs are ever seen failing, and no bench run starts
   MBIST in the cycle of a request transfer. SRAM timing and power rest on typical-only views, so those
