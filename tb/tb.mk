@@ -132,3 +132,19 @@ bench-idle-fails: $(TB_OUT)/files.f
 	  else echo "FAIL  $$case did not fail the bench on the idle port"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Mutants planted by hand
+# -----------------------------------------------------------------------------
+
+# Each case is a sed script that plants one mutant of sign-off's draw in a
+# copy of the RTL. Its header names the run that must fail and the error that
+# the run must print.
+TB_MUTANT_CASES := $(sort $(wildcard tests/cases/mutant_*.sed))
+TB_MUTANT_DIR   := $(TB_OUT)/mutant_fails
+
+.PHONY: bench-mutant-fails
+
+bench-mutant-fails: $(TB_OUT)/files.f
+	TB_THREADS=$(TB_THREADS) scripts/bench_mutant_fails.sh $(TB_OUT)/files.f $(TB_MUTANT_DIR) $(TB_PERIOD_NS) \
+	  $(or $(CASES),$(TB_MUTANT_CASES))
