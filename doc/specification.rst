@@ -154,6 +154,11 @@ is not yet allocated, plus the request's own needs. With the write at t+3 the lo
 With a further stage (write at t+5) the lookups of the two previous slots are in flight, and the rule
 becomes 4 for a new request and 3 for a replay. A victim entry is never refused, so no lookup waits in W.
 
+Stage I and stage W both allocate the free entry with the lowest number. A new request therefore finds
+at most 19 entries live and takes an entry from 0 to 19, while entries 20 and 21 are reached only by
+victims allocated in W. No request, held way, handover or predecessor link ever sits in those two
+entries, and the testbench counts its per-entry coverage with that in mind.
+
 2.6 Allocation and victim choice
 --------------------------------
 
