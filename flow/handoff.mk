@@ -26,40 +26,66 @@ CHECK_PINS := python3 scripts/check_pins.py
 HANDOFF    := python3 scripts/handoff.py
 
 # -----------------------------------------------------------------------------
-# Slice views
+# Slice abstract
 # -----------------------------------------------------------------------------
 
-# Written as the bank's are, one corner a session, each reading the bank's
-# view of its own corner. The sessions follow one another, so that they
-# never hold more than THREADS threads between them.
-SLICE_VIEWS := $(BUILD)/sf_slice/sf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),\
-  $(BUILD)/sf_slice/sf_slice_$(ROLE_$(corner)).lib)
-SLICE_ABSTRACT_INPUTS := $(COMMON_TCL) flow/sf_slice/settings.tcl flow/sf_slice/abstract.tcl \
-  $(BUILD)/sf_slice/final.sha constraints/sf_slice.sdc constraints/sf_slice.func.sdc $(BANK_VIEWS)
+SLICE_ABSTRACT_INPUTS := flow/common/setup.tcl flow/sf_slice/settings.tcl flow/sf_slice/abstract.tcl \
+  $(BUILD)/sf_slice/final.sha
 
 $(BUILD)/sf_slice/abstract.sha: $(SLICE_ABSTRACT_INPUTS) layout-force
 	@$(call stamp,$(SLICE_ABSTRACT_INPUTS))
 
-# $(call slice_view,CORNER)
-slice_view = rm -f $(BUILD)/sf_slice/sf_slice_$(ROLE_$(1)).lib && \
-  $(call layout_run,sf_slice,abstract,abstract_$(ROLE_$(1)),SDC_FILE=constraints/sf_slice.func.sdc \
-  CORNER=$(1) ROLE=$(ROLE_$(1)) BANK_LIB=$(BUILD)/sf_bank/sf_bank_$(ROLE_$(1)).lib)
-
-$(BUILD)/sf_slice/sf_slice.lef $(BUILD)/sf_slice/sf_slice_slow.lib &: $(BUILD)/sf_slice/abstract.sha \
-  | $(BUILD)/sf_slice/final.spef $(BANK_VIEWS)
-	rm -f $(BUILD)/sf_slice/sf_slice.lef
-	$(call slice_view,SS)
-
-$(BUILD)/sf_slice/sf_slice_typical.lib: $(BUILD)/sf_slice/abstract.sha \
-  | $(BUILD)/sf_slice/final.spef $(BANK_VIEWS) $(BUILD)/sf_slice/sf_slice_slow.lib
-	$(call slice_view,TT)
-
-$(BUILD)/sf_slice/sf_slice_fast.lib: $(BUILD)/sf_slice/abstract.sha \
-  | $(BUILD)/sf_slice/final.spef $(BANK_VIEWS) $(BUILD)/sf_slice/sf_slice_typical.lib
-	$(call slice_view,FF)
+$(BUILD)/sf_slice/sf_slice.lef: $(BUILD)/sf_slice/abstract.sha | $(BUILD)/sf_slice/final.odb
+	rm -f $@
+	$(call layout_run,sf_slice,abstract,abstract)
 
 .PHONY: abstract-sf_slice
-abstract-sf_slice: $(SLICE_VIEWS)
+abstract-sf_slice: $(BUILD)/sf_slice/sf_slice.lef
+
+# -----------------------------------------------------------------------------
+# Liberty views
+# -----------------------------------------------------------------------------
+
+# One view a corner and mode, each in a session of its own, from the routed
+# level, sign-off's parasitics and the mode's constraints. The slice's views
+# time the banks by the bank's view of the same corner and mode. These are
+# the hand-off's views only: the bank's views that the top's layout and
+# sign-off read stay those of layout.mk.
+VIEWS_DIR    := $(BUILD)/views
+VIEW_SCRIPTS := flow/common/setup.tcl flow/common/checks.tcl flow/common/views.tcl
+
+# $(call view_name,LEVEL,CORNER,MODE)
+view_name = $(1)_$(ROLE_$(2))_$(3)
+view_file = $(VIEWS_DIR)/$(1)/$(call view_name,$(1),$(2),$(3)).lib
+
+VIEW_BLOCKS_sf_bank  =
+VIEW_BLOCKS_sf_slice = $(call view_file,sf_bank,$(1),$(2))
+
+# $(call level_view,LEVEL,CORNER,MODE)
+define level_view
+$(call view_file,$(1),$(2),$(3)): $(VIEW_SCRIPTS) constraints/$(1).sdc constraints/$(1).$(3).sdc \
+  $(BUILD)/$(1)/final.sha $(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef $(call VIEW_BLOCKS_$(1),$(2),$(3)) \
+  | $(BUILD)/$(1)/final.odb $(HANDOFF_DIR)/$(1)/reports/signoff_run.txt
+	@mkdir -p $$(@D)
+	rm -f $$@
+	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) CORNER=$(2) LIBRARY=$(call view_name,$(1),$(2),$(3)) \
+	  BLOCK_LIBS="$(call VIEW_BLOCKS_$(1),$(2),$(3))" SPEF_FILE=$(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef \
+	  SDC_FILE=constraints/$(1).$(3).sdc VIEW_DIR=$$(@D) $(LAYOUT_RUN) flow/common/views.tcl \
+	  > $$(@D)/$(call view_name,$(1),$(2),$(3)).log 2>&1 || \
+	  { tail -30 $$(@D)/$(call view_name,$(1),$(2),$(3)).log; rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call level_view,$(level),$(corner),$(mode))))))
+
+VIEWS_sf_bank  := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(call view_file,sf_bank,$(corner),$(mode))))
+VIEWS_sf_slice := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(call view_file,sf_slice,$(corner),$(mode))))
+
+.PHONY: views-sf_bank views-sf_slice
+views-sf_bank: $(VIEWS_sf_bank)
+views-sf_slice: $(VIEWS_sf_slice)
 
 # -----------------------------------------------------------------------------
 # LVS netlists
@@ -136,8 +162,8 @@ $(eval after_run := $(level_dir)/reports/signoff_run.txt)
 
 $(call handoff_copy,$(level_dir)/gds/$(1).gds,$(BUILD)/$(1)/final.gds,gds-$(1))
 $(call handoff_copy,$(level_dir)/lef/$(1).lef,$(BUILD)/$(1)/$(1).lef,abstract-$(1))
-$(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_copy,$(level_dir)/lib/$(1)_$(corner).lib,$(BUILD)/$(1)/$(1)_$(ROLE_$(corner)).lib,abstract-$(1)))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
+$(call handoff_copy,$(level_dir)/lib/$(call view_name,$(1),$(corner),$(mode)).lib,$(call view_file,$(1),$(corner),$(mode)),views-$(1))))
 $(call handoff_copy,$(level_dir)/netlist/$(1).v,$(BUILD)/$(1)/final.v,final-$(1))
 $(call handoff_copy,$(level_dir)/netlist/$(1)_lvs.v,$(BUILD)/$(1)/final_lvs.v,lvs-netlist-$(1))
 $(foreach corner,$(HANDOFF_CORNERS),
@@ -192,10 +218,11 @@ $(level_dir)/reports/ir/$(1)_ir_$(rail).png: $(SIGNOFF_RUNS)/$(1)/ir/$(rail).vol
 
 # LEF pins against every Liberty and both netlists, on the copies
 $(level_dir)/reports/pin_check.txt: scripts/check_pins.py $(level_dir)/lef/$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(level_dir)/lib/$(1)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(level_dir)/lib/$(call view_name,$(1),$(corner),$(mode)).lib)) \
   $(level_dir)/netlist/$(1).v $(level_dir)/netlist/$(1)_lvs.v
 	$(CHECK_PINS) --cell $(1) --lef $(level_dir)/lef/$(1).lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(level_dir)/lib/$(1)_$(corner).lib) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+	  --liberty $(level_dir)/lib/$(call view_name,$(1),$(corner),$(mode)).lib)) \
 	  --netlist $(level_dir)/netlist/$(1).v --power-netlist $(level_dir)/netlist/$(1)_lvs.v > $$@.new || \
 	  { cat $$@.new; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
@@ -221,8 +248,9 @@ Haskovo-SF hand-off of sf_bank and sf_slice
 
 Made by 'make handoff' from the routed databases that 'make' leaves (build/LEVEL/final.odb and the
 files written with it) and from the last whole sign-off run of each level (build/signoff/LEVEL).
-Parasitics, timing reports and drop maps are that run's, so the hand-off needs 'make signoff' on the
-same layout: it stops when a run is missing, did not pass, or read other files than those handed off.
+Parasitics, timing reports and drop maps are that run's, and the Liberty views are written from its
+parasitics, so the hand-off needs 'make signoff' on the same layout: it stops when a run is missing,
+did not pass, or read other files than those handed off.
 endef
 
 define HANDOFF_NOTES_VIEWS
@@ -235,23 +263,23 @@ Liberty (see GDS cells above).
 
 LEF: abstracts written from final.odb, with every layer in use blocked over the die.
 
-Liberty: LEVEL_SS.lib, LEVEL_TT.lib and LEVEL_FF.lib, one corner a session, from final.odb and the
-flow's own extraction (final.spef), without the input drivers. The library names keep the flow's
-roles (slow, typical, fast). The slice's views are written from its func constraints, with the banks
-timed by the bank's view of the same corner. The bank's views are those that the slice's layout and
-sign-off read, written from the flow's constraint set, which holds test_mode at 0 and leaves scan_en
-free. A timing model leaves out path exceptions given with -to or -through (in the slice, the bounds
-on its clock crossings), so a boundary path that one of them covers may be timed tighter in the views
-than in the slice.
+Liberty: LEVEL_ROLE_MODE.lib for the roles slow (SS), typical (TT) and fast (FF) and the modes func,
+shift and mbist, each written in a session of its own from final.odb, the sign-off run's parasitics of
+that corner and the mode's constraints, without the input drivers. The slice's views time the banks by
+the bank's view of the same corner and mode. Delay arcs (clock-to-output, clock tree) carry no derate,
+so the level above derates them as its own cells; setup and hold arcs hold the level's own derates. A
+timing model leaves out path exceptions given with -to or -through (in the slice, the bounds on its
+clock crossings), so a boundary path that one of them covers may be timed tighter in the views than in
+the slice. The bank's views that the slice's layout and sign-off read are not these, but those of the
+layout flow (build/sf_bank/sf_bank_ROLE.lib), and are not handed off.
 
 Netlists: LEVEL.v has neither supplies nor physical cells, for timing and simulation. LEVEL_lvs.v has
 VDD and VSS and every physical cell (taps and fillers; the flow places no decap cells). The slice's
 netlists instantiate sf_bank and the SRAMs as cells without a body.
 
 SPEF: LEVEL_SS.spef, LEVEL_TT.spef and LEVEL_FF.spef are the parasitics that sign-off timed, from its
-own extraction. That is a separate extraction from the flow's final.spef, from which the Liberty views
-were written, and the two differ in via resistance and wire capacitance. The kit has one set of
-extraction rules, so the three files hold the same parasitics.
+own extraction, and those that the Liberty views were written from. The kit has one set of extraction
+rules, so the three files hold the same parasitics.
 
 SDC: the mode files and the level's constraint file that they source, which in turn sources the
 sign-off helper (see SDC sources above). The helper is not handed off: a receiver must have it, or
