@@ -88,6 +88,77 @@ views-sf_bank: $(VIEWS_sf_bank)
 views-sf_slice: $(VIEWS_sf_slice)
 
 # -----------------------------------------------------------------------------
+# View check
+# -----------------------------------------------------------------------------
+
+# A few port paths of each level, timed by the open timer from the routed
+# layout, sign-off's parasitics and the mode's constraints without input
+# drivers, against the arcs of the view of the same corner and mode
+VIEW_CHECK_DIR     := $(VIEWS_DIR)/check
+VIEW_CHECK_CORNERS := SS FF
+VIEW_CHECK_MODES   := func shift
+TIMER_RUN          := openroad -exit -no_init -no_splash
+CHECK_VIEWS        := python3 scripts/check_views.py
+
+VIEW_INPUTS_sf_bank_func    := req_valid snp_credit
+VIEW_OUTPUTS_sf_bank_func   := snp_valid rel_valid
+VIEW_INPUTS_sf_bank_shift   := scan_in[0]
+VIEW_OUTPUTS_sf_bank_shift  := scan_out[0]
+VIEW_INPUTS_sf_slice_func   := req_in_valid birsp_valid[0]
+VIEW_OUTPUTS_sf_slice_func  := req_out_valid bisnp_valid[0]
+VIEW_INPUTS_sf_slice_shift  := scan_in[0]
+VIEW_OUTPUTS_sf_slice_shift := scan_out[0]
+
+VIEW_BLOCK_LEFS_sf_bank  :=
+VIEW_BLOCK_LEFS_sf_slice := $(BUILD)/sf_bank/sf_bank.lef
+
+# A view's delay arcs carry no derate: the level above derates them as it
+# does its own cells. Its check arcs hold the level's own derates. Both
+# levels' constraints take 5% on late delays.
+VIEW_LATE_DERATE := 1.05
+
+# $(call view_paths,LEVEL,MODE,CORNER)
+define view_paths
+$(eval paths := $(VIEW_CHECK_DIR)/$(1)_$(2)_$(3))
+VIEW_PATH_FILES_$(1) += $(paths).tsv
+
+$(paths).tsv: flow/common/setup.tcl flow/common/port_timing.tcl constraints/$(1).sdc constraints/$(1).$(2).sdc \
+  $(BUILD)/$(1)/final.def $(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef $(call VIEW_BLOCKS_$(1),$(3),$(2)) \
+  $(VIEW_BLOCK_LEFS_$(1))
+	@mkdir -p $$(@D)
+	rm -f $$@
+	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+	  BLOCK_LEFS="$(VIEW_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(call VIEW_BLOCKS_$(1),$(3),$(2))" \
+	  DEF_FILE=$(BUILD)/$(1)/final.def SPEF_FILE=$(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef \
+	  SDC_FILE=constraints/$(1).$(2).sdc INPUTS="$(VIEW_INPUTS_$(1)_$(2))" OUTPUTS="$(VIEW_OUTPUTS_$(1)_$(2))" \
+	  OUT_FILE=$$@ $(TIMER_RUN) flow/common/port_timing.tcl > $(paths).log 2>&1 || \
+	  { tail -30 $(paths).log; rm -f $$@; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+  $(eval $(call view_paths,$(level),$(mode),$(corner))))))
+
+# $(call view_arguments,LEVEL,DIRECTORY): each checked view, by mode and corner
+view_arguments = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+  --view $(mode)/$(corner)=$(2)/$(call view_name,$(1),$(corner),$(mode)).lib))
+
+# $(call view_check,LEVEL)
+define view_check
+$(VIEW_CHECK_DIR)/$(1).txt: scripts/check_views.py $(VIEW_PATH_FILES_$(1)) \
+  $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_file,$(1),$(corner),$(mode))))
+	$(CHECK_VIEWS) --cell $(1) $(call view_arguments,$(1),$(VIEWS_DIR)/$(1)) \
+	  $(addprefix --reference ,$(VIEW_PATH_FILES_$(1))) --late-derate $(VIEW_LATE_DERATE) > $$@.new || \
+	  { cat $$@.new; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+	@cat $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_check,$(level))))
+
+.PHONY: check-views
+check-views: $(foreach level,$(LEVELS),$(VIEW_CHECK_DIR)/$(level).txt)
+
+# -----------------------------------------------------------------------------
 # LVS netlists
 # -----------------------------------------------------------------------------
 
@@ -164,6 +235,7 @@ $(call handoff_copy,$(level_dir)/gds/$(1).gds,$(BUILD)/$(1)/final.gds,gds-$(1))
 $(call handoff_copy,$(level_dir)/lef/$(1).lef,$(BUILD)/$(1)/$(1).lef,abstract-$(1))
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
 $(call handoff_copy,$(level_dir)/lib/$(call view_name,$(1),$(corner),$(mode)).lib,$(call view_file,$(1),$(corner),$(mode)),views-$(1))))
+$(call handoff_copy,$(level_dir)/reports/view_check.txt,$(VIEW_CHECK_DIR)/$(1).txt,check-views)
 $(call handoff_copy,$(level_dir)/netlist/$(1).v,$(BUILD)/$(1)/final.v,final-$(1))
 $(call handoff_copy,$(level_dir)/netlist/$(1)_lvs.v,$(BUILD)/$(1)/final_lvs.v,lvs-netlist-$(1))
 $(foreach corner,$(HANDOFF_CORNERS),
@@ -286,8 +358,10 @@ sign-off helper (see SDC sources above). The helper is not handed off: a receive
 replace the reference pin of the port budgets.
 
 Reports: the sign-off run's worst slack of every check, mode and corner (timing_summary.txt), its
-five worst setup and hold paths of each path group (timing/), and the static drop of each rail with a
-map drawn from its voltage table (ir_summary.txt, ir/).
+five worst setup and hold paths of each path group (timing/), the static drop of each rail with a
+map drawn from its voltage table (ir_summary.txt, ir/), and the view check (view_check.txt), which
+compares named port paths of the func and shift views at SS and FF with the open timer's figures on
+the same layout, parasitics and constraints (see View check above).
 endef
 
 HANDOFF_RECORDS = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/reports/$(1))
@@ -299,6 +373,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff.py flow/handoff.mk
 	{ cat $@.head; \
 	  echo; echo "Sign-off runs"; sed 's/^/  /' $(call HANDOFF_RECORDS,signoff_run.txt); \
 	  echo; echo "Pin check"; sed 's/^/  /' $(call HANDOFF_RECORDS,pin_check.txt); \
+	  echo; echo "View check"; sed 's/^/  /' $(call HANDOFF_RECORDS,view_check.txt); \
 	  echo; echo "GDS cells"; sed 's/^/  /' $(call HANDOFF_RECORDS,gds_cells.txt); \
 	  echo; echo "SDC sources"; sed 's/^/  /' $(call HANDOFF_RECORDS,sdc_sources.txt); \
 	  echo; cat $@.views; echo; echo "Files"; } > $@.notes
@@ -309,7 +384,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES) scripts/handoff.py flow/handoff.mk
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: ir-pictures check-handoff-fails
+.PHONY: ir-pictures check-handoff-fails check-views-fails
 
 # The drop maps for the documents
 IR_PICTURES := $(foreach level,$(LEVELS),$(foreach rail,$(HANDOFF_RAILS),doc/images/$(level)_ir_$(rail).png))
@@ -371,3 +446,29 @@ check-handoff-fails:
 	@grep -qxF '  $(BAD_CELL).lef' $(HANDOFF_FAILS_DIR)/stale.log || \
 	  { echo "the sign-off run of another file was not caught"; exit 1; }
 	@echo "check-handoff-fails: the broken pins, the empty view and the wrong sign-off runs fail as they must"
+
+# The bank's slow func view with the setup arc of req_valid moved must fail
+# on exactly that path, and an empty view must stop the check
+VIEW_FAILS_DIR := $(BUILD)/views/fails
+VIEW_BAD_ARC   := tests/cases/view_bank_setup_arc.sed
+
+check-views-fails: $(call view_file,sf_bank,SS,func) $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv
+	@rm -rf $(VIEW_FAILS_DIR)
+	@mkdir -p $(VIEW_FAILS_DIR)
+	sed -f $(VIEW_BAD_ARC) $(call view_file,sf_bank,SS,func) > $(VIEW_FAILS_DIR)/bad_arc.lib
+	@! cmp -s $(call view_file,sf_bank,SS,func) $(VIEW_FAILS_DIR)/bad_arc.lib || \
+	  { echo "$(VIEW_BAD_ARC) changed nothing"; exit 1; }
+	! $(CHECK_VIEWS) --cell sf_bank --view func/SS=$(VIEW_FAILS_DIR)/bad_arc.lib \
+	  --reference $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv --late-derate $(VIEW_LATE_DERATE) > $(VIEW_FAILS_DIR)/bad_arc.log
+	@cat $(VIEW_FAILS_DIR)/bad_arc.log
+	@test "$$(grep -c ' FAIL$$' $(VIEW_FAILS_DIR)/bad_arc.log)" = 1 || { echo "not exactly one path failed"; exit 1; }
+	@grep -qE '^func +SS +setup +req_valid +rise .* FAIL$$' $(VIEW_FAILS_DIR)/bad_arc.log || \
+	  { echo "the moved arc was not caught"; exit 1; }
+	@grep -q '^FAIL sf_bank: 1 of ' $(VIEW_FAILS_DIR)/bad_arc.log || { echo "no closing FAIL"; exit 1; }
+	: > $(VIEW_FAILS_DIR)/empty.lib
+	! $(CHECK_VIEWS) --cell sf_bank --view func/SS=$(VIEW_FAILS_DIR)/empty.lib \
+	  --reference $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv --late-derate $(VIEW_LATE_DERATE) > $(VIEW_FAILS_DIR)/empty.log
+	@cat $(VIEW_FAILS_DIR)/empty.log
+	@grep -qxF 'ERROR sf_bank: $(VIEW_FAILS_DIR)/empty.lib is empty' $(VIEW_FAILS_DIR)/empty.log || \
+	  { echo "the empty view was not caught"; exit 1; }
+	@echo "check-views-fails: the moved arc and the empty view fail as they must"
