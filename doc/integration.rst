@@ -9,7 +9,8 @@ document gives what chip integration needs beyond it.
 
 A measured figure names its run in a "Run" column. The runs are recorded in runs/. Run 015 is the clean
 sign-off of commit 6e7e10d (release 1.0), and "015 (flat)" is the flat timing of the slice through the
-banks that ``make signoff`` ran on the same layouts.
+banks that ``make signoff`` ran on the same layouts. Run 016 is the release run on those layouts, and run
+017 wrote the hand-off's Liberty views from run 016's parasitics and checked them.
 
 1 Outline and layers
 ====================
@@ -252,7 +253,44 @@ Combined at 1.25 x peak                     3.0%                     1.811%    2
 
 Of the slice's 225.8 mW, 215.8 mW is in macros, the four banks at 47.2 mW each and the four egress
 SRAMs. The largest top drops are 7.12 mV on VDD at bank 2 and 9.51 mV on VSS at bank 3, and the bank's
-are 2.01 mV on VDD and 1.83 mV on VSS. SRAM power rests on the macros' typical views and is an estimate.
+are 2.01 mV on VDD and 1.83 mV on VSS. SRAM power rests on the macros' typical views and is an estimate,
+and it is counted high, as section 5.3 shows.
+
+5.3 Basis of the peak power
+---------------------------
+
+Sign-off counts each SRAM twice. The kit's Liberty gives it internal and leakage power at the window's
+activity, and the sign-off setting ``macro_mw`` adds the specification's active figure to that (2.5 mW
+for a 256x64 way SRAM, 1.8 mW for a 128x64 egress SRAM). The Haskovo-SF Specification, section 8.3,
+takes the active figure alone and keeps the Liberty's share as margin. The following table splits the
+peak power of each level by source, from sign-off's power of each instance in the peak window at SS and
+0.63 V. Both rails carry the whole current of a level.
+
+============================================  ==========  ==========  =====
+Source                                        sf_bank     sf_slice    Run
+============================================  ==========  ==========  =====
+Way SRAMs, kit Liberty (2.56 mW each)         20.48 mW    81.92 mW    016
+Way SRAMs, active figure (2.5 mW each)        20.00 mW    80.00 mW    016
+Egress SRAMs, kit Liberty (4.98 mW each)                  19.90 mW    016
+Egress SRAMs, active figure (1.8 mW each)                 7.20 mW     016
+Other cells                                   6.70 mW     36.74 mW    016
+Peak power as signed off                      47.18 mW    225.77 mW   016
+Peak power at the specification's figures     26.70 mW    123.94 mW   016
+Current per rail as signed off                74.9 mA     358.4 mA    016
+Current per rail, specification's figures     42.4 mA     196.7 mA    016
+============================================  ==========  ==========  =====
+
+The slice's other cells are the four banks' logic (6.70 mW each) and the top's (9.95 mW). Run 016 is the
+release run on the layouts of run 015, and its totals equal run 015's. The signed-off power is 1.77 times
+the power at the specification's figures at the bank and 1.82 times at the slice, the SRAMs' Liberty
+share being 43% and 45% of it.
+
+Static drop is linear in the currents, so the drops of section 5.2 are pessimistic by about as much.
+Scaled by the ratio of the two powers (0.566 at the bank, 0.549 at the slice), the drop inside a
+partition would be 0.180% on VDD and 0.151% on VSS, the drop from the bumps 0.620% and 0.828%, and the
+combined drop at 1.25 times peak 1.00% and 1.22%. The scaling assumes that the SRAMs' share of the drop
+at the worst point equals their share of the power. No drop analysis was run at the specification's
+figures.
 
 6 Drain flag
 ============
@@ -371,8 +409,9 @@ File                                            Content
 ``gds/LEVEL.gds``                               the layout flow's stream, ``sf_slice.gds`` with the banks'
                                                 layout merged in and ``sf_bank.gds`` the bank alone
 ``lef/LEVEL.lef``                               abstract with pins, every layer in use blocked over the die
-``lib/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``  Liberty at each corner, one corner a session, without the
-                                                input drivers
+``lib/LEVEL_ROLE_MODE.lib``                     Liberty for each corner (ROLE ``slow``, ``typical``,
+                                                ``fast`` for SS, TT, FF) and mode (``func``, ``shift``,
+                                                ``mbist``), for example ``sf_slice_slow_shift.lib``
 ``netlist/LEVEL.v``                             netlist without supplies and physical cells, for timing and
                                                 simulation
 ``netlist/LEVEL_lvs.v``                         netlist with VDD, VSS, taps and fillers
@@ -386,6 +425,7 @@ File                                            Content
 ``reports/ir_summary.txt``, ``reports/ir/``     the static drop of each rail and its map
 ``reports/signoff_run.txt``                     the sign-off run, its verdict and its inputs
 ``reports/pin_check.txt``                       LEF pins against every Liberty view and both netlists
+``reports/view_check.txt``                      the view check of section 8.3
 ``reports/sdc_sources.txt``                     the files that the SDC sources from outside the hand-off
 ``reports/gds_cells.txt``                       the cells of the GDS, and those left empty
 ``manifest.txt``                                every file with the target and source that made it
@@ -396,7 +436,74 @@ sign-off tool's SDC helper (``sdc.tcl``), whose ``at_mean_arrival`` sets the ref
 at the mean register clock arrival of section 2.3. The helper is not handed off. A receiver without it reads
 the resolved files, which name the reference register of each port delay at each corner.
 
-8.2 Limits of the views
+8.2 Liberty views
+-----------------
+
+Each Liberty view is written in a session of its own, from the routed level, the sign-off run's parasitics
+of its corner (``CORNER.spef``, the file handed off) and the mode's constraints read without the input
+drivers, which the view would otherwise add to every arc. The slice's views time the four banks by the
+bank's view of the same corner and mode. The bank's views that the slice's layout and sign-off read are
+the layout flow's, written from the flow's own extraction, and are not handed off.
+
+The views carry the level's derates in their setup and hold arcs but none in their delay arcs
+(clock-to-output and the clock tree paths). Chip timing must therefore derate the slice's delay arcs as it
+derates its own cells, by 5% late and early as in the slice's constraints, and add its own clock
+uncertainty to the checks.
+
+The modes' views differ little, as the following shows (run 017). The scan flops time their scan inputs in
+every mode, so the func views hold the scan arcs too.
+
+* In the bank, the shift views equal the func views but for the minimum period, and the mbist views lack
+  the setup and hold arcs of ``bist_mode``, which that mode holds at 1.
+* In the slice, the three modes' views hold the same arcs. The shift views differ from the func views in
+  91 tables on 37 pins, by at most 4.3 ps (hold of the APB inputs), and the mbist views equal the func
+  views but for 16 ``same_signal`` attributes on scan outputs.
+
+8.3 View check
+--------------
+
+``make check-views`` times named port paths of each level in an OpenROAD session from the routed DEF,
+sign-off's parasitics and the mode's constraints without input drivers, the constraints that the view was
+written from, and reads the same paths from the view. It compares the clock-to-output of each output, the
+view's delay times the late derate of 1.05, and the setup of each input, at a clock and data slew of 0 and
+a load of 10 fF, for both edges. A figure passes within 2% or 1 ps of the session's. The check fails on a
+bank view with one setup arc moved (``make check-views-fails``). The paths are listed below.
+
+=========  =====  ======================================  ======================================
+Level      Mode   Inputs (setup)                          Outputs (clock-to-output)
+=========  =====  ======================================  ======================================
+sf_bank    func   ``req_valid``, ``snp_credit``           ``snp_valid``, ``rel_valid``
+sf_bank    shift  ``scan_in[0]``                          ``scan_out[0]``
+sf_slice   func   ``req_in_valid``, ``birsp_valid[0]``    ``req_out_valid``, ``bisnp_valid[0]``
+sf_slice   shift  ``scan_in[0]``                          ``scan_out[0]``
+=========  =====  ======================================  ======================================
+
+The worst difference between view and session at each level, mode and corner is given in the following
+table.
+
+=========  =====  ======  ==========  ===============================  =====
+Level      Mode   Corner  Worst diff  Path                             Run
+=========  =====  ======  ==========  ===============================  =====
+sf_bank    func   SS      -0.39 ps    ``snp_valid`` rise, 360.1 ps     017
+sf_bank    func   FF      -0.11 ps    ``rel_valid`` fall, 211.7 ps     017
+sf_bank    shift  SS      -0.38 ps    ``scan_out[0]`` rise, 363.8 ps   017
+sf_bank    shift  FF      -0.19 ps    ``scan_out[0]`` fall, 210.6 ps   017
+sf_slice   func   SS      -1.10 ps    ``bisnp_valid[0]`` rise,         017
+                                      509.1 ps
+sf_slice   func   FF      -0.25 ps    ``bisnp_valid[0]`` rise,         017
+                                      297.7 ps
+sf_slice   shift  SS      -0.08 ps    ``scan_in[0]`` setup rise,       017
+                                      49.4 ps
+sf_slice   shift  FF      +0.06 ps    ``scan_out[0]`` fall, 388.9 ps   017
+=========  =====  ======  ==========  ===============================  =====
+
+All 24 figures of each level pass. The largest difference, 1.10 ps on the rising clock-to-output of
+``bisnp_valid[0]`` at SS, is 0.22% of it. The layout flow's own views, written from its extraction, fail
+the same check on 5 of the bank's 24 figures (setup up to 1.66 ps off) and on 14 of the slice's (setup
+up to 10.7 ps off, 6.0%). The slice's shift paths run through bank 0's scan pins, and so through the
+bank's shift view.
+
+8.4 Limits of the views
 -----------------------
 
 The views have the following known limits.
@@ -404,16 +511,14 @@ The views have the following known limits.
 =====================  ================================================================================  =====
 Limit                  Detail                                                                            Run
 =====================  ================================================================================  =====
-Two extractions        The Liberty views are written from the flow's extraction, while the SPEF handed   012
-                       off is sign-off's own. On the layout of run 012 the bank's total net capacitance
-                       was 43.13 pF in the flow's extraction and 39.72 pF in sign-off's.
-Func arcs only         The slice's Liberty views are written from its func constraints, so shift and
-                       mbist timing at chip level needs the netlist, SPEF and SDC.
-Bank constraints       The bank's views come from the flow's constraints, which hold ``test_mode`` at 0
-                       and leave ``scan_en`` free.
+Derates                Delay arcs carry no derate, so chip timing must apply its own (section 8.2).      017
 Exceptions left out    A timing model leaves out exceptions given with ``-to`` or ``-through``. A
                        boundary path under the slice's clock-crossing bounds may therefore be timed
                        tighter in the views than in the slice.
+Checked paths          The view check covers six ports of each level in func and shift at SS and FF,     017
+                       not every arc. It compares against the open timer on the same parasitics, since
+                       sign-off's reports hold only the five worst paths of each group, timed with the
+                       input drivers. Hold, TT and the mbist views are not checked.
 One extraction corner  The kit has one set of extraction rules, so the three SPEF files hold the same
                        parasitics.
 =====================  ================================================================================  =====
@@ -428,6 +533,9 @@ Limit                  Detail                                                   
 =====================  ================================================================================  ========
 SRAM views             SRAM timing and power come from the kit's typical-only views, derated by 10% in
                        timing. Every figure that rests on them is an estimate.
+SRAM power counted     Sign-off adds the specification's active figure to the kit Liberty's SRAM power,  016
+twice                  so peak power is 1.77 times the specification's basis at the bank and 1.82 times
+                       at the slice, and the drops are pessimistic by about as much (section 5.3).
 Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um. With five more seeds    016
                        508 windows were checked, half of the die, with no judged marker.
 Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um.                            015

@@ -25,7 +25,10 @@ hand-off rules only.
   passes on the routed netlists, MBIST with planted faults and the TAP pass on the routed netlists of
   both levels together, the floorplan checks and the SLVT share pass, and the combined static drop is
   1.81% on VDD and 2.22% on VSS at 1.25 times peak power. The hand-off views build with `make handoff`,
-  and their pins agree across LEF, Liberty and netlists. Drop maps: doc/images/sf_*_ir_*.png (run 016).
+  and their pins agree across LEF, Liberty and netlists. The hand-off's Liberty views, one for each
+  corner and mode, are written from sign-off's parasitics, and 24 port path figures of each level agree
+  with the open timer on the same parasitics within 1.1 ps (run 017). Drop maps:
+  doc/images/sf_*_ir_*.png (run 016).
 - Changed since the RTL freeze (commit 2a8d7e8): the idle flag now covers every accepted request and
   leaves the slice as the output `idle` (Haskovo-SF Design Review, RF-1), and the bench judges it in
   every cycle. Chains are stitched again along the clock tree and hold is repaired once, at global
@@ -39,8 +42,10 @@ analyzed, and none has a test yet. Sign-off's DRC samples
   draw the kit SRAMs nested in the bank (the bank's own run draws their M4 pins, never their
   obstructions). Through the TAP only 18 of the 36 SRAMs are ever seen failing, and no bench run starts
   MBIST in the cycle of a request transfer. SRAM timing and power rest on typical-only views, so those
-  figures are estimates. The bank's equivalence to its RTL rests for 555 of 17,323 compare points on
-  random simulation, as sign-off's rtl check notes.
+  figures are estimates, and sign-off adds the specified SRAM power to the views' own, which puts peak
+  power at 1.77 times the specification's basis in the bank and 1.82 times in the slice (run 016). The
+  bank's equivalence to its RTL rests for 555 of 17,323 compare points on random simulation, as
+  sign-off's rtl check notes.
 
 ## Targets and results
 
@@ -85,6 +90,7 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make` | synthesis and layout of both levels to GDS from the committed sources |
 | `make signoff` | the sign-off: both levels rebuilt to GDS at a pinned thread count, a whole run of the command at the bank and then the slice, and every own check on the same layouts, with one closing summary (`build/signoff/summary.txt`); `RECORD=1` renews runs/signoff.csv, and `RELEASE=1` makes the command's runs release runs |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` with a manifest, after `make signoff` |
+| `make check-views` | named port paths of each level's Liberty views against the open timer on sign-off's parasitics (part of `make handoff`) |
 | `make model` | the protocol models (outside CI) |
 | `make tb-verilator`, `make tb-sim` | the twelve bench runs under both simulators |
 | `make flat-timing` | flat timing of the slice through the banks, every mode at SS and FF |
