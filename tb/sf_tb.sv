@@ -211,6 +211,7 @@ module sf_tb;
   longint      ready_fall_cycle;
   bit          bist_running;
   int          bist_length;
+  longint      offer_from;
   bit          junk_birsps;
   int          release_budget;
   int          extra_credits [HOSTS];
@@ -258,6 +259,7 @@ module sf_tb;
     ready_fall_cycle   = -1;
     bist_running       = 1'b0;
     bist_length        = 0;
+    offer_from         = 0;
     junk_birsps        = 1'b0;
     release_budget     = -1;
     first_run_cycle    = -1;
@@ -341,6 +343,7 @@ module sf_tb;
       presenting  = 1'b0;
       out_waiting = 1'b0;
       occupancy_close("rst_n");
+      sram_fault_pkg::march_disarm();
       scoreboard_reset();
       hosts_reset();
       foreach (extra_credits[port])
@@ -422,7 +425,7 @@ module sf_tb;
       drive(drive_birsp_valid, drive_birsp_data, drive_bisnp_credit);
 
       // Request side
-      if (request_queue.size() != 0 && (presenting || random_chance(in_valid_percent))) begin
+      if (request_queue.size() != 0 && cycle >= offer_from && (presenting || random_chance(in_valid_percent))) begin
         if (!presenting)
           presented_word = make_request(request_queue[0].request_class, request_queue[0].line, request_queue[0].host);
         req_in_valid = 1'b1;
@@ -2284,6 +2287,7 @@ module sf_tb;
   // Wait for req_in_ready to fall after a start, then for the end of the run.
   // Faults go in during up(r0,w1), so a later element reads them.
   task automatic bist_run(input longint start_wait, input logic [31:0] bank_faults, input logic [3:0] egress_faults, input string what);
+    check(sram_fault_pkg::march_armed, $sformatf("%s: the march check was not armed before the start", what));
     while (ready_fall_cycle < start_wait && cycle - start_wait < 2000)
       @(posedge clk);
     check(ready_fall_cycle >= start_wait, $sformatf("%s: req_in_ready did not fall after the start", what));
@@ -2307,7 +2311,65 @@ module sf_tb;
     check(bist_length <= MARCH_CYCLES + INIT_CYCLES + BIST_SLACK,
           $sformatf("%s: req_in_ready low for %0d cycles", what, bist_length));
     $display("NOTE %s: req_in_ready low for %0d cycles", what, bist_length);
+    march_check(what);
   endtask
+
+  // Every SRAM model saw March C- at its pins, and the way SRAMs then the
+  // zero writes of the initialization
+  localparam int SRAMS                = 36;
+  localparam int MARCH_FAILURES_SHOWN = 4;
+
+  int march_checks;
+
+  initial march_checks = 0;
+
+  task automatic march_check(input string what);
+    int failures;
+    sram_fault_pkg::march_close();
+    failures = sram_fault_pkg::march_failures.size();
+    check(sram_fault_pkg::march_path.size() == SRAMS,
+          $sformatf("%s: %0d SRAM models take part in the march check, expected %0d", what, sram_fault_pkg::march_path.size(), SRAMS));
+    for (int index = 0; index < failures && index < MARCH_FAILURES_SHOWN; index++)
+      fail($sformatf("%s: March C- not run exactly at %s", what, sram_fault_pkg::march_failures[index]));
+    if (failures > MARCH_FAILURES_SHOWN)
+      fail($sformatf("%s: March C- not run exactly at %0d more SRAMs", what, failures - MARCH_FAILURES_SHOWN));
+    march_checks++;
+  endtask
+
+  // A start is accepted in cycle T. req_in_ready is registered after the
+  // controller's busy flag, so it is still high in T+1 and reads low from T+2.
+  function automatic longint start_cycle();
+    return ready_fall_cycle - 2;
+  endfunction
+
+  // Launch of a start into clk: the clk cycle opened by the first rising edge
+  // of clk after the pclk edge of the write's setup phase, or after the tck
+  // edge that follows Update-DR. The start reaches the controller a fixed
+  // number of cycles later, which the first runs measure.
+  longint apb_launch_cycle;
+  longint tap_launch_cycle;
+  int     apb_start_latency;
+  int     tap_start_latency;
+
+  initial begin
+    apb_launch_cycle  = -1;
+    tap_launch_cycle  = -1;
+    apb_start_latency = -1;
+    tap_start_latency = -1;
+  end
+
+  always @(posedge pclk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1 && apb_paddr === ADDRESS_BIST_CONTROL && apb_pwdata[0] === 1'b1) begin
+      @(posedge clk);
+      apb_launch_cycle = cycle + 1;
+    end
+  end
+
+  always @(u_tap.update_dr_count) begin
+    @(posedge tck);
+    @(posedge clk);
+    tap_launch_cycle = cycle + 1;
+  end
 
   task automatic tap_bist_result(output logic [44:0] result);
     logic [3:0]  ir_captured;
@@ -2324,11 +2386,114 @@ module sf_tb;
     u_tap.shift_dr(1, 64'h1, captured);
   endtask
 
+  // Fail bits read as set through APB
+  task automatic apb_fails_seen(inout logic [35:0] seen);
+    logic [31:0] banks;
+    logic [31:0] egress;
+    apb_read(ADDRESS_BIST_FAIL_BANKS, banks);
+    apb_read(ADDRESS_BIST_FAIL_EGRESS, egress);
+    seen |= {egress[3:0], banks};
+  endtask
+
+  // A start accepted in the cycle of a transfer on req_in, or in the cycle
+  // before it, runs with that request in the router's input registers; a
+  // transfer in the cycle before the accepting one spoils the start. The
+  // request is offered from the cycle that the launch of the start predicts,
+  // so that its transfer lands 'delay' cycles after the accepting cycle.
+  task automatic held_request_case(input bit by_tap, input int delay, input int bank);
+    string       what;
+    line_t       line;
+    longint      mark;
+    longint      planned;
+    int          owner;
+    int          accepted_before;
+
+    what  = $sformatf("mbist %s start, request %0d cycles after the accepting cycle", by_tap ? "TAP" : "APB", delay);
+    owner = by_tap ? 2 : 1;
+    line  = any_line(bank, 40 + bank, 900 + delay);
+    core_reset(20);
+    check(apb_start_latency >= 0 && tap_start_latency >= 0, {what, ": start latencies not measured"});
+
+    offer_from      = 64'h7fff_ffff_ffff_ffff;
+    accepted_before = accepted_count;
+    send(RD_SHARED, line, 5);
+    wait_pclk(4);
+    apb_launch_cycle = -1;
+    tap_launch_cycle = -1;
+    if (delay >= 0)
+      sram_fault_pkg::march_arm();
+    mark = cycle;
+    fork
+      begin
+        if (by_tap)
+          tap_start();
+        else
+          apb_write(ADDRESS_BIST_CONTROL, 32'h1);
+      end
+      begin
+        if (by_tap) begin
+          wait (tap_launch_cycle >= 0);
+          planned = tap_launch_cycle + tap_start_latency + delay;
+        end else begin
+          wait (apb_launch_cycle >= 0);
+          planned = apb_launch_cycle + apb_start_latency + delay;
+        end
+        offer_from = planned;
+      end
+    join
+
+    if (delay < 0) begin
+      wait_cycles(400);
+      offer_from = 0;
+      check(accepted_count == accepted_before + 1 && last_accept_cycle == planned,
+            $sformatf("%s: %0d transfers on req_in, the last in cycle %0d, expected one in cycle %0d", what, accepted_count - accepted_before, last_accept_cycle, planned));
+      check(ready_fall_cycle < mark, {what, ": the start was not refused"});
+      drain(2000, what);
+      u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 0, 0, 0, 0, !by_tap, by_tap, 1), {what, ": status after the refused start"});
+      return;
+    end
+
+    // BIST_STATUS idle is judged against the port by its own monitor
+    fork
+      bist_run(mark, 32'h0, 4'h0, what);
+      begin
+        wait_cycles(400);
+        u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(1, 0, 0, owner, 0, 0, 0, 0), {what, ": status during the run"});
+      end
+    join
+    offer_from = 0;
+    check(accepted_count == accepted_before + 1 && last_accept_cycle == start_cycle() + delay,
+          $sformatf("%s: %0d transfers on req_in, the last in cycle %0d, expected one in cycle %0d (start accepted in cycle %0d)",
+                    what, accepted_count - accepted_before, last_accept_cycle, start_cycle() + delay, start_cycle()));
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h0ff, status_value(0, 1, 0, owner, 0, 0, 0, 0), {what, ": status after the run"});
+
+    // The held request must have written the directory after the
+    // initialization, so an owning read of its line snoops its host
+    drain(2000, what);
+    send(RD_OWN, line, 9);
+    drain(2000, what);
+
+    // A later start is refused, because a request was accepted
+    mark = ready_fall_cycle;
+    if (by_tap)
+      tap_start();
+    else
+      apb_write(ADDRESS_BIST_CONTROL, 32'h1);
+    wait_cycles(400);
+    check(ready_fall_cycle == mark, {what, ": a later start lowered req_in_ready"});
+    u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 0, owner, 0, !by_tap, by_tap, 1), {what, ": status after a later start"});
+  endtask
+
   task automatic test_mbist();
     logic [44:0] result;
     logic        slave_error;
     line_t       lines [$];
     longint      mark;
+    logic [35:0] apb_seen;
+    logic [35:0] tap_seen;
+
+    apb_seen = '0;
+    tap_seen = '0;
 
     exact_lines(12, 70, lines);
 
@@ -2341,23 +2506,45 @@ module sf_tb;
     // Three APB runs back to back on a fresh slice: faults in half of the
     // SRAMs, then in the other half, then none; each start clears the result
     u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 0, 0, 0, 1, 0, 0, 1), "mbist: status after reset");
+
+    // The handshake of the last read must have settled, so that the write
+    // launches its start in its setup phase
+    wait_pclk(4);
+    apb_launch_cycle = -1;
+    sram_fault_pkg::march_arm();
     mark = cycle;
     apb_write(ADDRESS_BIST_CONTROL, 32'h1);
     bist_run(mark, FIRST_BANK_FAULTS, FIRST_EGRESS_FAULTS, "mbist APB");
+    check(apb_launch_cycle >= 0, "mbist: no launch of the APB start seen");
+    apb_start_latency = int'(start_cycle() - apb_launch_cycle);
     check_core_registers(status_value(0, 1, 1, 1, 1, 0, 0, 1), FIRST_BANK_FAULTS, FIRST_EGRESS_FAULTS, 32'h0, "mbist: after the first run");
+    apb_fails_seen(apb_seen);
     u_apb.expect_read(ADDRESS_IRQ_STATUS, 32'h7, 32'h2, "mbist: IRQ_STATUS bist_done");
     tap_bist_result(result);
+    tap_seen |= result[44:9];
     check(result === {FIRST_EGRESS_FAULTS, FIRST_BANK_FAULTS, 9'(status_value(0, 1, 1, 1, 1, 0, 0, 1))},
           $sformatf("mbist: BIST_RESULT %012h after the APB run", result));
     tap_bist_result(result);
     check(result === {FIRST_EGRESS_FAULTS, FIRST_BANK_FAULTS, 9'(status_value(0, 1, 1, 1, 1, 0, 0, 1))},
           $sformatf("mbist: BIST_RESULT %012h when read a second time after the APB run", result));
 
+    sram_fault_pkg::march_arm();
     mark = cycle;
     apb_write(ADDRESS_BIST_CONTROL, 32'h1);
     bist_run(mark, ~FIRST_BANK_FAULTS, ~FIRST_EGRESS_FAULTS, "mbist APB second");
     check_core_registers(status_value(0, 1, 1, 1, 1, 0, 0, 1), ~FIRST_BANK_FAULTS, ~FIRST_EGRESS_FAULTS, 32'h0, "mbist: after the second run");
+    apb_fails_seen(apb_seen);
+    tap_bist_result(result);
+    tap_seen |= result[44:9];
+    check(result === {~FIRST_EGRESS_FAULTS, ~FIRST_BANK_FAULTS, 9'(status_value(0, 1, 1, 1, 1, 0, 0, 1))},
+          $sformatf("mbist: BIST_RESULT %012h after the second APB run", result));
 
+    // Each fail bit must have been read as set through both paths
+    $display("NOTE mbist: fail bits seen set through APB %0d of 36, through the TAP %0d of 36", $countones(apb_seen), $countones(tap_seen));
+    check(apb_seen === '1, $sformatf("mbist: fail bits %09h never read as set through APB", ~apb_seen));
+    check(tap_seen === '1, $sformatf("mbist: fail bits %09h never read as set through the TAP", ~tap_seen));
+
+    sram_fault_pkg::march_arm();
     mark = cycle;
     apb_write(ADDRESS_BIST_CONTROL, 32'h1);
     bist_run(mark, 32'h0, 4'h0, "mbist APB third");
@@ -2386,6 +2573,8 @@ module sf_tb;
     expected_strays = 0;
     u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 0, 0, 0, 1, 0, 0, 1), "mbist: status after rst_n");
     u_apb.expect_read(ADDRESS_BIST_FAIL_BANKS, 32'hffff_ffff, 32'h0, "mbist: BIST_FAIL_BANKS after rst_n");
+    tap_launch_cycle = -1;
+    sram_fault_pkg::march_arm();
     mark = cycle;
     tap_start();
     fork
@@ -2400,6 +2589,9 @@ module sf_tb;
         trst_n = 1'b1;
       end
     join
+    check(tap_launch_cycle >= 0, "mbist: no launch of the TAP start seen");
+    tap_start_latency = int'(start_cycle() - tap_launch_cycle);
+    $display("NOTE mbist: starts accepted %0d cycles after the APB launch, %0d after the TAP launch", apb_start_latency, tap_start_latency);
     u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 0, 2, 1, 1, 0, 1), "mbist: status after the TAP run");
     tap_bist_result(result);
     check(result === {4'h0, 32'h0, 9'(status_value(0, 1, 0, 2, 1, 1, 0, 1))}, $sformatf("mbist: BIST_RESULT %012h after the TAP run", result));
@@ -2413,6 +2605,7 @@ module sf_tb;
 
       // Shift a 1 and wait in Pause-DR; Update-DR follows the APB start
       u_tap.walk(5, 64'b01001, 64'b01000, captured);
+      sram_fault_pkg::march_arm();
       mark = cycle;
       fork
         u_apb.write(ADDRESS_BIST_CONTROL, 32'h1, slave_error);
@@ -2433,6 +2626,14 @@ module sf_tb;
     drain(4000, "mbist traffic at the end");
     u_apb.expect_read(ADDRESS_BIST_STATUS, 32'h1ff, status_value(0, 1, 0, 1, 0, 0, 1, 1), "mbist: status at the end");
     check_counters("mbist");
+
+    // Starts around a transfer on req_in, from each requester
+    for (int delay = -1; delay <= 1; delay++) begin
+      held_request_case(1'b0, delay, delay + 1);
+      held_request_case(1'b1, delay, 3 - delay);
+    end
+    check_counters("mbist held requests");
+    $display("NOTE mbist: March C- checked at every SRAM model in %0d runs", march_checks);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -14,11 +14,17 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
   string       path;
+  int          march_index;
 
-  initial path = sram_fault_pkg::squeeze($sformatf("%m"));
+  // The directory initializes the array after every MBIST run
+  initial begin
+    path        = sram_fault_pkg::squeeze($sformatf("%m"));
+    march_index = sram_fault_pkg::march_register($sformatf("%m"), 256, 1'b1);
+  end
 
-  // Planted flips, then read and write
+  // March check, planted flips, then read and write
   always_ff @(posedge clk) begin
+    sram_fault_pkg::march_observe(march_index, ce_in & ~we_in, ce_in & we_in, addr_in, addr_in, wd_in, '1);
     for (int index = sram_fault_pkg::pending.size() - 1; index >= 0; index--) begin
       if (sram_fault_pkg::names(path, sram_fault_pkg::pending[index])) begin
         memory[sram_fault_pkg::pending[index].address] ^= sram_fault_pkg::pending[index].mask;

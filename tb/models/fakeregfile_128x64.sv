@@ -18,11 +18,16 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
   string       path;
+  int          march_index;
 
-  initial path = sram_fault_pkg::squeeze($sformatf("%m"));
+  initial begin
+    path        = sram_fault_pkg::squeeze($sformatf("%m"));
+    march_index = sram_fault_pkg::march_register($sformatf("%m"), 128, 1'b0);
+  end
 
-  // Planted flips, then write with bit mask
+  // March check of both ports, planted flips, then write with bit mask
   always_ff @(posedge wclk) begin
+    sram_fault_pkg::march_observe(march_index, ren_in, wen_in, 8'(raddr_in), 8'(waddr_in), wdata_in, wmask_in);
     for (int index = sram_fault_pkg::pending.size() - 1; index >= 0; index--) begin
       if (sram_fault_pkg::names(path, sram_fault_pkg::pending[index])) begin
         memory[sram_fault_pkg::pending[index].address] ^= sram_fault_pkg::pending[index].mask;
