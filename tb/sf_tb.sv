@@ -2414,6 +2414,7 @@ module sf_tb;
     core_reset(20);
     check(apb_start_latency >= 0 && tap_start_latency >= 0, {what, ": start latencies not measured"});
 
+    // The request waits in the testbench until the planned cycle
     offer_from      = 64'h7fff_ffff_ffff_ffff;
     accepted_before = accepted_count;
     send(RD_SHARED, line, 5);
@@ -2423,6 +2424,8 @@ module sf_tb;
     if (delay >= 0)
       sram_fault_pkg::march_arm();
     mark = cycle;
+
+    // Start, and the request's cycle from the start's launch
     fork
       begin
         if (by_tap)
@@ -2442,6 +2445,7 @@ module sf_tb;
       end
     join
 
+    // A transfer in the cycle before the accepting one spoils the start
     if (delay < 0) begin
       wait_cycles(400);
       offer_from = 0;
