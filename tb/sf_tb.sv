@@ -233,7 +233,13 @@ module sf_tb;
   int expected_ce;
   int expected_ded;
 
+  // The resets rise for 10 ps first, so that every asynchronous reset sees a
+  // falling edge whatever state the simulator starts from
   initial begin
+    rst_n              = 1'b1;
+    prst_n             = 1'b1;
+    trst_n             = 1'b1;
+    #0.01;
     rst_n              = 1'b0;
     prst_n             = 1'b0;
     trst_n             = 1'b0;
