@@ -58,6 +58,9 @@ module sf_tb;
   localparam int LATENCY_OUT_OFFSET = 4;
   localparam int BANK_LATENCY_LIMIT = 10;
 
+  // A clk register access completes within 16 pclk cycles while clk runs
+  localparam int ACCESS_CYCLES = 16;
+
   // A new request issues only with three entries free, so requests use
   // entries 0 to 19 and the last two hold victims alone
   localparam int REQUEST_ENTRIES = TRACKER_DEPTH - 2;
@@ -88,9 +91,20 @@ module sf_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A stretch delays the next rising edge of pclk once, which moves pclk
+  // against clk
+  real pclk_stretch_ns;
+
   initial begin
+    pclk_stretch_ns = 0.0;
     #1.37;
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      #5.0 pclk = ~pclk;
+      if (!pclk && pclk_stretch_ns > 0.0) begin
+        #(pclk_stretch_ns);
+        pclk_stretch_ns = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -648,6 +662,50 @@ module sf_tb;
     u_apb.expect_read(ADDRESS_BIST_FAIL_EGRESS, 32'hffff_ffff, 32'(egress_fails), {what, ": BIST_FAIL_EGRESS"});
     u_apb.expect_read(ADDRESS_DED_LOCATION, 32'hffff_ffff, ded_location, {what, ": DED_LOCATION"});
     check_counters(what);
+  endtask
+
+  // Eight rounds, each one eighth of a clk period later against pclk, read
+  // the eight registers in an order that flips index bit 2 from one read to
+  // the next, with 0 to 3 idle pclk cycles after each read
+  task automatic read_sweep(input logic [31:0] values [8], input string what);
+    logic [11:0] addresses [$];
+    logic [31:0] expected  [$];
+    int          gaps      [$];
+    int          index;
+    int          gap_before;
+    int          fewest [4];
+    int          most   [4];
+
+    fewest = '{99, 99, 99, 99};
+    most   = '{0, 0, 0, 0};
+    for (int low = 0; low < 4; low++)
+      check(values[low] != values[low + 4],
+            $sformatf("%s: registers %0d and %0d hold one value, so index bit 2 goes unseen", what, low, low + 4));
+
+    for (int round = 0; round < 8; round++) begin
+      pclk_stretch_ns = period_ns / 8.0;
+      wait_pclk(2);
+      addresses.delete();
+      expected.delete();
+      gaps.delete();
+      for (int step = 0; step < 8; step++) begin
+        index = (step % 2) * 4 + (step / 2 + round) % 4;
+        addresses.push_back(ADDRESS_BIST_STATUS + 12'(4 * index));
+        expected.push_back(values[index]);
+        gaps.push_back((step + round) % 4);
+      end
+      u_apb.expect_reads(addresses, expected, gaps, ACCESS_CYCLES, $sformatf("%s, round %0d", what, round));
+      foreach (u_apb.cycles_taken[read]) begin
+        gap_before = read > 0 ? gaps[read - 1] : 3;
+        if (u_apb.cycles_taken[read] < fewest[gap_before])
+          fewest[gap_before] = u_apb.cycles_taken[read];
+        if (u_apb.cycles_taken[read] > most[gap_before])
+          most[gap_before] = u_apb.cycles_taken[read];
+      end
+    end
+    for (int gap = 0; gap < 3; gap++)
+      $display("NOTE %s: after %0d idle pclk cycles a read took %0d to %0d pclk cycles", what, gap, fewest[gap], most[gap]);
+    $display("NOTE %s: after 3 or more idle pclk cycles a read took %0d to %0d pclk cycles", what, fewest[3], most[3]);
   endtask
 
   // Idle bit of BIST_STATUS once traffic is drained, and nothing busy
@@ -2233,6 +2291,8 @@ module sf_tb;
     expected_strays += 5;
     wait_cycles(20);
     check_core_registers(32'h100, 32'h0, 4'h0, 32'h8000_0000 | 32'd77, "ecc: registers after the sweep");
+    read_sweep('{32'h100, 32'h0, 32'h0, 32'h0, 32'(expected_ce), 32'(expected_ded), 32'h8000_0000 | 32'd77,
+                 32'(expected_strays)}, "ecc: reads at every gap and phase");
 
     // Recovery is a reset of the coherence domain
     core_reset(20);

@@ -171,4 +171,69 @@ module sf_tb_apb (
       @(posedge pclk);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Reads in a row, each with its own gap after it
+  // ---------------------------------------------------------------------------
+
+  int          cycles_taken [$];
+
+  // gaps[n] rising edges of pclk see psel low after read n. With no gap the
+  // next setup phase follows the completing edge at once, as APB allows, so
+  // the next request meets the last acknowledge still high.
+  task automatic expect_reads(input logic [11:0] addresses [$], input logic [31:0] values [$], input int gaps [$],
+                              input int cycle_limit, input string what);
+    while (command_pending)
+      @(posedge pclk);
+    cycles_taken.delete();
+    @(negedge pclk);
+
+    foreach (addresses[index]) begin
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = addresses[index];
+      apb_pwdata  = '0;
+      @(posedge pclk);
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      wait_states = 0;
+      forever begin
+        #1;
+        if (apb_pready === 1'b1)
+          break;
+        if (apb_pready !== 1'b0)
+          fail($sformatf("%s: apb_pready unknown at address %03h", what, apb_paddr));
+        wait_states++;
+        if (wait_states > WAIT_LIMIT)
+          break;
+        @(negedge pclk);
+      end
+
+      read_data = apb_prdata;
+      error     = apb_pslverr;
+      if (apb_pready !== 1'b1)
+        fail($sformatf("%s: read of %03h never completed", what, apb_paddr));
+      else if (error !== 1'b0)
+        fail($sformatf("%s: read of %03h gave pslverr", what, apb_paddr));
+      else if (read_data !== values[index])
+        fail($sformatf("%s: read %03h = %08h, expected %08h (read %0d, gap %0d before it)",
+                       what, apb_paddr, read_data, values[index], index, index > 0 ? gaps[index - 1] : -1));
+      cycles_taken.push_back(wait_states + 2);
+      check(wait_states + 2 <= cycle_limit,
+            $sformatf("%s: read of %03h took %0d pclk cycles, more than %0d", what, apb_paddr, wait_states + 2, cycle_limit));
+
+      @(posedge pclk);
+      #1;
+      apb_penable = 1'b0;
+      if (gaps[index] > 0) begin
+        apb_psel = 1'b0;
+        repeat (gaps[index]) @(posedge pclk);
+        #1;
+      end
+    end
+
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
 endmodule
