@@ -196,3 +196,21 @@ check-ir-combined-fails:
 	@grep -qx '0 passed, 3 failed' $(CHECKS_DIR)/ir_combined_fails.log || \
 	  { echo "the case did not run to its closing line"; exit 1; }
 	@echo "check-ir-combined-fails: the drop over the limit, the missing rail and the other GDS fail as they must"
+
+# -----------------------------------------------------------------------------
+# Mutant 17 of the slice against the RTL, formally
+# -----------------------------------------------------------------------------
+
+# sf_ctrl against a copy holding the mutant, from reset, with every output
+# compared. The pclk reset is held until clk has risen three times, as the
+# integration rule for prst_n gives; without that hold the mutant can be told
+# apart, which the failing case must show.
+PROOF_017_CASE := tests/cases/proof_017_core_index_hold.sed
+
+.PHONY: check-proof-017 check-proof-017-fails
+
+check-proof-017:
+	scripts/mutant_miter.sh $(PROOF_017_CASE) $(CHECKS_DIR)/proof_017 3 prove
+
+check-proof-017-fails:
+	scripts/mutant_miter.sh $(PROOF_017_CASE) $(CHECKS_DIR)/proof_017_fails 0 counterexample
