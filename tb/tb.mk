@@ -148,3 +148,18 @@ TB_MUTANT_DIR   := $(TB_OUT)/mutant_fails
 bench-mutant-fails: $(TB_OUT)/files.f
 	TB_THREADS=$(TB_THREADS) scripts/bench_mutant_fails.sh $(TB_OUT)/files.f $(TB_MUTANT_DIR) $(TB_PERIOD_NS) \
 	  $(or $(CASES),$(TB_MUTANT_CASES))
+
+# -----------------------------------------------------------------------------
+# Clock-domain register reads on a broken handshake
+# -----------------------------------------------------------------------------
+
+# A pclk side that leaves PEND without a request: only the back-to-back reads
+# of test=ecc reach PEND, and they must hang there.
+TB_READ_CASES := tests/cases/apb_pend_no_request.sed
+TB_READ_DIR   := $(TB_OUT)/read_fails
+
+.PHONY: bench-read-fails
+
+bench-read-fails: $(TB_OUT)/files.f
+	TB_THREADS=$(TB_THREADS) scripts/bench_mutant_fails.sh $(TB_OUT)/files.f $(TB_READ_DIR) $(TB_PERIOD_NS) \
+	  $(TB_READ_CASES)
