@@ -91,7 +91,8 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make check-scan-flush LEVEL=sf_bank` (or `sf_slice`), `make check-reset-x` | scan flush and four-state reset check; `NETLIST=` and `BANK_NETLIST=` take the routed netlists |
 | `make check-netlist-bench` | MBIST, TAP and traffic bench runs on the routed netlists of both levels |
 | `make check-floorplan`, `check-floorplan-sf_slice`, `check-slvt`, `check-ir-combined` | floorplan and scan targets, SLVT share, combined static drop |
-| `make check-*-fails`, `make bench-idle-fails` | each own check on a bad input, where it must fail |
+| `make check-*-fails`, `make bench-idle-fails`, `make bench-read-fails` | each own check on a bad input, where it must fail |
+| `make check-proof-017` | sf_ctrl proved equal to sign-off's surviving mutant 17 of the slice, with clk running through `prst_n` |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
 run; CI starts with an empty one. `make signoff` takes about 80 minutes on 15 cores.
