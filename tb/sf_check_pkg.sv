@@ -13,6 +13,11 @@ package sf_check_pkg;
   localparam int TRACKER_DEPTH = 22;
   localparam int ERROR_LIMIT   = 40;
 
+  // A new request issues only with three entries free and takes the lowest
+  // free one, so requests use entries 0 to 19 and the last two hold victims
+  // alone
+  localparam int REQUEST_ENTRIES = TRACKER_DEPTH - 2;
+
   longint cycle;
   int     error_count;
   string  test_name;
@@ -60,6 +65,88 @@ package sf_check_pkg;
 
   function automatic bit random_chance(input int percent);
     return int'(random32() % 100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Tracker coverage per bank and entry
+  // ---------------------------------------------------------------------------
+
+  typedef enum int {
+    COVER_RELEASE,
+    COVER_VICTIM,
+    COVER_HELD_WAY,
+    COVER_HANDOVER,
+    COVER_PARKED_LOW,
+    COVER_PARKED_HIGH,
+    COVER_BINS
+  } cover_bin_e;
+
+  // Entry numbers come from BI tags; the bench never looks inside the slice
+  int cover_hits [4][TRACKER_DEPTH][COVER_BINS];
+
+  function automatic string cover_name(input cover_bin_e bin);
+    case (bin)
+      COVER_RELEASE:     return "released request";
+      COVER_VICTIM:      return "victim";
+      COVER_HELD_WAY:    return "held way";
+      COVER_HANDOVER:    return "way handover";
+      COVER_PARKED_LOW:  return "parked behind entry 0-10";
+      COVER_PARKED_HIGH: return "parked behind entry 11-21";
+      default:           return "unknown";
+    endcase
+  endfunction
+
+  function automatic bit cover_reachable(input int entry, input cover_bin_e bin);
+    return entry < REQUEST_ENTRIES || bin == COVER_VICTIM;
+  endfunction
+
+  function automatic void cover_reset();
+    foreach (cover_hits[bank, entry, bin])
+      cover_hits[bank][entry][bin] = 0;
+  endfunction
+
+  function automatic void cover_entry(input int bank, input int entry, input cover_bin_e bin);
+    if (bank >= 0 && bank < 4 && entry >= 0 && entry < TRACKER_DEPTH)
+      cover_hits[bank][entry][bin]++;
+  endfunction
+
+  // One line per bank and bin, and one error per bank and bin with a gap
+  function automatic void cover_report(input string what);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int bin = 0; bin < COVER_BINS; bin++) begin
+        int    hit;
+        int    reachable;
+        int    instances;
+        string missed;
+        string beyond;
+        hit       = 0;
+        reachable = 0;
+        instances = 0;
+        missed    = "";
+        beyond    = "";
+        for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
+          instances += cover_hits[bank][entry][bin];
+          if (cover_reachable(entry, cover_bin_e'(bin))) begin
+            reachable++;
+            if (cover_hits[bank][entry][bin] != 0)
+              hit++;
+            else
+              missed = {missed, $sformatf(" %0d", entry)};
+          end else if (cover_hits[bank][entry][bin] != 0) begin
+            beyond = {beyond, $sformatf(" %0d", entry)};
+          end
+        end
+        $display("COVER %s: bank %0d, %s, %0d of %0d entries hit, %0d instances%s", what, bank,
+                 cover_name(cover_bin_e'(bin)), hit, reachable, instances,
+                 reachable == TRACKER_DEPTH ? "" : $sformatf(", entries %0d and %0d unreachable", REQUEST_ENTRIES, REQUEST_ENTRIES + 1));
+        if (missed != "")
+          fail($sformatf("%s: bank %0d bin '%s' not hit at entries%s", what, bank, cover_name(cover_bin_e'(bin)), missed));
+        if (beyond != "")
+          fail($sformatf("%s: bank %0d bin '%s' hit at entries%s, which hold victims alone", what, bank, cover_name(cover_bin_e'(bin)), beyond));
+      end
+    end
+    $display("NOTE %s: entries %0d and %0d only hold victims, because a new request issues with three entries free and takes the lowest free entry; their other bins are unreachable",
+             what, REQUEST_ENTRIES, REQUEST_ENTRIES + 1);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -182,6 +269,23 @@ package sf_check_pkg;
 
   snoop_event_t snoop_log [$];
   bit           log_snoops;
+
+  // BIRsps and releases while BISnps are logged
+  typedef struct {
+    longint      cycle;
+    int          port;
+    logic [11:0] tag;
+    line_t       line;
+  } answer_event_t;
+
+  typedef struct {
+    longint cycle;
+    line_t  line;
+    int     host;
+  } release_event_t;
+
+  answer_event_t  answer_log  [$];
+  release_event_t release_log [$];
 
   int     next_seq;
   int     accepted_count;
@@ -319,6 +423,10 @@ package sf_check_pkg;
     line_order[line].delete(found);
     if (line_order[line].size() == 0)
       line_order.delete(line);
+    if (log_snoops)
+      release_log.push_back('{cycle: cycle, line: line, host: records[seq].host});
+    if (records[seq].tag_known)
+      cover_entry(line_bank(line), int'(records[seq].tag[9:4]), COVER_RELEASE);
     records.delete(seq);
     released_count++;
     entry_ended(line_bank(line));
@@ -392,6 +500,10 @@ package sf_check_pkg;
     end else begin
       unmatched_snoops++;
       victim_snoop(port, line, tag);
+
+      // No request of the line is outstanding, so a victim entry sent it
+      if (opcode == BISNP_INV && !line_order.exists(line))
+        cover_entry(int'(tag[3:2]), int'(tag[9:4]), COVER_VICTIM);
       if (set_is_exact(line))
         fail($sformatf("unexpected %s to port %0d for line %012h (tag %03h)", snoop_name(opcode), port, line, tag));
       if (line_order.exists(line)) begin
@@ -408,9 +520,11 @@ package sf_check_pkg;
     return seq;
   endfunction
 
-  function automatic void snoop_answered(input int seq, input int port, input logic [11:0] tag);
+  function automatic void snoop_answered(input int seq, input int port, input logic [11:0] tag, input line_t line);
     int key;
     key = int'(tag[9:2]);
+    if (log_snoops)
+      answer_log.push_back('{cycle: cycle, port: port, tag: tag, line: line});
     if (live_tags.exists(key)) begin
       occupied($sformatf("BIRsp from port %0d for line %012h (tag %03h)", port, live_tags[key].line, tag));
       live_tags[key].count--;

@@ -39,6 +39,9 @@ package sf_host_pkg;
   bit hold_answers  [HOSTS];
   int answer_percent;
 
+  // Lines whose BISnps stay unanswered; a host answers the others past them
+  bit held_lines [line_t];
+
   // Statistics
   int     bisnp_total;
   int     birsp_total;
@@ -66,6 +69,7 @@ package sf_host_pkg;
       hold_answers[port] = 1'b0;
     end
     answer_percent = 100;
+    held_lines.delete();
   endfunction
 
   function automatic bit hosts_quiet();
@@ -138,6 +142,16 @@ package sf_host_pkg;
     return 4'(random_range(0, 2));
   endfunction
 
+  // First BISnp of a port's inbox whose line is not held, or -1
+  function automatic int answer_index(input int port);
+    if (held_lines.num() == 0)
+      return inbox[port].size() != 0 ? 0 : -1;
+    foreach (inbox[port][index])
+      if (!held_lines.exists(inbox[port][index].line))
+        return index;
+    return -1;
+  endfunction
+
   function automatic void drive(output logic [15:0] birsp_valid, output logic [383:0] birsp_data, output logic [15:0] bisnp_credit);
     birsp_valid  = '0;
     birsp_data   = '0;
@@ -145,20 +159,23 @@ package sf_host_pkg;
     for (int port = 0; port < HOSTS; port++) begin
       logic [23:0] word;
       bit          send;
+      int          next;
       send = 1'b0;
+      next = answer_index(port);
       word = {8'(random32()), 16'h0};
       if (birsp_credits[port] > 0 && stray_queue[port].size() != 0) begin
         word = stray_queue[port].pop_front();
         send = 1'b1;
         strays_sent++;
-      end else if (birsp_credits[port] > 0 && inbox[port].size() != 0 && !hold_answers[port] &&
-                   inbox[port][0].due <= cycle && random_chance(answer_percent)) begin
+      end else if (birsp_credits[port] > 0 && next >= 0 && !hold_answers[port] &&
+                   inbox[port][next].due <= cycle && random_chance(answer_percent)) begin
         inbox_item_t item;
-        item       = inbox[port].pop_front();
+        item = inbox[port][next];
+        inbox[port].delete(next);
         word[15:4] = item.tag;
         word[3:0]  = answer_opcode(item);
         send       = 1'b1;
-        snoop_answered(item.seq, port, item.tag);
+        snoop_answered(item.seq, port, item.tag, item.line);
         credits_owed[port]++;
         birsp_total++;
       end

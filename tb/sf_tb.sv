@@ -58,10 +58,6 @@ module sf_tb;
   localparam int LATENCY_OUT_OFFSET = 4;
   localparam int BANK_LATENCY_LIMIT = 10;
 
-  // A new request issues only with three entries free, so requests use
-  // entries 0 to 19 and the last two hold victims alone
-  localparam int REQUEST_ENTRIES = TRACKER_DEPTH - 2;
-
   localparam int PHASE_RESET = 0;
   localparam int PHASE_INIT  = 1;
   localparam int PHASE_RUN   = 2;
@@ -213,6 +209,7 @@ module sf_tb;
   int          bist_length;
   bit          junk_birsps;
   int          release_budget;
+  int          release_parity;
   int          extra_credits [HOSTS];
   longint      first_run_cycle;
   int          irq_expected;
@@ -260,6 +257,7 @@ module sf_tb;
     bist_length        = 0;
     junk_birsps        = 1'b0;
     release_budget     = -1;
+    release_parity     = -1;
     first_run_cycle    = -1;
     irq_expected       = 0;
     run_seed           = 1;
@@ -408,6 +406,8 @@ module sf_tb;
         check(out_valid === 1'b1 && out_data === out_waiting_data, "req_out_valid or req_out_data changed before req_out_ready");
       req_out_ready = random_chance(out_ready_percent);
       if (release_budget == 0)
+        req_out_ready = 1'b0;
+      if (release_parity >= 0 && cycle % 2 != release_parity)
         req_out_ready = 1'b0;
       release_now   = out_valid && req_out_ready;
       if (release_now && release_budget > 0)
@@ -683,6 +683,8 @@ module sf_tb;
 
   task automatic snoop_log_clear();
     snoop_log.delete();
+    answer_log.delete();
+    release_log.delete();
     log_snoops = 1'b1;
   endtask
 
@@ -927,13 +929,16 @@ module sf_tb;
   localparam int HANDOVER_SET = 152;
   localparam int PARKING_SET  = 170;
 
-  task automatic fill_set(input int set, output line_t held [4], output line_t lowest [4], output logic [15:0] lowest_sharers [4]);
+  // With owned set, host 1 owns X, so that a read of X snoops host 1 and its
+  // entry shows in the BI tag
+  task automatic fill_set(input int set, output line_t held [4], output line_t lowest [4], output logic [15:0] lowest_sharers [4],
+                          input bit owned = 1'b0);
     for (int bank = 0; bank < 4; bank++) begin
       for (int way = 0; way < 8; way++) begin
         line_t line;
         line = make_line(bank, set, 64'h1000 + way);
         if (way == 3) begin
-          send(RD_SHARED, line, 1);
+          send(owned ? RD_OWN : RD_SHARED, line, 1);
           held[bank] = line;
         end else begin
           send(RD_SHARED, line, 2);
@@ -945,71 +950,6 @@ module sf_tb;
       lowest_sharers[bank] = 16'h000c;
     end
     drain(4000, "collisions set fill");
-  endtask
-
-  // One round per entry number of the holder, every bank at once: a miss in
-  // the set while X's entry is live must evict the way-0 line instead. The
-  // entries below the holder hit lines of other sets; from entry 5 on, some of
-  // them retire before the miss, and the holder must keep its own way.
-  task automatic held_line_rounds();
-    line_t       held           [4];
-    line_t       lowest         [4];
-    logic [15:0] lowest_sharers [4];
-    line_t       newcomer       [4];
-
-    fill_set(HELD_SET, held, lowest, lowest_sharers);
-    for (int bank = 0; bank < 4; bank++)
-      for (int index = 0; index < REQUEST_ENTRIES - 1; index++)
-        send(RD_SHARED, make_line(bank, 160 + index, 64'h2000), 9);
-    drain(4000, "collisions held line setup");
-
-    for (int holder = 0; holder < REQUEST_ENTRIES; holder++) begin
-      snoop_log_clear();
-      release_budget = 0;
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int index = 0; index < holder; index++)
-          send(RD_CUR, make_line(bank, 160 + index, 64'h2000), 4);
-        send(RD_CUR, held[bank], 5);
-      end
-      wait_accepted(2000);
-      wait_cycles(80);
-      if (holder >= 5) begin
-        release_budget = 4;
-        wait_cycles(40);
-      end
-      for (int bank = 0; bank < 4; bank++) begin
-        newcomer[bank] = make_line(bank, HELD_SET, 64'h3000 + holder);
-        send(RD_SHARED, newcomer[bank], 6);
-      end
-      wait_accepted(2000);
-      wait_cycles(80);
-
-      // Entry 19 leaves only two free, so fillers must go first; the holder is
-      // the youngest and stays
-      if (holder == REQUEST_ENTRIES - 1) begin
-        release_budget = 8;
-        wait_cycles(80);
-      end
-      for (int bank = 0; bank < 4; bank++) begin
-        check(logged_ports(held[bank], BISNP_INV) == '0,
-              $sformatf("collisions: bank %0d evicted line %012h while entry %0d held it", bank, held[bank], holder));
-        check(logged_ports(lowest[bank], BISNP_INV) == lowest_sharers[bank],
-              $sformatf("collisions: bank %0d victim BISnpInv to %04h, expected %04h from the way-0 line (holder entry %0d)",
-                        bank, logged_ports(lowest[bank], BISNP_INV), lowest_sharers[bank], holder));
-      end
-      release_budget = -1;
-      settle(2000, "collisions held line");
-
-      // The newcomer gets a second sharer, so X stays the only one-sharer line
-      for (int bank = 0; bank < 4; bank++) begin
-        send(RD_SHARED, newcomer[bank], 7);
-        lowest[bank]         = newcomer[bank];
-        lowest_sharers[bank] = 16'h00c0;
-      end
-      settle(2000, "collisions held line second sharer");
-    end
-    log_snoops = 1'b0;
-    drain(4000, "collisions held lines");
   endtask
 
   // Way handover (counterexample C1 of the protocol models): A, B and C to X,
@@ -1106,7 +1046,8 @@ module sf_tb;
   // the eight ways of one set while their BISnpCur waits, fillers take the
   // entries up to the waiter, and a miss in the set parks as a set waiter.
   // Once one holder retires, the waiter must take that holder's way at once:
-  // it waits for no other entry and keeps no way of its own.
+  // it waits for no other entry and keeps no way of its own. The holders
+  // retire in turn from entry 0, so the victim takes each of entries 0 to 7.
   localparam int WAITER_SET = 120;
   localparam int FILLER_SET = 130;
   localparam int FILLERS    = REQUEST_ENTRIES - 1;
@@ -1126,6 +1067,13 @@ module sf_tb;
     for (int host = 11; host <= 15; host++)
       hold_answers[host] = hold;
   endtask
+
+  function automatic longint first_line_snoop(input line_t line, input logic [3:0] opcode);
+    foreach (snoop_log[index])
+      if (snoop_log[index].line == line && snoop_log[index].opcode == opcode)
+        return snoop_log[index].cycle;
+    return -1;
+  endfunction
 
   // Entry of the first BISnp logged for a line, from its BI tag
   function automatic int logged_entry(input line_t line);
@@ -1153,7 +1101,7 @@ module sf_tb;
     drain(4000, "collisions set waiter setup");
 
     for (int round = 0; round < REQUEST_ENTRIES - 8; round++) begin
-      freed = 1 + round % 7;
+      freed = round % 8;
       snoop_log_clear();
       for (int host = 1; host <= 8; host++)
         hold_answers[host] = 1'b1;
@@ -1279,6 +1227,415 @@ module sf_tb;
     drain(4000, "collisions dropped lines");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Tracker steering and the per-entry sweeps
+  // ---------------------------------------------------------------------------
+
+  // Fillers are lines owned by hosts that take no BISnp in the sweeps. A
+  // filler's BISnpCur stays unanswered while its line is held, so its entry
+  // stays live; freeing one frees its entry. Allocation takes the lowest free
+  // entry, and every entry number is read back from the BI tags.
+  localparam int STEER_SET     = 210;
+  localparam int STEER_FILLERS = REQUEST_ENTRIES - 1;
+  localparam int STEER_HOSTS   = 10;
+  localparam int SWEEP_SET     = 154;
+  localparam int SWEEP_LIMIT   = 3000;
+
+  int    steer_hosts [STEER_HOSTS] = '{0, 4, 5, 8, 9, 10, 11, 12, 13, 15};
+  line_t steer_lines [4][STEER_FILLERS];
+  int    steer_used  [4];
+
+  function automatic int steer_owner(input int bank, input int index);
+    return steer_hosts[(bank * STEER_FILLERS + index) % STEER_HOSTS];
+  endfunction
+
+  task automatic steer_setup();
+    for (int bank = 0; bank < 4; bank++) begin
+      steer_used[bank] = 0;
+      for (int index = 0; index < STEER_FILLERS; index++) begin
+        steer_lines[bank][index] = make_line(bank, STEER_SET + index, 64'h7500 + index);
+        send(RD_OWN, steer_lines[bank][index], steer_owner(bank, index));
+      end
+    end
+    drain(4000, "collisions filler setup");
+  endtask
+
+  // Queues the next fillers of one bank, held
+  task automatic steer_send(input int bank, input int count);
+    for (int index = 0; index < count; index++) begin
+      line_t line;
+      line = steer_lines[bank][steer_used[bank]];
+      held_lines[line] = 1'b1;
+      send(RD_CUR, line, (steer_owner(bank, steer_used[bank]) + 1) % 16);
+      steer_used[bank]++;
+    end
+  endtask
+
+  // Entry of the first logged BISnp of a line with one opcode, skipping one
+  // entry, from its BI tag
+  function automatic int tag_entry(input line_t line, input logic [3:0] opcode, input int skip);
+    foreach (snoop_log[index])
+      if (snoop_log[index].line == line && snoop_log[index].opcode == opcode && int'(snoop_log[index].tag[9:4]) != skip)
+        return int'(snoop_log[index].tag[9:4]);
+    return -1;
+  endfunction
+
+  // First BISnp and last BIRsp of one entry for one line
+  function automatic longint first_snoop_at(input line_t line, input int entry);
+    foreach (snoop_log[index])
+      if (snoop_log[index].line == line && int'(snoop_log[index].tag[9:4]) == entry)
+        return snoop_log[index].cycle;
+    return -1;
+  endfunction
+
+  function automatic longint last_answer_at(input line_t line, input int entry);
+    longint last;
+    last = -1;
+    foreach (answer_log[index])
+      if (answer_log[index].line == line && int'(answer_log[index].tag[9:4]) == entry)
+        last = answer_log[index].cycle;
+    return last;
+  endfunction
+
+  function automatic longint released_at(input line_t line, input int host);
+    foreach (release_log[index])
+      if (release_log[index].line == line && release_log[index].host == host)
+        return release_log[index].cycle;
+    return -1;
+  endfunction
+
+  function automatic bit steer_seen();
+    for (int bank = 0; bank < 4; bank++)
+      for (int index = 0; index < steer_used[bank]; index++)
+        if (held_lines.exists(steer_lines[bank][index]) && tag_entry(steer_lines[bank][index], BISNP_CUR, -1) < 0)
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every held filler's BISnp delivered, so its entry is known
+  task automatic steer_wait(input string what);
+    int waited;
+    waited = 0;
+    while (!steer_seen() && waited < SWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(steer_seen(), $sformatf("%s: fillers not all seen at the ports after %0d cycles", what, SWEEP_LIMIT));
+  endtask
+
+  // Answers the filler in one entry of a bank, so that entry comes free next
+  function automatic line_t steer_free(input int bank, input int entry, input string what);
+    for (int index = 0; index < steer_used[bank]; index++) begin
+      if (held_lines.exists(steer_lines[bank][index]) && tag_entry(steer_lines[bank][index], BISNP_CUR, -1) == entry) begin
+        held_lines.delete(steer_lines[bank][index]);
+        return steer_lines[bank][index];
+      end
+    end
+    fail($sformatf("%s: bank %0d has no filler in entry %0d", what, bank, entry));
+    return '0;
+  endfunction
+
+  // Until the freed fillers have left req_out
+  task automatic steer_wait_out(input line_t lines [4], input string what);
+    bit out;
+    int waited;
+    out    = 1'b0;
+    waited = 0;
+    while (!out && waited < SWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+      out = 1'b1;
+      foreach (lines[bank])
+        if (line_order.exists(lines[bank]))
+          out = 1'b0;
+    end
+    check(out, $sformatf("%s: freed fillers still outstanding after %0d cycles", what, SWEEP_LIMIT));
+  endtask
+
+  task automatic steer_release_all();
+    held_lines.delete();
+    for (int bank = 0; bank < 4; bank++)
+      steer_used[bank] = 0;
+  endtask
+
+  // Held way per entry: X of a full set is the fewest-sharer line, and its
+  // holder H is placed in each of entries 0 to 19 in turn. A miss N of the
+  // set while H is live must evict the way-0 line. For entry 19 the tracker
+  // is full, so a filler below is answered to let N issue.
+  task automatic held_way_rounds();
+    line_t       held           [4];
+    line_t       lowest         [4];
+    logic [15:0] lowest_sharers [4];
+    line_t       newcomer       [4];
+    bit          done;
+    int          waited;
+
+    fill_set(HELD_SET, held, lowest, lowest_sharers, 1'b1);
+    for (int holder = 0; holder < REQUEST_ENTRIES; holder++) begin
+      snoop_log_clear();
+      for (int bank = 0; bank < 4; bank++) begin
+        held_lines[held[bank]] = 1'b1;
+        steer_send(bank, holder);
+        send(RD_CUR, held[bank], 5);
+      end
+      wait_accepted(2000);
+      steer_wait("collisions held way");
+      if (holder == REQUEST_ENTRIES - 1)
+        for (int bank = 0; bank < 4; bank++)
+          void'(steer_free(bank, 0, "collisions held way"));
+      for (int bank = 0; bank < 4; bank++) begin
+        newcomer[bank] = make_line(bank, HELD_SET, 64'h3000 + holder);
+        send(RD_SHARED, newcomer[bank], 6);
+      end
+
+      // Until each bank's miss has chosen its victim
+      done   = 1'b0;
+      waited = 0;
+      while (!done && waited < SWEEP_LIMIT) begin
+        @(posedge clk);
+        waited++;
+        done = 1'b1;
+        for (int bank = 0; bank < 4; bank++)
+          if (logged_ports(held[bank], BISNP_INV) == '0 && logged_ports(lowest[bank], BISNP_INV) != lowest_sharers[bank])
+            done = 1'b0;
+      end
+      check(done, $sformatf("collisions held way: no victim chosen %0d cycles after the miss (holder entry %0d)", SWEEP_LIMIT, holder));
+
+      for (int bank = 0; bank < 4; bank++) begin
+        int  entry;
+        bit  kept;
+        entry = tag_entry(held[bank], BISNP_CUR, -1);
+        kept  = logged_ports(held[bank], BISNP_INV) == '0 && logged_ports(lowest[bank], BISNP_INV) == lowest_sharers[bank];
+        check(logged_ports(held[bank], BISNP_INV) == '0,
+              $sformatf("collisions held way: bank %0d evicted line %012h while entry %0d held it", bank, held[bank], entry));
+        check(logged_ports(lowest[bank], BISNP_INV) == lowest_sharers[bank],
+              $sformatf("collisions held way: bank %0d victim BISnpInv to %04h, expected %04h from the way-0 line (holder entry %0d)",
+                        bank, logged_ports(lowest[bank], BISNP_INV), lowest_sharers[bank], entry));
+        if (entry != holder)
+          $display("NOTE collisions held way: bank %0d holder in entry %0d, %0d planned", bank, entry, holder);
+        if (kept && entry >= 0)
+          cover_entry(bank, entry, COVER_HELD_WAY);
+      end
+      steer_release_all();
+      settle(4000, "collisions held way");
+
+      // The newcomer gets a second sharer, so X stays the only one-sharer line
+      for (int bank = 0; bank < 4; bank++) begin
+        send(RD_SHARED, newcomer[bank], 7);
+        lowest[bank]         = newcomer[bank];
+        lowest_sharers[bank] = 16'h00c0;
+      end
+      settle(2000, "collisions held way second sharer");
+    end
+    log_snoops = 1'b0;
+    drain(4000, "collisions held way");
+  endtask
+
+  // Way handover per entry (counterexample C1): A and B read X of a full set
+  // and B parks behind A, with A in entry a and B in entry b. Fillers take
+  // the other entries up to 19, so a miss Y of the set waits for A to
+  // retire. A leaves req_out on a cycle of a chosen parity, and the round
+  // runs for both parities of every a: in one of them Y issues in the slot
+  // after A retires, ahead of B's replay, and must then find X's way handed
+  // to B and evict the way-0 line. That round is known from the ports by
+  // Y's victim BISnp coming ahead of B's BISnpCur. The pairs also place B
+  // behind a holder in each half of the tracker, for every b.
+  typedef struct {
+    int holder;
+    int successor;
+  } sweep_pair_t;
+
+  function automatic void sweep_pairs(ref sweep_pair_t pairs [$]);
+    for (int successor = 0; successor < REQUEST_ENTRIES; successor++)
+      pairs.push_back('{holder: successor <= 10 ? (successor + 1) % 11 : (successor - 6) % 11, successor: successor});
+    for (int successor = 0; successor < REQUEST_ENTRIES; successor++)
+      pairs.push_back('{holder: 11 + (successor <= 10 ? successor % 9 : (successor - 10) % 9), successor: successor});
+    pairs.push_back('{holder: 3, successor: 12});
+    pairs.push_back('{holder: 4, successor: 13});
+  endfunction
+
+  task automatic handover_sweep();
+    line_t       held           [4];
+    line_t       lowest         [4];
+    logic [15:0] lowest_sharers [4];
+    line_t       newcomer       [4];
+    sweep_pair_t pairs          [$];
+    int          seen_count     [REQUEST_ENTRIES];
+    int          parity_count   [REQUEST_ENTRIES];
+    int          window_rounds;
+    line_t       freed          [4];
+    bit          done;
+    int          waited;
+
+    foreach (seen_count[entry]) begin
+      seen_count[entry]   = 0;
+      parity_count[entry] = 0;
+    end
+    window_rounds = 0;
+    sweep_pairs(pairs);
+    fill_set(SWEEP_SET, held, lowest, lowest_sharers, 1'b1);
+
+    foreach (pairs[round]) begin
+      int holder;
+      int successor;
+      int parity;
+      holder    = pairs[round].holder;
+      successor = pairs[round].successor;
+      parity    = parity_count[holder] % 2;
+      parity_count[holder]++;
+      snoop_log_clear();
+
+      // A in entry a, B in entry b, fillers in the others up to 19
+      for (int bank = 0; bank < 4; bank++) begin
+        held_lines[held[bank]] = 1'b1;
+        steer_send(bank, holder);
+        send(RD_CUR, held[bank], 4);
+        if (holder < successor) begin
+          steer_send(bank, successor - holder - 1);
+          send(RD_CUR, held[bank], 5);
+          steer_send(bank, REQUEST_ENTRIES - 1 - successor);
+        end else begin
+          steer_send(bank, REQUEST_ENTRIES - 1 - holder);
+        end
+      end
+      wait_accepted(2000);
+      steer_wait("collisions handover sweep");
+      if (holder > successor) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          freed[bank] = steer_free(bank, successor, "collisions handover sweep");
+          send(RD_CUR, held[bank], 5);
+        end
+        steer_wait_out(freed, "collisions handover sweep");
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        newcomer[bank] = make_line(bank, SWEEP_SET, 64'h3200 + round);
+        send(RD_SHARED, newcomer[bank], 7);
+      end
+      wait_accepted(2000);
+
+      // A leaves req_out only on cycles of the round's parity
+      release_parity = parity;
+      for (int bank = 0; bank < 4; bank++)
+        held_lines.delete(held[bank]);
+
+      // Until each bank's Y has chosen its victim and B has looked up
+      done   = 1'b0;
+      waited = 0;
+      while (!done && waited < SWEEP_LIMIT) begin
+        @(posedge clk);
+        waited++;
+        done = 1'b1;
+        for (int bank = 0; bank < 4; bank++) begin
+          int a_entry;
+          a_entry = tag_entry(held[bank], BISNP_CUR, -1);
+          if (logged_ports(held[bank], BISNP_INV) == '0 &&
+              (logged_ports(lowest[bank], BISNP_INV) != lowest_sharers[bank] || tag_entry(held[bank], BISNP_CUR, a_entry) < 0))
+            done = 1'b0;
+        end
+      end
+      check(done, $sformatf("collisions handover sweep: Y or B not seen %0d cycles after A's release (round %0d, A in entry %0d)",
+                            SWEEP_LIMIT, round, holder));
+      release_parity = -1;
+      steer_release_all();
+      settle(4000, "collisions handover sweep");
+
+      for (int bank = 0; bank < 4; bank++) begin
+        int     a_entry;
+        int     b_entry;
+        bit     kept;
+        bit     window;
+        longint b_first;
+        longint a_last;
+        longint a_out;
+        longint b_out;
+        a_entry = tag_entry(held[bank], BISNP_CUR, -1);
+        b_entry = tag_entry(held[bank], BISNP_CUR, a_entry);
+        kept    = logged_ports(held[bank], BISNP_INV) == '0 && logged_ports(lowest[bank], BISNP_INV) == lowest_sharers[bank];
+        window  = kept && first_line_snoop(lowest[bank], BISNP_INV) < first_snoop_at(held[bank], b_entry);
+        check(logged_ports(held[bank], BISNP_INV) == '0,
+              $sformatf("collisions handover sweep: bank %0d evicted line %012h under its parked successor (round %0d, A in entry %0d, B in entry %0d)",
+                        bank, held[bank], round, a_entry, b_entry));
+        check(logged_ports(lowest[bank], BISNP_INV) == lowest_sharers[bank],
+              $sformatf("collisions handover sweep: bank %0d victim BISnpInv to %04h, expected %04h (round %0d, A in entry %0d)",
+                        bank, logged_ports(lowest[bank], BISNP_INV), lowest_sharers[bank], round, a_entry));
+        if (a_entry != holder || b_entry != successor)
+          $display("NOTE collisions handover sweep: bank %0d A in entry %0d and B in entry %0d, %0d and %0d planned",
+                   bank, a_entry, b_entry, holder, successor);
+        if (window && a_entry >= 0)
+          cover_entry(bank, a_entry, COVER_HANDOVER);
+        if (window)
+          window_rounds++;
+        if (a_entry >= 0 && a_entry < REQUEST_ENTRIES)
+          seen_count[a_entry]++;
+
+        // B's BISnps after A's BIRsps, and B out after A
+        if (a_entry >= 0 && b_entry >= 0) begin
+          b_first = first_snoop_at(held[bank], b_entry);
+          a_last  = last_answer_at(held[bank], a_entry);
+          a_out   = released_at(held[bank], 4);
+          b_out   = released_at(held[bank], 5);
+          check(a_last >= 0 && b_first > a_last,
+                $sformatf("collisions handover sweep: bank %0d B in entry %0d sent a BISnp in cycle %0d, A in entry %0d answered in cycle %0d",
+                          bank, b_entry, b_first, a_entry, a_last));
+          check(a_out >= 0 && b_out > a_out,
+                $sformatf("collisions handover sweep: bank %0d B in entry %0d left req_out in cycle %0d, A in entry %0d in cycle %0d",
+                          bank, b_entry, b_out, a_entry, a_out));
+          if (a_last >= 0 && b_first > a_last && a_out >= 0 && b_out > a_out)
+            cover_entry(bank, b_entry, a_entry <= 10 ? COVER_PARKED_LOW : COVER_PARKED_HIGH);
+        end
+      end
+
+      // The newcomer gets a second sharer, so X stays the only one-sharer line
+      for (int bank = 0; bank < 4; bank++) begin
+        send(RD_SHARED, newcomer[bank], 14);
+        lowest[bank]         = newcomer[bank];
+        lowest_sharers[bank] = 16'h4080;
+      end
+      settle(2000, "collisions handover sweep second sharer");
+    end
+    log_snoops = 1'b0;
+    drain(4000, "collisions handover sweep");
+    $display("NOTE collisions handover sweep: %0d rounds in four banks, %0d with Y ahead of B's replay", pairs.size(), window_rounds);
+  endtask
+
+  // Victims in entries 20 and 21: fillers in 0 to 17, then two misses of
+  // full sets in back-to-back slots, each allocating a victim
+  task automatic victim_tail_round();
+    line_t       first_set  [4];
+    line_t       second_set [4];
+    line_t       lowest     [4];
+    logic [15:0] sharers    [4];
+    bit          done;
+    int          waited;
+
+    fill_set(SWEEP_SET + 1, first_set, lowest, sharers, 1'b1);
+    fill_set(SWEEP_SET + 2, second_set, lowest, sharers, 1'b1);
+    snoop_log_clear();
+    for (int bank = 0; bank < 4; bank++) begin
+      steer_send(bank, REQUEST_ENTRIES - 2);
+      send(RD_SHARED, make_line(bank, SWEEP_SET + 1, 64'h3400), 6);
+      send(RD_SHARED, make_line(bank, SWEEP_SET + 2, 64'h3400), 6);
+    end
+    wait_accepted(2000);
+    done   = 1'b0;
+    waited = 0;
+    while (!done && waited < SWEEP_LIMIT) begin
+      @(posedge clk);
+      waited++;
+      done = 1'b1;
+      for (int bank = 0; bank < 4; bank++)
+        if (logged_ports(first_set[bank], BISNP_INV) != 16'h0002 || logged_ports(second_set[bank], BISNP_INV) != 16'h0002)
+          done = 1'b0;
+    end
+    check(done, $sformatf("collisions victim tail: victims of the one-sharer lines not seen after %0d cycles", SWEEP_LIMIT));
+    for (int bank = 0; bank < 4; bank++)
+      $display("NOTE collisions victim tail: bank %0d victims in entries %0d and %0d", bank,
+               tag_entry(first_set[bank], BISNP_INV, -1), tag_entry(second_set[bank], BISNP_INV, -1));
+    steer_release_all();
+    log_snoops = 1'b0;
+    drain(4000, "collisions victim tail");
+  endtask
+
   task automatic test_collisions();
     line_t       lines [$];
     line_t       set_lines [$];
@@ -1400,12 +1757,16 @@ module sf_tb;
       end
     join
     drain(20000, "collisions starvation");
-    held_line_rounds();
+    steer_setup();
+    held_way_rounds();
     handover_rounds();
+    handover_sweep();
+    victim_tail_round();
     set_waiter_rounds();
     dropped_line_rounds();
     check_counters("collisions");
     check_idle("collisions");
+    cover_report("collisions");
   endtask
 
   // ---------------------------------------------------------------------------
