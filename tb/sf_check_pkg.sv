@@ -22,6 +22,10 @@ package sf_check_pkg;
   int     error_count;
   string  test_name;
 
+  // Set by a run that judges the tracker coverage, so that a run stopped by
+  // the error limit still reports it at the end of simulation
+  bit cover_judged;
+
   function automatic void fail(input string message);
     error_count++;
     if (error_count <= ERROR_LIMIT)
@@ -110,8 +114,17 @@ package sf_check_pkg;
       cover_hits[bank][entry][bin]++;
   endfunction
 
+  // Past the error limit too, and once a run
+  function automatic void cover_fail(input string message);
+    error_count++;
+    $display("ERROR t=%0t cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
   // One line per bank and bin, and one error per bank and bin with a gap
   function automatic void cover_report(input string what);
+    if (!cover_judged)
+      return;
+    cover_judged = 1'b0;
     for (int bank = 0; bank < 4; bank++) begin
       for (int bin = 0; bin < COVER_BINS; bin++) begin
         int    hit;
@@ -140,9 +153,9 @@ package sf_check_pkg;
                  cover_name(cover_bin_e'(bin)), hit, reachable, instances,
                  reachable == TRACKER_DEPTH ? "" : $sformatf(", entries %0d and %0d unreachable", REQUEST_ENTRIES, REQUEST_ENTRIES + 1));
         if (missed != "")
-          fail($sformatf("%s: bank %0d bin '%s' not hit at entries%s", what, bank, cover_name(cover_bin_e'(bin)), missed));
+          cover_fail($sformatf("%s: bank %0d bin '%s' not hit at entries%s", what, bank, cover_name(cover_bin_e'(bin)), missed));
         if (beyond != "")
-          fail($sformatf("%s: bank %0d bin '%s' hit at entries%s, which hold victims alone", what, bank, cover_name(cover_bin_e'(bin)), beyond));
+          cover_fail($sformatf("%s: bank %0d bin '%s' hit at entries%s, which hold victims alone", what, bank, cover_name(cover_bin_e'(bin)), beyond));
       end
     end
     $display("NOTE %s: entries %0d and %0d only hold victims, because a new request issues with three entries free and takes the lowest free entry; their other bins are unreachable",

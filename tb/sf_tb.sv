@@ -1231,10 +1231,10 @@ module sf_tb;
   // Tracker steering and the per-entry sweeps
   // ---------------------------------------------------------------------------
 
-  // Fillers are lines owned by hosts that take no BISnp in the sweeps. A
-  // filler's BISnpCur stays unanswered while its line is held, so its entry
-  // stays live; freeing one frees its entry. Allocation takes the lowest free
-  // entry, and every entry number is read back from the BI tags.
+  // Fillers are lines owned by hosts that take no other BISnp in the sweeps.
+  // A filler's BISnpCur stays unanswered while its line is held, which keeps
+  // its entry live, and answering it frees that entry for the next request.
+  // Entry numbers are always read back from the BI tags.
   localparam int STEER_SET     = 210;
   localparam int STEER_FILLERS = REQUEST_ENTRIES - 1;
   localparam int STEER_HOSTS   = 10;
@@ -1369,9 +1369,11 @@ module sf_tb;
     line_t       newcomer       [4];
     bit          done;
     int          waited;
+    int          errors_before;
 
     fill_set(HELD_SET, held, lowest, lowest_sharers, 1'b1);
     for (int holder = 0; holder < REQUEST_ENTRIES; holder++) begin
+      errors_before = error_count;
       snoop_log_clear();
       for (int bank = 0; bank < 4; bank++) begin
         held_lines[held[bank]] = 1'b1;
@@ -1426,6 +1428,12 @@ module sf_tb;
         lowest_sharers[bank] = 16'h00c0;
       end
       settle(2000, "collisions held way second sharer");
+
+      // Later rounds build on the set as this one left it
+      if (error_count != errors_before) begin
+        $display("NOTE collisions held way: stopped after the round of entry %0d", holder);
+        break;
+      end
     end
     log_snoops = 1'b0;
     drain(4000, "collisions held way");
@@ -1435,7 +1443,7 @@ module sf_tb;
   // and B parks behind A, with A in entry a and B in entry b. Fillers take
   // the other entries up to 19, so a miss Y of the set waits for A to
   // retire. A leaves req_out on a cycle of a chosen parity, and the round
-  // runs for both parities of every a: in one of them Y issues in the slot
+  // runs for both parities of every a. In one of them Y issues in the slot
   // after A retires, ahead of B's replay, and must then find X's way handed
   // to B and evict the way-0 line. That round is known from the ports by
   // Y's victim BISnp coming ahead of B's BISnpCur. The pairs also place B
@@ -1466,6 +1474,7 @@ module sf_tb;
     line_t       freed          [4];
     bit          done;
     int          waited;
+    int          errors_before;
 
     foreach (seen_count[entry]) begin
       seen_count[entry]   = 0;
@@ -1483,6 +1492,7 @@ module sf_tb;
       successor = pairs[round].successor;
       parity    = parity_count[holder] % 2;
       parity_count[holder]++;
+      errors_before = error_count;
       snoop_log_clear();
 
       // A in entry a, B in entry b, fillers in the others up to 19
@@ -1592,6 +1602,12 @@ module sf_tb;
         lowest_sharers[bank] = 16'h4080;
       end
       settle(2000, "collisions handover sweep second sharer");
+
+      // Later rounds build on the set as this one left it
+      if (error_count != errors_before) begin
+        $display("NOTE collisions handover sweep: stopped after round %0d", round);
+        break;
+      end
     end
     log_snoops = 1'b0;
     drain(4000, "collisions handover sweep");
@@ -1599,7 +1615,8 @@ module sf_tb;
   endtask
 
   // Victims in entries 20 and 21: fillers in 0 to 17, then two misses of
-  // full sets in back-to-back slots, each allocating a victim
+  // full sets in back-to-back slots, each allocating a victim. The misses
+  // take entries 18 and 19 and their victims the last two.
   task automatic victim_tail_round();
     line_t       first_set  [4];
     line_t       second_set [4];
@@ -1646,6 +1663,8 @@ module sf_tb;
     int          starved_seq;
     logic [15:0] mask;
     longint      start_cycle;
+
+    cover_judged = 1'b1;
 
     // Bursts of six requests to one line, back to back
     for (int index = 0; index < 6; index++)
@@ -3012,6 +3031,10 @@ module sf_tb;
       $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
     $finish;
   end
+
+  // Coverage of a run that the error limit stopped
+  final
+    cover_report(test_name);
 
   // One process per test keeps each one's code apart
   task automatic wait_start();
