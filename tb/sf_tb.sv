@@ -1468,7 +1468,6 @@ module sf_tb;
     logic [15:0] lowest_sharers [4];
     line_t       newcomer       [4];
     sweep_pair_t pairs          [$];
-    int          seen_count     [REQUEST_ENTRIES];
     int          parity_count   [REQUEST_ENTRIES];
     int          window_rounds;
     line_t       freed          [4];
@@ -1476,10 +1475,8 @@ module sf_tb;
     int          waited;
     int          errors_before;
 
-    foreach (seen_count[entry]) begin
-      seen_count[entry]   = 0;
+    foreach (parity_count[entry])
       parity_count[entry] = 0;
-    end
     window_rounds = 0;
     sweep_pairs(pairs);
     fill_set(SWEEP_SET, held, lowest, lowest_sharers, 1'b1);
@@ -1575,8 +1572,6 @@ module sf_tb;
           cover_entry(bank, a_entry, COVER_HANDOVER);
         if (window)
           window_rounds++;
-        if (a_entry >= 0 && a_entry < REQUEST_ENTRIES)
-          seen_count[a_entry]++;
 
         // B's BISnps after A's BIRsps, and B out after A
         if (a_entry >= 0 && b_entry >= 0) begin
