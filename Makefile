@@ -20,6 +20,7 @@ include flow/handoff.mk
 include tb/tb.mk
 include model/murphi/model.mk
 include tests/checks.mk
+include tools/mutant_proofs.mk
 
 # -----------------------------------------------------------------------------
 # Main targets
