@@ -21,6 +21,7 @@ include tb/tb.mk
 include model/murphi/model.mk
 include tests/checks.mk
 include tools/mutant_proofs.mk
+include tools/survivor_proofs.mk
 
 # -----------------------------------------------------------------------------
 # Main targets
