@@ -62,6 +62,7 @@ step "place sf_bank"          make place-sf_bank THREADS="$THREADS"
 step "equivalence sf_bank"    make equivalence-sf_bank BANK_EQUIV_NETLIST=build/sf_bank/place.v THREADS="$THREADS"
 step "floorplan targets"      make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-fails
+step "DRC window classification fails on a bad input" make check-drc-windows-fails
 step "early sf_bank"          early_step sf_bank build/sf_bank/place.def
 step "synthesis sf_slice"     make synth-sf_slice THREADS="$THREADS"
 step "early sf_slice"         early_step sf_slice build/sf_slice/synth.v

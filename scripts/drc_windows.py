@@ -10,7 +10,7 @@ import multiprocessing
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import klayout.db as db
 
@@ -32,6 +32,37 @@ ROUTING_LAYERS = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90
 WINDOW_NAME = re.compile(r"^window(\d+)\.gds$")
 RAN_ON = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 MARKER = re.compile(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$")
+
+# -----------------------------------------------------------------------------
+# Kinds of window
+# -----------------------------------------------------------------------------
+
+# A window takes every kind whose region it overlaps, and is counted under
+# the first of them in this order
+KINDS = ("sram", "strip", "edge", "logic", "partition")
+KIND_TEXT = {
+    "sram":      "over an SRAM macro",
+    "strip":     "over a port register strip",
+    "edge":      "in the first or last column or row",
+    "logic":     "over own cell rows outside macros and strips",
+    "partition": "inside a partition",
+}
+
+KIND_LETTER = {"sram": "r", "strip": "s", "edge": "e", "logic": "l", "partition": "p"}
+
+# Overlaps thinner than this are taken as touching edges
+OVERLAP_UM = 0.01
+
+# Cells that carry no logic, by LEF class
+NON_LOGIC_CLASSES = {"CORE SPACER", "CORE WELLTAP", "ENDCAP"}
+
+# Stop rule of the seed runs: five further runs add under this share
+STOP_RUNS = 5
+STOP_SHARE = 0.02
+
+# Orientations that keep a block's width along x, as mirror flags in x and y
+MIRRORS = {"N": (False, False), "S": (True, True), "FN": (True, False), "FS": (False, True)}
+ROTATED = {"E", "W", "FE", "FW"}
 
 
 class RunError(Exception):
@@ -68,7 +99,7 @@ def read_die(def_file):
     return design, x1 - x0, y1 - y0, (x0, y0)
 
 
-def read_ran_on(report_file):
+def read_report(report_file):
     if not os.path.isfile(report_file):
         fail(f"{report_file}: missing, so the run did not finish")
     with open(report_file) as handle:
@@ -77,7 +108,7 @@ def read_ran_on(report_file):
     for note in notes:
         match = RAN_ON.search(note)
         if match:
-            return int(match.group(1)), int(match.group(2))
+            return int(match.group(1)), int(match.group(2)), report.get("inputs", {})
     fail(f"{report_file}: the drc check has no note of the windows it ran on")
 
 
@@ -129,6 +160,253 @@ def window_files(drc_dir):
     if len(top_cells) != 1:
         fail(f"{drc_dir}: windows name several top cells {sorted(top_cells)}")
     return numbers, top_cells.pop()
+
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+
+def read_macros(lef_files):
+    """Class of every macro of the LEF files, and the width and height of
+    the blocks among them."""
+    classes = {}
+    sizes = {}
+    for lef_file in lef_files:
+        if not os.path.isfile(lef_file):
+            fail(f"{lef_file}: missing")
+        macro = kind = size = origin = None
+        with open(lef_file) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if words[:1] == ["MACRO"] and len(words) == 2:
+                    macro, kind, size, origin = words[1], "", None, (0.0, 0.0)
+                elif macro and words[:1] == ["CLASS"]:
+                    kind = " ".join(words[1:])
+                elif macro and words[:1] == ["SIZE"] and len(words) >= 4:
+                    size = (float(words[1]), float(words[3]))
+                elif macro and words[:1] == ["ORIGIN"] and len(words) >= 3:
+                    origin = (float(words[1]), float(words[2]))
+                elif macro and words == ["END", macro]:
+                    classes[macro] = kind
+                    if kind.startswith("BLOCK"):
+                        if size is None:
+                            fail(f"{lef_file}: block {macro} has no SIZE")
+                        if origin != (0.0, 0.0):
+                            fail(f"{lef_file}: block {macro} has ORIGIN {origin}, not 0 0")
+                        sizes[macro] = size
+                    macro = None
+    return classes, sizes
+
+
+def overlap(first, second):
+    """Common box of two boxes, or None where they only touch."""
+    x0, y0 = max(first[0], second[0]), max(first[1], second[1])
+    x1, y1 = min(first[2], second[2]), min(first[3], second[3])
+    if x1 - x0 <= OVERLAP_UM or y1 - y0 <= OVERLAP_UM:
+        return None
+    return (x0, y0, x1, y1)
+
+
+def union_area(boxes):
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    ys = sorted({value for box in boxes for value in (box[1], box[3])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(box[0] <= left and right <= box[2] and box[1] <= bottom and top <= box[3]
+                   for box in boxes):
+                area += (right - left) * (top - bottom)
+    return area
+
+
+def read_floorplan(def_file, macros, partitions):
+    """Die, core rows, placed blocks and logic cell origins of a DEF. Faults
+    that leave a window without a sure kind are collected, not raised, so
+    that all of them are reported."""
+    if not os.path.isfile(def_file):
+        fail(f"{def_file}: missing")
+    classes, sizes = macros
+    problems = []
+    design = units = die = None
+    rows = []
+    blocks = []
+    cells = []
+    statement = ""
+    in_components = False
+    with open(def_file) as handle:
+        for line in handle:
+            words = line.split()
+            if not in_components:
+                if words[:1] == ["DESIGN"]:
+                    design = words[1]
+                elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(words[3])
+                elif words[:1] == ["DIEAREA"]:
+                    die = [int(word) for word in words if word.lstrip("-").isdigit()]
+                elif words[:1] == ["ROW"] and len(words) >= 12:
+                    rows.append((int(words[3]), int(words[4]), int(words[7]), int(words[9]),
+                                 int(words[11])))
+                elif words[:1] == ["COMPONENTS"]:
+                    in_components = True
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                break
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            component, statement = statement.strip(), ""
+            match = re.match(r"-\s+(\S+)\s+(\S+)", component)
+            if not match:
+                problems.append(f"{def_file}: cannot parse component '{component[:60]}'")
+                continue
+            name, master = match.groups()
+            place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)",
+                              component)
+            if not place:
+                problems.append(f"{name} ({master}) is not placed")
+                continue
+            x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+            if master not in classes:
+                problems.append(f"{name} ({master}): the master is in none of the LEF files")
+            elif master in sizes:
+                blocks.append((name, master, x, y, orient))
+            elif master in partitions:
+                problems.append(f"{name} ({master}): the partition is not a CLASS BLOCK")
+            elif classes[master] not in NON_LOGIC_CLASSES:
+                cells.append((x, y))
+
+    if design is None or units is None or die is None or len(die) != 4:
+        fail(f"{def_file}: no DESIGN, UNITS or two-corner DIEAREA before COMPONENTS")
+    if not in_components:
+        fail(f"{def_file}: no COMPONENTS")
+    if not rows:
+        fail(f"{def_file}: no ROW, the core is unknown")
+    die = tuple(value / units for value in die)
+
+    # Core from the rows; a row is as high as the closest step between rows
+    row_ys = sorted({row[1] for row in rows})
+    steps = [high - low for low, high in zip(row_ys, row_ys[1:])]
+    if not steps:
+        fail(f"{def_file}: one row only, its height is unknown")
+    core = (min(row[0] for row in rows) / units, row_ys[0] / units,
+            max(row[0] + row[2] * row[4] for row in rows) / units, (row_ys[-1] + min(steps)) / units)
+
+    placed = []
+    for name, master, x, y, orient in blocks:
+        width, height = sizes[master]
+        if orient in ROTATED:
+            width, height = height, width
+        elif orient not in MIRRORS:
+            problems.append(f"{name} ({master}): unknown orientation {orient}")
+            continue
+        kind = "partition" if master in partitions else "sram"
+        if kind == "partition" and orient in ROTATED:
+            problems.append(f"{name} ({master}): partition in orientation {orient}, its windows "
+                            f"cannot be mapped onto the partition's own grid")
+            continue
+        box = (x / units, y / units, x / units + width, y / units + height)
+        if box[0] < die[0] - 1e-6 or box[1] < die[1] - 1e-6 or box[2] > die[2] + 1e-6 \
+                or box[3] > die[3] + 1e-6:
+            problems.append(f"{name} ({master}): box {' '.join(f'{v:.3f}' for v in box)} "
+                            f"reaches outside the die")
+            continue
+        placed.append({"name": name, "master": master, "kind": kind, "box": box,
+                       "orient": orient, "size": sizes[master]})
+
+    # Port register strips: the core rows south and north of every partition
+    strips = []
+    partition_boxes = [block["box"] for block in placed if block["kind"] == "partition"]
+    if partition_boxes:
+        south = min(box[1] for box in partition_boxes)
+        north = max(box[3] for box in partition_boxes)
+        for low, high in ((core[1], south), (north, core[3])):
+            if high - low > OVERLAP_UM:
+                strips.append((core[0], low, core[2], high))
+
+    return {"file": def_file, "design": design, "die": die, "core": core, "blocks": placed,
+            "strips": strips, "cells": [(x / units, y / units) for x, y in cells],
+            "problems": problems}
+
+
+def grid_of(floorplan):
+    x0, y0, x1, y1 = floorplan["die"]
+    columns = math.ceil((x1 - x0) / WINDOW_UM)
+    rows = math.ceil((y1 - y0) / WINDOW_UM)
+    return columns, rows, (x1 - x0) / columns, (y1 - y0) / rows
+
+
+def grid_box(floorplan, column, row):
+    columns, rows, pitch_x, pitch_y = grid_of(floorplan)
+    x0, y0 = floorplan["die"][:2]
+    return (x0 + column * pitch_x, y0 + row * pitch_y,
+            x0 + (column + 1) * pitch_x, y0 + (row + 1) * pitch_y)
+
+
+def classify(floorplan):
+    """Kinds, first kind, the partition holding the whole window if any, and
+    the logic cells of every window of the grid."""
+    columns, rows, pitch_x, pitch_y = grid_of(floorplan)
+    x0, y0 = floorplan["die"][:2]
+    cell_count = Counter()
+    for x, y in floorplan["cells"]:
+        column = min(max(int((x - x0) / pitch_x), 0), columns - 1)
+        row = min(max(int((y - y0) / pitch_y), 0), rows - 1)
+        cell_count[(column, row)] += 1
+
+    windows = {}
+    for row in range(rows):
+        for column in range(columns):
+            box = grid_box(floorplan, column, row)
+            kinds = set()
+            if column in (0, columns - 1) or row in (0, rows - 1):
+                kinds.add("edge")
+            covered = []
+            inside = None
+            for block in floorplan["blocks"]:
+                common = overlap(box, block["box"])
+                if common:
+                    kinds.add(block["kind"])
+                    covered.append(common)
+                    if block["kind"] == "partition" and common == box:
+                        inside = block
+            for strip in floorplan["strips"]:
+                common = overlap(box, strip)
+                if common:
+                    kinds.add("strip")
+                    covered.append(common)
+            in_core = overlap(box, floorplan["core"])
+            if in_core:
+                covered = [part for part in (overlap(in_core, common) for common in covered) if part]
+                if (in_core[2] - in_core[0]) * (in_core[3] - in_core[1]) - union_area(covered) \
+                        > OVERLAP_UM * WINDOW_UM:
+                    kinds.add("logic")
+            first = next(kind for kind in KINDS if kind in kinds) if kinds else None
+            windows[(column, row)] = {"kinds": kinds, "first": first, "inside": inside,
+                                      "cells": cell_count[(column, row)], "box": box}
+    return windows
+
+
+def partition_windows(block, box, partition_plan):
+    """Windows of the partition's own grid under a box of the die above it."""
+    width, height = block["size"]
+    flip_x, flip_y = MIRRORS[block["orient"]]
+    bx0, by0 = block["box"][:2]
+    left, right = box[0] - bx0, box[2] - bx0
+    bottom, top = box[1] - by0, box[3] - by0
+    if flip_x:
+        left, right = width - right, width - left
+    if flip_y:
+        bottom, top = height - top, height - bottom
+    local = (left, bottom, right, top)
+
+    columns, rows, pitch_x, pitch_y = grid_of(partition_plan)
+    under = []
+    for row in range(rows):
+        for column in range(columns):
+            if overlap(local, grid_box(partition_plan, column, row)):
+                under.append((column, row))
+    return local, under
 
 
 # -----------------------------------------------------------------------------
@@ -218,12 +496,13 @@ def read_run(folder, jobs):
     run_dir = os.path.dirname(drc_dir)
 
     numbers, top_cell = window_files(drc_dir)
-    design, width, height, origin = read_die(os.path.join(run_dir, "layout", "final.def"))
+    def_file = os.path.join(run_dir, "layout", "final.def")
+    design, width, height, origin = read_die(def_file)
     if design != top_cell:
         fail(f"{drc_dir}: the deck ran on {top_cell}, the DEF holds {design}")
     columns = math.ceil(width / WINDOW_UM)
     rows = math.ceil(height / WINDOW_UM)
-    ran, total = read_ran_on(os.path.join(run_dir, "report.json"))
+    ran, total, inputs = read_report(os.path.join(run_dir, "report.json"))
     if ran != len(numbers) or total != columns * rows:
         fail(f"{run_dir}: the run says {ran} of {total} windows, its files give "
              f"{len(numbers)} of {columns} x {rows}")
@@ -250,8 +529,9 @@ def read_run(folder, jobs):
         windows[number] = (column, row)
 
     return {
-        "folder": drc_dir, "design": design, "width": width, "height": height, "origin": origin,
-        "columns": columns, "rows": rows, "windows": windows, "markers": markers,
+        "folder": drc_dir, "name": os.path.basename(run_dir), "def": def_file, "design": design,
+        "width": width, "height": height, "origin": origin, "columns": columns, "rows": rows,
+        "windows": windows, "markers": markers, "inputs": inputs,
     }
 
 
@@ -260,15 +540,116 @@ def read_run(folder, jobs):
 # -----------------------------------------------------------------------------
 
 
-def window_box(run, column, row):
-    pitch_x = run["width"] / run["columns"]
-    pitch_y = run["height"] / run["rows"]
-    x0, y0 = run["origin"]
-    return (x0 + column * pitch_x, y0 + row * pitch_y,
-            x0 + (column + 1) * pitch_x, y0 + (row + 1) * pitch_y)
+def percent(part, whole):
+    return f"{100.0 * part / whole:.1f}%"
 
 
-def print_report(runs):
+def print_kinds(design, grid, drawn, draws, runs_count, mean_drawn):
+    """Windows of each kind, by first kind and by any kind"""
+    total = len(grid)
+    print(f"\n{design}: windows by kind (each under its first kind in the order "
+          f"{', '.join(KINDS)}; 'any' counts every kind a window has)")
+    print(f"{'kind':<10} {'windows':>8} {'drawn':>6} {'missed':>7} {'any':>5} {'drawn':>6} "
+          f"{'missed':>7} {'draws/win':>10} {'cells/win':>10}  region")
+    for kind in KINDS:
+        first = [place for place, window in grid.items() if window["first"] == kind]
+        touching = [place for place, window in grid.items() if kind in window["kinds"]]
+        if not touching:
+            continue
+        first_drawn = sum(1 for place in first if place in drawn)
+        touching_drawn = sum(1 for place in touching if place in drawn)
+        mean_draws = sum(draws[place] for place in first) / len(first) if first else 0.0
+        mean_cells = sum(grid[place]["cells"] for place in first) / len(first) if first else 0.0
+        print(f"{kind:<10} {len(first):>8} {first_drawn:>6} {len(first) - first_drawn:>7} "
+              f"{len(touching):>5} {touching_drawn:>6} {len(touching) - touching_drawn:>7} "
+              f"{mean_draws:>10.2f} {mean_cells:>10.1f}  {KIND_TEXT[kind]}")
+    print(f"{'all':<10} {total:>8} {len(drawn):>6} {total - len(drawn):>7} {'':>5} {'':>6} {'':>7} "
+          f"{runs_count * mean_drawn / total:>10.2f} "
+          f"{sum(window['cells'] for window in grid.values()) / total:>10.1f}")
+
+
+def print_draws(design, members, grid):
+    """Union growth, the stop rule, and draws against a uniform draw"""
+    total = len(grid)
+    union = set()
+    sizes = []
+    print(f"\n{design}: runs in the order given")
+    print(f"{'run':<4} {'name':<18} {'drawn':>6} {'new':>5} {'union':>6} {'share':>7} {'last five added':>16}")
+    for label, run in members:
+        places = set(run["windows"].values())
+        new = places - union
+        union |= places
+        sizes.append(len(union))
+        added = ""
+        if len(sizes) > STOP_RUNS:
+            gained = sizes[-1] - sizes[-1 - STOP_RUNS]
+            added = f"{gained} ({percent(gained, total)})"
+        print(f"{label:<4} {run['name']:<18} {len(places):>6} {len(new):>5} {len(union):>6} "
+              f"{percent(len(union), total):>7} {added:>16}")
+
+    limit = STOP_SHARE * total
+    met = next((index for index in range(STOP_RUNS, len(sizes))
+                if sizes[index] - sizes[index - STOP_RUNS] < limit), None)
+    if len(sizes) <= STOP_RUNS:
+        print(f"{design}: stop rule not judged: {len(sizes)} runs, it needs {STOP_RUNS + 1}")
+    elif met is None:
+        gained = sizes[-1] - sizes[-1 - STOP_RUNS]
+        print(f"{design}: stop rule not met: the last {STOP_RUNS} runs added {gained} windows, "
+              f"{percent(gained, total)}, limit {100 * STOP_SHARE:.0f}% ({limit:.1f} windows)")
+    else:
+        print(f"{design}: stop rule met at run {members[met][0]}: its last {STOP_RUNS} runs added "
+              f"{sizes[met] - sizes[met - STOP_RUNS]} windows, under {limit:.1f}")
+
+    # Each run draws n of N; drawn alike, a window is missed by all R runs
+    # with probability (1 - n/N)^R
+    draws = Counter()
+    for _, run in members:
+        for place in run["windows"].values():
+            draws[place] += 1
+    runs_count = len(members)
+    mean_drawn = sum(len(run["windows"]) for _, run in members) / runs_count
+    chance = mean_drawn / total
+    histogram = Counter(draws[place] for place in grid)
+    print(f"\n{design}: windows by times drawn in {runs_count} runs, against a uniform draw "
+          f"of {mean_drawn:.0f} of {total}")
+    print(f"{'times':>5} {'windows':>8} {'uniform':>8}")
+    for times in range(runs_count + 1):
+        expected = total * math.comb(runs_count, times) * chance ** times * (1 - chance) ** (runs_count - times)
+        print(f"{times:>5} {histogram[times]:>8} {expected:>8.1f}")
+    return union, draws, runs_count, mean_drawn
+
+
+def print_credit(design, grid, drawn, credit):
+    """Slice windows inside a partition, checked by the partition's own runs"""
+    total = len(grid)
+    for master, (partition_plan, partition_drawn, names) in credit.items():
+        inside = {place: window for place, window in grid.items() if window["inside"]
+                  and window["inside"]["master"] == master}
+        missed = {place: window for place, window in inside.items() if place not in drawn}
+        credited = {}
+        for place, window in sorted(missed.items(), key=lambda item: (item[0][1], item[0][0])):
+            local, under = partition_windows(window["inside"], window["box"], partition_plan)
+            if under and all(part in partition_drawn for part in under):
+                credited[place] = (local, under)
+        print(f"\n{design}: windows inside one {master}, credited from the {master} runs "
+              f"{', '.join(names)} where every {master} window under them was checked")
+        print(f"  inside a {master}: {len(inside)}; drawn by {design} runs: {len(inside) - len(missed)}; "
+              f"missed: {len(missed)}; of those credited: {len(credited)}")
+        print(f"  union without credit: {len(drawn)} of {total} ({percent(len(drawn), total)}); "
+              f"with credit: {len(drawn) + len(credited)} of {total} "
+              f"({percent(len(drawn) + len(credited), total)})")
+        by_kind = Counter(window["first"] for place, window in grid.items()
+                          if place not in drawn and place not in credited)
+        print(f"  missed after credit by first kind: "
+              + ", ".join(f"{kind} {by_kind[kind]}" for kind in KINDS if by_kind[kind]))
+        print(f"\n{'column':>6} {'row':>4}  {'instance':<10} {master + ' box (um)':<36} {master} windows")
+        for (column, row), (local, under) in credited.items():
+            box = " ".join(f"{value:8.3f}" for value in local)
+            parts = " ".join(f"{part[0]},{part[1]}" for part in under)
+            print(f"{column:>6} {row:>4}  {grid[(column, row)]['inside']['name']:<10} {box:<36} {parts}")
+
+
+def print_report(runs, plans, credits, show_markers):
     print(f"{'run':<4} {'design':<10} {'die (um)':<20} {'windows':>8} {'checked':>8}  folder")
     for label, run in enumerate(runs, 1):
         die = f"{run['width']:.3f} x {run['height']:.3f}"
@@ -278,27 +659,37 @@ def print_report(runs):
     # Runs of one die
     groups = defaultdict(list)
     for label, run in enumerate(runs, 1):
-        groups[(run["design"], run["width"], run["height"])].append((label, run))
+        groups[run["design"]].append((label, run))
 
-    for (design, width, height), members in groups.items():
+    for design, members in groups.items():
         first = members[0][1]
-        total = first["columns"] * first["rows"]
-        pitch_x, pitch_y = width / first["columns"], height / first["rows"]
+        plan = plans[design]
+        grid = classify(plan)
+        total = len(grid)
+        pitch_x, pitch_y = first["width"] / first["columns"], first["height"] / first["rows"]
         covered = defaultdict(list)
         for label, run in members:
             for number, place in run["windows"].items():
                 covered[place].append(f"{label}:window{number}")
 
         print()
-        print(f"{design}: die {width:.3f} x {height:.3f} um, {first['columns']} x {first['rows']} windows "
-              f"of {pitch_x:.4f} x {pitch_y:.4f} um, halo {HALO_UM} um")
+        print(f"{design}: die {first['width']:.3f} x {first['height']:.3f} um, {first['columns']} x "
+              f"{first['rows']} windows of {pitch_x:.4f} x {pitch_y:.4f} um, halo {HALO_UM} um")
         print(f"{design}: union of runs {','.join(str(label) for label, _ in members)}: "
-              f"{len(covered)} of {total} windows, {100.0 * len(covered) / total:.1f}% of the die")
+              f"{len(covered)} of {total} windows, {percent(len(covered), total)} of the die")
 
-        print(f"\n{'column':>6} {'row':>4}  {'box (um)':<36} checked by run:file")
-        for column, row in sorted(covered, key=lambda place: (place[1], place[0])):
-            box = " ".join(f"{value:8.3f}" for value in window_box(first, column, row))
-            print(f"{column:>6} {row:>4}  {box:<36} {' '.join(covered[(column, row)])}")
+        drawn, draws, runs_count, mean_drawn = print_draws(design, members, grid)
+        print_kinds(design, grid, drawn, draws, runs_count, mean_drawn)
+        print_credit(design, grid, drawn, credits.get(design, {}))
+
+        print(f"\n{'column':>6} {'row':>4}  {'box (um)':<36} {'first':<9} {'kinds':<26} {'cells':>6} "
+              f"{'draws':>5}  checked by run:file")
+        for column, row in sorted(grid, key=lambda place: (place[1], place[0])):
+            window = grid[(column, row)]
+            box = " ".join(f"{value:8.3f}" for value in window["box"])
+            kinds = ",".join(kind for kind in KINDS if kind in window["kinds"])
+            print(f"{column:>6} {row:>4}  {box:<36} {window['first'] or '-':<9} {kinds:<26} "
+                  f"{window['cells']:>6} {draws[(column, row)]:>5}  {' '.join(covered[(column, row)])}")
 
         # Markers, one line each over all runs of this die
         reported = defaultdict(list)
@@ -312,26 +703,112 @@ def print_report(runs):
         print(f"\n{design}: {len(reported)} distinct markers in {len(rules)} rules")
         for rule in sorted(rules):
             print(f"  {rule:<20} {rules[rule]:>8}")
+        if not show_markers:
+            continue
         print(f"\n{'rule':<20} {'x0':>10} {'y0':>10} {'x1':>10} {'y1':>10}  runs")
         for (rule, box), labels in sorted(reported.items(), key=lambda item: (item[0][0], item[0][1][1], item[0][1][0])):
             place = " ".join(f"{value:>10.4f}" for value in box)
             print(f"{rule:<20} {place}  {','.join(str(label) for label in labels)}")
 
 
+# -----------------------------------------------------------------------------
+# Floorplans and credit of the runs
+# -----------------------------------------------------------------------------
+
+
+def floorplans(runs, macros, partitions):
+    """One floorplan for each design, from the DEF of its first run; every
+    other run of the design must have been made on the same DEF."""
+    plans = {}
+    for run in runs:
+        design = run["design"]
+        if design not in plans:
+            plans[design] = read_floorplan(run["def"], macros, partitions)
+        first = next(other for other in runs if other["design"] == design)
+        digests = {key: value for key, value in run["inputs"].items() if key.endswith(".def")}
+        if not digests:
+            fail(f"{run['folder']}: its report names no DEF among its inputs")
+        if digests != {key: value for key, value in first["inputs"].items() if key.endswith(".def")}:
+            fail(f"{run['folder']}: made on another DEF than {first['folder']}")
+    problems = [problem for plan in plans.values() for problem in plan["problems"]]
+    if problems:
+        fail("floorplan faults:\n" + "\n".join(f"FAIL {problem}" for problem in problems))
+    return plans
+
+
+def partition_credit(runs, plans, sizes):
+    """For each design holding partitions that have runs of their own: the
+    partition's floorplan and its union of checked windows. The partition
+    runs must have checked the very GDS that the design's runs drew."""
+    credits = defaultdict(dict)
+    for design, plan in plans.items():
+        for master in sorted({block["master"] for block in plan["blocks"]
+                              if block["kind"] == "partition"}):
+            if master not in plans:
+                continue
+            partition_runs = [run for run in runs if run["design"] == master]
+            gds = {key: value for key, value in partition_runs[0]["inputs"].items()
+                   if key.endswith(".gds")}
+            if len(gds) != 1:
+                fail(f"{partition_runs[0]['folder']}: {len(gds)} GDS inputs in its report, not one")
+            key, digest = gds.popitem()
+            for run in runs:
+                if run["design"] in (design, master) and run["inputs"].get(key) != digest:
+                    fail(f"{run['folder']}: {key} is not the GDS {digest[:12]} of "
+                         f"{partition_runs[0]['folder']}, so no window can be credited")
+            partition_die = plans[master]["die"]
+            width, height = partition_die[2] - partition_die[0], partition_die[3] - partition_die[1]
+            if partition_die[:2] != (0.0, 0.0) or abs(width - sizes[master][0]) > 1e-6 \
+                    or abs(height - sizes[master][1]) > 1e-6:
+                fail(f"{master}: its DEF die {partition_die} is not its LEF size {sizes[master]}")
+            checked = {place for run in partition_runs for place in run["windows"].values()}
+            credits[design][master] = (plans[master], checked, [run["name"] for run in partition_runs])
+    return credits
+
+
+def print_classification(plan):
+    grid = classify(plan)
+    columns, rows, pitch_x, pitch_y = grid_of(plan)
+    print(f"{plan['design']}: {columns} x {rows} windows of {pitch_x:.4f} x {pitch_y:.4f} um")
+    counts = Counter(window["first"] for window in grid.values())
+    for kind in KINDS:
+        touching = sum(1 for window in grid.values() if kind in window["kinds"])
+        print(f"{kind:<10} {counts[kind]:>6} {touching:>6}  {KIND_TEXT[kind]}")
+    for row in range(rows - 1, -1, -1):
+        print(f"{row:>3} " + "".join(KIND_LETTER.get(grid[(column, row)]["first"], "-")
+                                     for column in range(columns)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Windows of the die that sign-off DRC runs checked.")
-    parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs (or the run folders)")
+    parser.add_argument("folders", nargs="*", help="drc folders of sign-off runs (or the run folders)")
     parser.add_argument("--jobs", type=int, default=2, help="window files read at once")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file with sizes of blocks (repeated)")
+    parser.add_argument("--partition", action="append", default=[],
+                        help="master taken as a partition, besides the designs of the runs (repeated)")
+    parser.add_argument("--classify", metavar="DEF", help="only classify the windows of this DEF")
+    parser.add_argument("--markers", action="store_true", help="list every marker")
     arguments = parser.parse_args()
+    if not arguments.folders and not arguments.classify:
+        parser.error("give run folders or --classify")
 
-    runs = []
     try:
-        for folder in arguments.folders:
-            runs.append(read_run(folder, arguments.jobs))
+        macros = read_macros(arguments.lef)
+        if arguments.classify:
+            plan = read_floorplan(arguments.classify, macros, set(arguments.partition))
+            for problem in plan["problems"]:
+                print(f"FAIL {problem}")
+            print_classification(plan)
+            return 1 if plan["problems"] else 0
+
+        runs = [read_run(folder, arguments.jobs) for folder in arguments.folders]
+        partitions = set(arguments.partition) | {run["design"] for run in runs}
+        plans = floorplans(runs, macros, partitions)
+        credits = partition_credit(runs, plans, macros[1])
     except (RunError, OSError, ValueError) as error:
         print(f"FAIL {error}", file=sys.stderr)
         return 1
-    print_report(runs)
+    print_report(runs, plans, credits, arguments.markers)
     return 0
 
 

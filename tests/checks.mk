@@ -196,3 +196,53 @@ check-ir-combined-fails:
 	@grep -qx '0 passed, 3 failed' $(CHECKS_DIR)/ir_combined_fails.log || \
 	  { echo "the case did not run to its closing line"; exit 1; }
 	@echo "check-ir-combined-fails: the drop over the limit, the missing rail and the other GDS fail as they must"
+
+# -----------------------------------------------------------------------------
+# DRC windows
+# -----------------------------------------------------------------------------
+
+# Sign-off's DRC runs of each level in the order they were made, the run of
+# record first; the stop rule reads the union in this order
+DRC_BANK_SEEDS  ?= 1 2 3 4 5
+DRC_SLICE_SEEDS ?= 1 2 3 4 5
+DRC_BANK_RUNS   ?= $(BUILD)/signoff/sf_bank $(foreach seed,$(DRC_BANK_SEEDS),$(BUILD)/signoff/drc-bank-seed$(seed))
+DRC_SLICE_RUNS  ?= $(BUILD)/signoff/sf_slice $(foreach seed,$(DRC_SLICE_SEEDS),$(BUILD)/signoff/drc-seed$(seed))
+DRC_BANK_LEF    ?= $(BUILD)/sf_bank/sf_bank.lef
+DRC_JOBS        ?= 4
+
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+DRC_LEF     := $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+DRC_WINDOWS := python3 scripts/drc_windows.py $(addprefix --lef ,$(DRC_LEF))
+
+.PHONY: drc-windows check-drc-windows-fails
+
+drc-windows:
+	@mkdir -p $(CHECKS_DIR)
+	$(DRC_WINDOWS) --lef $(DRC_BANK_LEF) --jobs $(DRC_JOBS) $(DRC_BANK_RUNS) $(DRC_SLICE_RUNS) \
+	  > $(CHECKS_DIR)/drc_windows.txt
+	@grep -E '^(sf_bank|sf_slice): (union|stop|windows inside)|^  (union|inside|missed)' $(CHECKS_DIR)/drc_windows.txt
+	@echo "drc-windows: every window in $(CHECKS_DIR)/drc_windows.txt"
+
+# A slice with a turned bank, an SRAM without a LEF, an SRAM past the die
+# edge and an unplaced buffer: each must be reported, and the windows of the
+# rest still classified
+DRC_BAD_SLICE := tests/cases/drc_windows_bad_slice.def
+
+check-drc-windows-fails:
+	@mkdir -p $(CHECKS_DIR)
+	! $(DRC_WINDOWS) --lef tests/cases/drc_windows_bank.lef --partition sf_bank \
+	  --classify $(DRC_BAD_SLICE) > $(CHECKS_DIR)/drc_windows_fails.log 2>&1
+	@cat $(CHECKS_DIR)/drc_windows_fails.log
+	@for fault in 'u_bank1 (sf_bank): partition in orientation E' \
+	    'g_egress\\\[1\\\].u_egress_ram.u_macro (fakeram_512x99): the master is in none' \
+	    'g_egress\\\[2\\\].u_egress_ram.u_macro (fakeregfile_128x64): box .* outside the die' \
+	    'u_router.spare_buffer (BUFx2_ASAP7_75t_L) is not placed'; do \
+	  grep -q "^FAIL $$fault" $(CHECKS_DIR)/drc_windows_fails.log || \
+	    { echo "not caught: $$fault"; exit 1; }; \
+	done
+	@test "$$(grep -c '^FAIL' $(CHECKS_DIR)/drc_windows_fails.log)" -eq 4 || \
+	  { echo "faults other than the four planted ones were reported"; exit 1; }
+	@grep -q '^  3 eplllrre$$' $(CHECKS_DIR)/drc_windows_fails.log || \
+	  { echo "the windows of bank 0, the spine and egress SRAM 0 were not classified"; exit 1; }
+	@echo "check-drc-windows-fails: the four faults are reported and the rest is classified"
