@@ -32,6 +32,7 @@ ROUTING_LAYERS = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90
 WINDOW_NAME = re.compile(r"^window(\d+)\.gds$")
 RAN_ON = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 MARKER = re.compile(r"^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$")
+ROUTED_VIA = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)\s*;?\s*$")
 
 # -----------------------------------------------------------------------------
 # Kinds of window
@@ -221,7 +222,7 @@ def union_area(boxes):
 
 
 def read_floorplan(def_file, macros, partitions):
-    """Die, core rows, placed blocks and logic cell origins of a DEF. Faults
+    """Die, core rows, placed blocks, logic cells and routed vias of a DEF. Faults
     that leave a window without a sure kind are collected, not raised, so
     that all of them are reported."""
     if not os.path.isfile(def_file):
@@ -232,12 +233,14 @@ def read_floorplan(def_file, macros, partitions):
     rows = []
     blocks = []
     cells = []
+    vias = []
     statement = ""
-    in_components = False
+    section = None
+    components_read = False
     with open(def_file) as handle:
         for line in handle:
             words = line.split()
-            if not in_components:
+            if section is None:
                 if words[:1] == ["DESIGN"]:
                     design = words[1]
                 elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -247,11 +250,21 @@ def read_floorplan(def_file, macros, partitions):
                 elif words[:1] == ["ROW"] and len(words) >= 12:
                     rows.append((int(words[3]), int(words[4]), int(words[7]), int(words[9]),
                                  int(words[11])))
-                elif words[:1] == ["COMPONENTS"]:
-                    in_components = True
+                elif words[:1] in (["COMPONENTS"], ["NETS"], ["SPECIALNETS"]):
+                    section = words[0]
                 continue
-            if words[:2] == ["END", "COMPONENTS"]:
-                break
+            if words[:2] == ["END", section]:
+                components_read |= section == "COMPONENTS"
+                section = None
+                continue
+
+            # Vias of the routing, at the point that ends their line
+            if section != "COMPONENTS":
+                match = ROUTED_VIA.search(line)
+                if match and match.group(3) not in ("RECT", "MASK", "VIRTUAL"):
+                    vias.append((int(match.group(1)), int(match.group(2))))
+                continue
+
             statement += " " + line.strip()
             if not statement.rstrip().endswith(";"):
                 continue
@@ -278,8 +291,8 @@ def read_floorplan(def_file, macros, partitions):
 
     if design is None or units is None or die is None or len(die) != 4:
         fail(f"{def_file}: no DESIGN, UNITS or two-corner DIEAREA before COMPONENTS")
-    if not in_components:
-        fail(f"{def_file}: no COMPONENTS")
+    if not components_read:
+        fail(f"{def_file}: no complete COMPONENTS section")
     if not rows:
         fail(f"{def_file}: no ROW, the core is unknown")
     die = tuple(value / units for value in die)
@@ -326,7 +339,7 @@ def read_floorplan(def_file, macros, partitions):
 
     return {"file": def_file, "design": design, "die": die, "core": core, "blocks": placed,
             "strips": strips, "cells": [(x / units, y / units) for x, y in cells],
-            "problems": problems}
+            "vias": [(x / units, y / units) for x, y in vias], "problems": problems}
 
 
 def grid_of(floorplan):
@@ -353,6 +366,11 @@ def classify(floorplan):
         column = min(max(int((x - x0) / pitch_x), 0), columns - 1)
         row = min(max(int((y - y0) / pitch_y), 0), rows - 1)
         cell_count[(column, row)] += 1
+    via_count = Counter()
+    for x, y in floorplan["vias"]:
+        column = min(max(int((x - x0) / pitch_x), 0), columns - 1)
+        row = min(max(int((y - y0) / pitch_y), 0), rows - 1)
+        via_count[(column, row)] += 1
 
     windows = {}
     for row in range(rows):
@@ -383,7 +401,8 @@ def classify(floorplan):
                     kinds.add("logic")
             first = next(kind for kind in KINDS if kind in kinds) if kinds else None
             windows[(column, row)] = {"kinds": kinds, "first": first, "inside": inside,
-                                      "cells": cell_count[(column, row)], "box": box}
+                                      "cells": cell_count[(column, row)],
+                                      "vias": via_count[(column, row)], "box": box}
     return windows
 
 
@@ -550,7 +569,7 @@ def print_kinds(design, grid, drawn, draws, runs_count, mean_drawn):
     print(f"\n{design}: windows by kind (each under its first kind in the order "
           f"{', '.join(KINDS)}; 'any' counts every kind a window has)")
     print(f"{'kind':<10} {'windows':>8} {'drawn':>6} {'missed':>7} {'any':>5} {'drawn':>6} "
-          f"{'missed':>7} {'draws/win':>10} {'cells/win':>10}  region")
+          f"{'missed':>7} {'draws/win':>10} {'cells/win':>10} {'vias/win':>9}  region")
     for kind in KINDS:
         first = [place for place, window in grid.items() if window["first"] == kind]
         touching = [place for place, window in grid.items() if kind in window["kinds"]]
@@ -560,12 +579,28 @@ def print_kinds(design, grid, drawn, draws, runs_count, mean_drawn):
         touching_drawn = sum(1 for place in touching if place in drawn)
         mean_draws = sum(draws[place] for place in first) / len(first) if first else 0.0
         mean_cells = sum(grid[place]["cells"] for place in first) / len(first) if first else 0.0
+        mean_vias = sum(grid[place]["vias"] for place in first) / len(first) if first else 0.0
         print(f"{kind:<10} {len(first):>8} {first_drawn:>6} {len(first) - first_drawn:>7} "
               f"{len(touching):>5} {touching_drawn:>6} {len(touching) - touching_drawn:>7} "
-              f"{mean_draws:>10.2f} {mean_cells:>10.1f}  {KIND_TEXT[kind]}")
+              f"{mean_draws:>10.2f} {mean_cells:>10.1f} {mean_vias:>9.1f}  {KIND_TEXT[kind]}")
     print(f"{'all':<10} {total:>8} {len(drawn):>6} {total - len(drawn):>7} {'':>5} {'':>6} {'':>7} "
           f"{runs_count * mean_drawn / total:>10.2f} "
-          f"{sum(window['cells'] for window in grid.values()) / total:>10.1f}")
+          f"{sum(window['cells'] for window in grid.values()) / total:>10.1f} "
+          f"{sum(window['vias'] for window in grid.values()) / total:>9.1f}")
+
+    # Draws against the level's own routing in the window
+    print(f"\n{design}: draws by the vias of {design}'s own routing in the window")
+    print(f"{'vias':>12} {'windows':>8} {'draws/run':>10} {'missed':>7}  first kinds")
+    bounds = [0, 25, 100, 400, 1600, 6400, math.inf]
+    for low, high in zip(bounds, bounds[1:]):
+        places = [place for place, window in grid.items() if low <= window["vias"] < high]
+        if not places:
+            continue
+        rate = sum(draws[place] for place in places) / len(places) / runs_count
+        kinds = Counter(grid[place]["first"] for place in places)
+        label = f"{low}-{high - 1}" if high != math.inf else f"{low}-"
+        print(f"{label:>12} {len(places):>8} {rate:>10.3f} {sum(1 for place in places if place not in drawn):>7}  "
+              + ", ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kinds[kind]))
 
 
 def print_draws(design, members, grid):
@@ -683,13 +718,14 @@ def print_report(runs, plans, credits, show_markers):
         print_credit(design, grid, drawn, credits.get(design, {}))
 
         print(f"\n{'column':>6} {'row':>4}  {'box (um)':<36} {'first':<9} {'kinds':<26} {'cells':>6} "
-              f"{'draws':>5}  checked by run:file")
+              f"{'vias':>6} {'draws':>5}  checked by run:file")
         for column, row in sorted(grid, key=lambda place: (place[1], place[0])):
             window = grid[(column, row)]
             box = " ".join(f"{value:8.3f}" for value in window["box"])
             kinds = ",".join(kind for kind in KINDS if kind in window["kinds"])
             print(f"{column:>6} {row:>4}  {box:<36} {window['first'] or '-':<9} {kinds:<26} "
-                  f"{window['cells']:>6} {draws[(column, row)]:>5}  {' '.join(covered[(column, row)])}")
+                  f"{window['cells']:>6} {window['vias']:>6} {draws[(column, row)]:>5}  "
+                  f"{' '.join(covered[(column, row)])}")
 
         # Markers, one line each over all runs of this die
         reported = defaultdict(list)
