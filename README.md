@@ -91,6 +91,7 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make check-scan-flush LEVEL=sf_bank` (or `sf_slice`), `make check-reset-x` | scan flush and four-state reset check; `NETLIST=` and `BANK_NETLIST=` take the routed netlists |
 | `make check-netlist-bench` | MBIST, TAP and traffic bench runs on the routed netlists of both levels |
 | `make check-floorplan`, `check-floorplan-sf_slice`, `check-slvt`, `check-ir-combined` | floorplan and scan targets, SLVT share, combined static drop |
+| `make drc-windows` | the windows that sign-off's DRC runs checked at both levels (the run of record and the seed runs `DRC_BANK_SEEDS`, `DRC_SLICE_SEEDS`), by kind of window, with the slice windows that the bank's own runs cover and the stop rule of the seed runs |
 | `make check-*-fails`, `make bench-idle-fails` | each own check on a bad input, where it must fail |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
