@@ -357,8 +357,8 @@ def grid_box(floorplan, column, row):
 
 
 def classify(floorplan):
-    """Kinds, first kind, the partition holding the whole window if any, and
-    the logic cells of every window of the grid."""
+    """Kinds, first kind, the partition holding the whole window if any,
+    logic cells and routed vias of every window of the grid."""
     columns, rows, pitch_x, pitch_y = grid_of(floorplan)
     x0, y0 = floorplan["die"][:2]
     cell_count = Counter()
