@@ -198,10 +198,12 @@ check-ir-combined-fails:
 	@echo "check-ir-combined-fails: the drop over the limit, the missing rail and the other GDS fail as they must"
 
 # -----------------------------------------------------------------------------
-# Mutant 17 of the slice against the RTL, formally
+# A neighbour of mutant 17 of the slice against the RTL, formally
 # -----------------------------------------------------------------------------
 
-# sf_ctrl against a copy holding the mutant, from reset, with every output
+# sf_ctrl against a copy whose core_index bit 2 toggles while the APB side
+# idles with psel low, a neighbour of sign-off's mutant 17, which toggles it
+# while busy and which test=ecc catches. From reset, with every output
 # compared. The pclk reset is held until clk has risen three times, as the
 # integration rule for prst_n gives; without that hold the mutant can be told
 # apart, which the failing case must show.

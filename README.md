@@ -98,7 +98,9 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make check-floorplan`, `check-floorplan-sf_slice`, `check-slvt`, `check-ir-combined` | floorplan and scan targets, SLVT share, combined static drop |
 | `make drc-windows` | the windows that sign-off's DRC runs checked at both levels (the run of record and the seed runs `DRC_BANK_SEEDS`, `DRC_SLICE_SEEDS`), by kind of window, with the slice windows that the bank's own runs cover and the stop rule of the seed runs |
 | `make check-*-fails`, `make bench-idle-fails`, `make bench-read-fails` | each own check on a bad input, where it must fail |
-| `make check-proof-017` | sf_ctrl proved equal to sign-off's surviving mutant 17 of the slice, with clk running through `prst_n` |
+| `make check-proof-017` | sf_ctrl proved equal to a copy whose `core_index[2]` toggles while the APB side idles, with clk running through `prst_n` (open tools) |
+| `make bench-mutant-fails` | sign-off's mutants planted by hand in RTL copies (`tests/cases/mutant_*.sed`), each of which must fail its bench run |
+| `make mutant-proofs`, `make equivalence-mutant-017` | equivalence jobs for mutants that no bench run reaches (outside CI; they end undecided, see tools/README.rst) |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
 run; CI starts with an empty one. `make signoff` takes about 80 minutes on 15 cores.
