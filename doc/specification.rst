@@ -630,3 +630,22 @@ The changes since the RTL freeze are the following:
 * ``make handoff`` builds the hand-off views and their manifest (Haskovo-SF Integration Notes,
   section 8);
 * the locked limits hold the outline goals of section 12.
+
+14 Release 1.0.1
+================
+
+Release 1.0.1 keeps the layouts, netlists and RTL of release 1.0, and the IDCODE version field stays 0.
+It adds tests and hand-off views, and no new test found a fault in the design (run 017). The changes are
+the following:
+
+* test=collisions counts tracker coverage per bank and entry from the BI tags and fails on an unhit
+  bin, with held-way and handover sweeps over every request entry (section 2.5 gives the entries that
+  only victims reach);
+* test=mbist checks March C- at every SRAM model's pins, reads all 36 fail bits through APB and the TAP,
+  and starts MBIST around a ``req_in`` transfer from both requesters (Haskovo-SF Interface
+  Specification, section 5);
+* test=ecc reads every clk-side register through the APB crossing at eight phases and with idle gaps;
+* the testbench raises the resets for 10 ps before it lowers them, so a random start state reaches every
+  asynchronous reset;
+* the hand-off's Liberty views come from sign-off's parasitics, one session for each corner and mode,
+  and are checked on named port paths (Haskovo-SF Integration Notes, section 8).
