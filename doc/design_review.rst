@@ -152,3 +152,40 @@ RF-1   ``req_in_valid`` and ``req_in_ready``     serious   The router's transfer
        a reset of the coherence domain can
        then drop an accepted request.
 =====  ========================================  ========  ========================================  ================================
+
+6 Release 1.0.1
+===============
+
+The gaps below were found in the records of release 1.0. None is a fault of the design, and the layouts
+of release 1.0 stand. The design rule of the last row holds only under the integration rule it names.
+
+=====  ========================================  ========  ========================================  ================================
+ID     Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ================================
+RG-1   Sign-off's mutant 110 (entry 5 of bank    minor     Held-way and handover sweeps over every   test=collisions coverage bins,
+       0 loses its pass flag) is caught only               request entry of every bank, each round   bench-mutant-fails; run 017
+       from a zero start. The handover rounds              closed by what the ports show, and
+       hit their window by timing that the                 coverage per bank and entry that fails
+       start state moves.                                  on an unhit bin.
+RG-2   Mutant 14 (one egress SRAM on an          minor     The SRAM models check March C- at every   test=mbist, bench-mutant-fails;
+       inverted background) writes and                     SRAM's pins in every run.                 run 017
+       compares the wrong word and sets no
+       fail bit.
+RG-3   No run starts MBIST in the cycle of a     minor     Starts from APB and the TAP with the      test=mbist, also on the routed
+       ``req_in`` transfer, and the TAP reads              transfer before, in and after the         netlists; run 017
+       only 18 of the 36 fail bits set.                    accepting cycle; BIST_RESULT read after
+                                                           every faulted run.
+RG-4   With the resets low from time zero, a     minor     The bench raises the resets for 10 ps     every run from random starts;
+       random start state reaches no                       before it lowers them.                    run 017
+       asynchronous reset edge: ``tdo`` and a
+       reset synchronizer keep their start
+       value until their first clock edge.
+RG-5   The hand-off's Liberty views come from    minor     Views from sign-off's parasitics, one     ``make check-views``; run 017
+       the flow's extraction and time func                 session a corner and mode, checked on
+       only.                                               named port paths.
+RG-6   Without ``clk`` running through           minor     None in the design. The integration       ``make check-proof-017``
+       ``prst_n``, the clk end of the APB                  notes require ``clk`` to run through      (holds the rule),
+       handshake keeps a request from before               ``prst_n``, which the proof of a          ``check-proof-017-fails`` (drops
+       the reset and answers the next read                 neighbour of mutant 17 assumes.           it); run 017
+       with the old register.
+=====  ========================================  ========  ========================================  ================================
