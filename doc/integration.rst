@@ -9,8 +9,9 @@ document gives what chip integration needs beyond it.
 
 A measured figure names its run in a "Run" column. The runs are recorded in runs/. Run 015 is the clean
 sign-off of commit 6e7e10d (release 1.0), and "015 (flat)" is the flat timing of the slice through the
-banks that ``make signoff`` ran on the same layouts. Run 016 is the release run on those layouts, and run
-017 wrote the hand-off's Liberty views from run 016's parasitics and checked them.
+banks that ``make signoff`` ran on the same layouts. Run 016 is release 1.0's release run on those
+layouts, and run 017 is release 1.0.1's, whose parasitics the hand-off's Liberty views are written from
+and checked against.
 
 1 Outline and layers
 ====================
@@ -536,13 +537,22 @@ SRAM views             SRAM timing and power come from the kit's typical-only vi
 SRAM power counted     Sign-off adds the specification's active figure to the kit Liberty's SRAM power,  016
 twice                  so peak power is 1.77 times the specification's basis at the bank and 1.82 times
                        at the slice, and the drops are pessimistic by about as much (section 5.3).
-Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um. With five more seeds    016
-                       508 windows were checked, half of the die, with no judged marker.
-Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um.                            015
+Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um and favours densely      017
+                       routed ones. Over the default draw and six seeds @SLICEDRC@
+Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um. Over the default draw and   017
+                       @BANKDRC@
+DRC markers            V5.M6.AUX.2 marks every routed VIA56, and M4.S.2 and M4.S.3 mark the kit SRAMs'    017
+                       signal pins beside their own M4 stripes. Sign-off judges neither, and neither is
+                       of a stock block's kind.
 Kit SRAMs in the DRC   The slice's run does not draw the SRAMs nested in the bank. The bank's own run    015
                        draws them as their M4 LEF pins and never their obstructions.
-Surviving mutants      Three of 30 and two of 20 in control logic survive at the top, and one of 30 and  015
-                       one of 20 in the bank. They have no test yet.
+Surviving mutants      One of 30 and one of 20 survive sign-off's draw at each level (15 and 95 in the    017
+                       bank's draw, 20 and 108 in the top's), in states that no input sequence of the
+                       slice reaches, by reasoning. The equivalence checker gave
+                       no answer on three and refuted 20 only at the bank, with release credits the top
+                       never returns, so none has a proof.
+Bank views for the     The slice's sign-off and flat timing read the layout flow's bank views and        017
+top                    extraction. The handed-off views come from sign-off's parasitics (section 8).
 Cells as placed        153,104 cells are placed against the plan's 122,000 (four banks at 30,934 and     015
                        the top at 29,368), 129,000 as synthesized. Of them 3,892 are hold cells (717 in
                        each bank and 1,024 in the top).
