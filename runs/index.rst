@@ -30,4 +30,6 @@ Run  Commit   Level     Stage        WNS     TNS  Hold    Overflow    DRC       
 015  6e7e10d  sf_slice  sign-off     +85.0   0    +7.7    0           0 (pass)   4,235     SIGNOFF PASS, idle port; all own checks
 016  6e7e10d  sf_bank   release      +86.4   0    +10.4   0           0 (pass)   4,651     SIGNOFF PASS with release bars
 016  6e7e10d  sf_slice  release      +85.0   0    +7.7    0           0 (pass)   4,235     SIGNOFF PASS with release bars; hand-off
+017  53b79c6  sf_bank   release      +86.4   0    +10.4   0           0 (pass)   4,651     SIGNOFF PASS, release 1.0.1; 1.0 layout
+017  53b79c6  sf_slice  release      +85.0   0    +7.7    0           0 (pass)   4,235     SIGNOFF PASS, release 1.0.1; mutants 29, 19
 ===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================
