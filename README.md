@@ -11,40 +11,45 @@ and four egress SRAMs, APB registers, memory BIST and an IEEE 1149.1 TAP.
 
 ## Status
 
-Release 1.0 is commit 6e7e10d. One `make signoff` in a fresh clone of that commit, with an empty build
-folder, rebuilt both levels to GDS and gave SIGNOFF PASS at `sf_bank` and at `sf_slice`, and every own
-check of the project passed on the same layouts (run 015). `make signoff RELEASE=1` on the same build
-gave SIGNOFF PASS with the release bars at both levels, its figures equal to run 015's, and the hand-off
-views were built with `make handoff` (run 016). Every figure below comes from run 015 unless its row
-names another run; the runs are recorded in runs/. Later commits change documents, records,
-hand-off rules and the testbench only.
+Release 1.0.1 keeps the layouts of release 1.0 (commit 6e7e10d) and adds tests, hand-off views and
+checks. `make signoff RELEASE=1` at commit 53b79c6, on the release 1.0 build (GDS checksums unchanged),
+gave SIGNOFF PASS with the release bars at `sf_bank` and at `sf_slice`, and all 14 own steps passed
+(run 017). Release 1.0's sign-off of record is run 015, a fresh clone rebuilt from an empty build folder,
+and its release run is run 016. Every figure below comes from run 015 unless its row names another run;
+runs 016 and 017 repeat run 015's figures on the same layouts. The runs are recorded in runs/. Later
+commits change documents, records and checks outside the sign-off's inputs only. CI passes in 25
+minutes (run 017).
 
-- Closed: both levels are signed off (SIGNOFF PASS in run 015). Flat timing through the partitions
-  passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes through
-  all 8 chains of the bank and all 39 of the slice on the routed netlists, the four-state reset check
-  passes on the routed netlists, MBIST with planted faults and the TAP pass on the routed netlists of
-  both levels together, the floorplan checks and the SLVT share pass, and the combined static drop is
-  1.81% on VDD and 2.22% on VSS at 1.25 times peak power. The hand-off views build with `make handoff`,
-  and their pins agree across LEF, Liberty and netlists. The hand-off's Liberty views, one for each
-  corner and mode, are written from sign-off's parasitics, and 24 port path figures of each level agree
-  with the open timer on the same parasitics within 1.1 ps (run 017). Drop maps:
-  doc/images/sf_*_ir_*.png (run 016).
-- Changed since the RTL freeze (commit 2a8d7e8): the idle flag now covers every accepted request and
-  leaves the slice as the output `idle` (Haskovo-SF Design Review, RF-1), and the bench judges it in
-  every cycle. Chains are stitched again along the clock tree and hold is repaired once, at global
-  route, which took the slice's hold cells from 27,351 to 3,892 (run 014). `make signoff` now runs the
-  whole sign-off and `make handoff` builds the views.
-- Open weaknesses: seven mutants survive, three of 30 and two of 20 at the top, one of 30 and one of 20
-  in the bank (run 015). Runs 012 and 013 give reasons for the kinds drawn before; the others are not
-  analyzed. Since the release, test=mbist checks March C- at the pins of every SRAM model and fails on
-  mutant 14 planted by hand (tests/cases/mutant_014_bist_stage_data.sed). Sign-off's DRC samples
-  a fifth of each die's 10 um windows; with five more seeds, half of the slice's windows (508 of 1,015)
-  were checked, with no judged marker, and the other half were not (run 016). The slice's DRC does not
-  draw the kit SRAMs nested in the bank (the bank's own run draws their M4 pins, never their
-  obstructions). SRAM timing and power rest on typical-only views, so those figures are estimates, and
-  sign-off adds the specified SRAM power to the views' own, which puts peak power at 1.77 times the
-  specification's basis in the bank and 1.82 times in the slice (run 016). The bank's equivalence to its
-  RTL rests for 555 of 17,323 compare points on random simulation, as sign-off's rtl check notes.
+- Closed: both levels are signed off (SIGNOFF PASS in runs 015 and 017). Flat timing through the
+  partitions passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes
+  through all 8 chains of the bank and all 39 of the slice on the routed netlists, the four-state reset
+  check passes on the routed netlists, MBIST with planted faults and the TAP pass on the routed netlists
+  of both levels together, the floorplan checks and the SLVT share pass, and the combined static drop is
+  1.81% on VDD and 2.22% on VSS at 1.25 times peak power.
+- Added in 1.0.1 (run 017): test=collisions judges tracker coverage per bank and entry from the BI tags
+  and fails on any unhit bin, and its handover sweep catches sign-off's mutant 110 from every start.
+  test=mbist checks March C- at every SRAM model's pins (mutant 14), reads all 36 fail bits through APB
+  and through the TAP, and starts MBIST from both requesters around a `req_in` transfer. test=ecc reads
+  every clk-side register through the APB crossing at eight phases and every gap (mutant 17). The bench
+  now reaches every asynchronous reset from a random start. `make bench-mutant-fails` plants eight
+  mutants by hand, each of which fails its run. The hand-off's Liberty views are written from sign-off's
+  parasitics for every corner and mode, and 24 port path figures of each level agree with the open timer
+  on those parasitics within 1.1 ps (`make check-views`). Drop maps: doc/images/sf_*_ir_*.png (run 016).
+- Open weaknesses: four mutants survive, 15 and 95 in the bank, 20 and 108 at the top, where by reading
+  the RTL no input sequence of the slice leads (entries 20 and 21 hold victims only, and no request
+  reaches an initializing bank); the equivalence checker gave no answer on three and refuted 20 at the
+  bank only with release credits that the top never returns, so none has a proof. Sign-off's DRC draws a
+  fifth of each die's windows and favours densely routed ones: over all seed runs 545 of the slice's
+  1,015 windows were checked (688 with the bank's own runs) and 126 of the bank's 210, all passing, and
+  the stop rule of five seeds adding under 2% is not met. Two marker kinds that sign-off does not judge
+  are not of a stock kind: V5.M6.AUX.2 on every routed VIA56 and M4.S.2 and M4.S.3 at the kit SRAMs' own
+  pins (run 017). The slice's DRC does not draw the kit SRAMs nested in the bank. SRAM timing and power
+  rest on typical-only views, so those figures are estimates, and sign-off adds the specified SRAM power
+  to the views' own, which puts peak power at 1.77 times the specification's basis in the bank and 1.82
+  times in the slice (run 016). The bank's equivalence to its RTL rests for 555 of 17,323 compare points
+  on random simulation, all of them SEC-DED and counter next states that synthesis regroups; the
+  equivalence job proves every output and SRAM pin. The slice's sign-off and flat timing read the flow's
+  bank views and extraction, not sign-off's parasitics.
 
 ## Targets and results
 
@@ -68,11 +73,11 @@ rest on typical-only views and are estimates.
 | Static IR drop, bank plus top, at 1.25 x peak | <= 3% per rail | | 1.811% VDD, 2.220% VSS | 015 |
 | Cells, synthesized | bank 54,000, top 28,000 ceilings | 26,876 | 20,828 (top's own) | 015 |
 | Cells as placed | about 122,000 for the slice | 30,934 | 29,368 top, 153,104 slice | 015 |
-| DRC, LVS | no error beyond a stock block's | pass | pass | 015 |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.3%, 96.9% | 015 |
-| Mutants | 26 of 30, 14 of 20 | 29, 19 | 27, 18 | 015 |
+| DRC, LVS | no error beyond a stock block's | pass | pass | 017 |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.8%, 97.5% | 017 |
+| Mutants | 26 of 30, 14 of 20 | 29, 19 | 29, 19 | 017 |
 | Die area at RTL freeze | goal | 19,646 um2 | 100,806 um2 | 015 |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | 015 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | 015, 017 release |
 
 "flat" is `make flat-timing` on the routed netlists and parasitics of both levels; "flow" is the layout
 flow's final report. The slice's cells as placed are four banks (30,934 each) and the top (29,368). The
@@ -103,7 +108,7 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make mutant-proofs`, `make equivalence-mutant-017` | equivalence jobs for mutants that no bench run reaches (outside CI; they end undecided, see tools/README.rst) |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
-run; CI starts with an empty one. `make signoff` takes about 80 minutes on 15 cores.
+run; CI starts with an empty one. `make signoff` took 99 minutes on 15 cores shared with other runs (run 017).
 
 ## Tools
 
