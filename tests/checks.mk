@@ -214,3 +214,41 @@ check-proof-017:
 
 check-proof-017-fails:
 	scripts/mutant_miter.sh $(PROOF_017_CASE) $(CHECKS_DIR)/proof_017_fails 0 counterexample
+
+# -----------------------------------------------------------------------------
+# Survivors 15, 108, 20 and 95 at the bank, formally
+# -----------------------------------------------------------------------------
+
+# One bank under the top's rules for its ports: request credits, release
+# credits only after a release, message credits only after a message, and for
+# 95 no request from an MBIST start until initialization is done. Each case
+# names the mutant's site (tests/proofs/sf_bank_site_check.sv) and its rules.
+BANK_PORT_RULES  := request,release,message
+BANK_PROOF_015   := site:1:21 $(BANK_PORT_RULES)
+BANK_PROOF_108   := site:2:20 $(BANK_PORT_RULES)
+BANK_PROOF_020   := site:3:20 $(BANK_PORT_RULES)
+BANK_PROOF_095   := site:4:0 $(BANK_PORT_RULES),init
+
+# Each must end in a counterexample: 20 without the release rule, 95 without
+# the init rule, and mutant 15 moved to entry 5, which holds requests
+BANK_FAILS_020   := site:3:20 request,message
+BANK_FAILS_095   := site:4:0 $(BANK_PORT_RULES)
+BANK_FAILS_ENTRY5 := site:1:5 $(BANK_PORT_RULES)
+
+BANK_PROOFS := 015 108 020 095
+BANK_FAILS  := 020 095 ENTRY5
+
+.PHONY: check-proof-bank check-proof-bank-fails
+
+check-proof-bank: $(addprefix check-proof-bank-,$(BANK_PROOFS))
+	@echo "check-proof-bank: survivors $(BANK_PROOFS) proved at the bank"
+
+check-proof-bank-fails: $(addprefix check-proof-bank-fails-,$(BANK_FAILS))
+	@echo "check-proof-bank-fails: every failing case ends in a counterexample"
+
+check-proof-bank-%:
+	scripts/bank_miter.sh $(word 1,$(BANK_PROOF_$*)) $(CHECKS_DIR)/proof_bank_$* prove $(word 2,$(BANK_PROOF_$*))
+
+check-proof-bank-fails-%:
+	scripts/bank_miter.sh $(word 1,$(BANK_FAILS_$*)) $(CHECKS_DIR)/proof_bank_fails_$* counterexample \
+	  $(word 2,$(BANK_FAILS_$*))
