@@ -79,7 +79,7 @@ fi
 # in the RTL is taken as 0, the same in both copies.
 sources="golden/sf_pkg.sv $(cd "$out" && find golden mutant -name '*.sv' ! -name sf_pkg.sv | sort | tr '\n' ' ')"
 cat > "$out/miter.ys" <<YOSYS
-read_slang $parameters $sources sf_bank_formal_cells.sv sf_bank_top_rules.sv $top.sv --top $top
+read_slang --unroll-limit=20000 $parameters $sources sf_bank_formal_cells.sv sf_bank_top_rules.sv $top.sv --top $top
 hierarchy -top $top
 proc
 flatten
@@ -106,10 +106,14 @@ write_aiger -I -B -zinit -no-startoffset miter.aig
 YOSYS
 (cd "$out" && yosys -q -l miter_yosys.log miter.ys > /dev/null 2>&1) || { tail -20 "$out/miter_yosys.log"; exit 1; }
 
-# PDR after merging the registers that both copies share. The bank
-# initializes for 256 cycles, too deep for bounded model checking, so a
-# counterexample comes from PDR as well.
-commands="read_aiger miter.aig; print_stats; fold; strash; &get -n; &scorr; &put; dc2; print_stats; pdr -T $timeout_s"
+# PDR after merging equal registers, or a counterexample by bounded model
+# checking. The bank initializes for 256 cycles before its first issue.
+commands="read_aiger miter.aig; print_stats; fold; strash; &get -n; &scorr; &put; dc2; print_stats;"
+if [ "$want" = prove ]; then
+  commands="$commands pdr -T $timeout_s"
+else
+  commands="$commands bmc3 -F 400 -T $timeout_s"
+fi
 start=$(date +%s)
 status=0
 (cd "$out" && timeout $((timeout_s + 600)) yosys-abc -c "$commands" > abc.log 2>&1) || status=$?

@@ -242,10 +242,45 @@ module sf_bank_site_check
                       || (flowing[u_bank.lookup_entry] && u_bank.lookup_entry < 6'd20 && u_bank.u_issue.slot_odd))
                   && (!u_bank.decide_valid
                       || (flowing[u_bank.decide_entry] && u_bank.decide_entry < 6'd20 && !u_bank.u_issue.slot_odd))
-                  && (!u_bank.victim_valid || u_bank.u_issue.slot_odd);
+                  && (!u_bank.victim_valid || u_bank.u_issue.slot_odd)
+                  && !(u_bank.u_issue.replay_valid && u_bank.lookup_valid
+                       && u_bank.u_issue.replay_entry == u_bank.lookup_entry)
+                  && !(u_bank.u_issue.replay_valid && u_bank.decide_valid
+                       && u_bank.u_issue.replay_entry == u_bank.decide_entry);
+
+  // An entry on the retire bus is a victim or released. The age order is a
+  // strict order over the live entries, so each port grants one entry.
+  logic                                   order;
+  logic [DEPTH-1:0][DEPTH-1:0][DEPTH-1:0] order_broken;
+
+  for (genvar first = 0; first < DEPTH; first++) begin : g_first
+    for (genvar second = 0; second < DEPTH; second++) begin : g_second
+      for (genvar third = 0; third < DEPTH; third++) begin : g_third
+        assign order_broken[first][second][third] = u_bank.u_tracker.live[first] && u_bank.u_tracker.live[second]
+                                                  && u_bank.u_tracker.live[third]
+                                                  && u_bank.entry_older[first][second]
+                                                  && u_bank.entry_older[second][third]
+                                                  && !u_bank.entry_older[first][third];
+      end
+    end
+  end
+
+  assign order = (u_bank.u_tracker.retire_onehot & ~(u_bank.u_tracker.victim | u_bank.u_tracker.released)) == '0
+               && !(|order_broken);
+
+  // Before the first request nothing waits in the bank, and after it the
+  // bank stays initialized (mutant 95 only)
+  logic initialized;
+
+  assign initialized = (!u_bank.bist_mode_q || u_rules.bist_seen)
+                     && u_bank.u_write.init_active == !u_bank.u_write.ready
+                     && (!u_rules.fresh || (!u_bank.req_valid_q && u_bank.queue_empty && u_bank.tracker_empty
+                                            && !u_bank.u_issue.replay_valid))
+                     && (u_rules.fresh || (u_bank.u_write.ready && !u_bank.bist_mode_q && !u_rules.bist_seen));
 
   always @*
     if (!reset)
-      assert (site_equal && (!LEMMAS || (accounting && window && entries && pipeline)));
+      assert (site_equal && (!LEMMAS || (KIND == 4 ? initialized
+                                                   : accounting && window && entries && pipeline && order)));
 
 endmodule
