@@ -121,7 +121,7 @@ seconds=$(( $(date +%s) - start ))
 grep -E 'Property|Invariant|asserted|Reached|stats' "$out/abc.log" | tail -5 || true
 
 if [ "$want" = prove ] && [ "$status" -eq 0 ] && grep -q '^Property proved' "$out/abc.log"; then
-  echo "PASS  $case_file: sf_bank with rules $rules proved equal to its mutant ($seconds s)"
+  echo "PASS  $case_file: sf_bank with rules $rules proved to behave as its mutant ($seconds s)"
 elif [ "$want" = counterexample ] && grep -qE 'Output 0 .*was asserted in frame' "$out/abc.log"; then
   echo "PASS  $case_file: sf_bank with rules $rules told apart from its mutant ($seconds s)"
 else

@@ -223,6 +223,8 @@ check-proof-017-fails:
 # credits only after a release, message credits only after a message, and for
 # 95 no request from an MBIST start until initialization is done. Each case
 # names the mutant's site (tests/proofs/sf_bank_site_check.sv) and its rules.
+# 95 is proved. 15, 108 and 20 end undecided at the PDR time limit, so the
+# target fails; they stay in as listed misses.
 BANK_PORT_RULES  := request,release,message
 BANK_PROOF_015   := site:1:21 $(BANK_PORT_RULES)
 BANK_PROOF_108   := site:2:20 $(BANK_PORT_RULES)
@@ -230,7 +232,9 @@ BANK_PROOF_020   := site:3:20 $(BANK_PORT_RULES)
 BANK_PROOF_095   := site:4:0 $(BANK_PORT_RULES),init
 
 # Each must end in a counterexample: 20 without the release rule, 95 without
-# the init rule, and mutant 15 moved to entry 5, which holds requests
+# the init rule, and mutant 15 moved to entry 5, which holds requests. The
+# case of 20 found none within 307 cycles, so that target fails as a listed
+# miss.
 BANK_FAILS_020   := site:3:20 request,message
 BANK_FAILS_095   := site:4:0 $(BANK_PORT_RULES)
 BANK_FAILS_ENTRY5 := site:1:5 $(BANK_PORT_RULES)

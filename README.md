@@ -98,6 +98,7 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make check-floorplan`, `check-floorplan-sf_slice`, `check-slvt`, `check-ir-combined` | floorplan and scan targets, SLVT share, combined static drop |
 | `make check-*-fails`, `make bench-idle-fails`, `make bench-read-fails` | each own check on a bad input, where it must fail |
 | `make check-proof-017` | sf_ctrl proved equal to sign-off's surviving mutant 17 of the slice, with clk running through `prst_n` |
+| `make check-proof-bank`, `make check-proof-bank-fails` | sign-off's survivors 15, 108, 20 and 95 at one bank under the top's port rules, by ABC's PDR (`scripts/bank_miter.sh`); 95 is proved, 15, 108 and 20 end undecided and fail the target |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
 run; CI starts with an empty one. `make signoff` takes about 80 minutes on 15 cores.
