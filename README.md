@@ -106,6 +106,7 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make check-proof-017` | sf_ctrl proved equal to a copy whose `core_index[2]` toggles while the APB side idles, with clk running through `prst_n` (open tools) |
 | `make bench-mutant-fails` | sign-off's mutants planted by hand in RTL copies (`tests/cases/mutant_*.sed`), each of which must fail its bench run |
 | `make mutant-proofs`, `make equivalence-mutant-017` | equivalence jobs for mutants that no bench run reaches (outside CI; they end undecided, see tools/README.rst) |
+| `make check-proof-bank`, `make check-proof-bank-fails` | sign-off's survivors 15, 108, 20 and 95 at one bank under the top's port rules, by ABC's PDR (`scripts/bank_miter.sh`); 95 is proved, 15, 108 and 20 end undecided and fail the target |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
 run; CI starts with an empty one. `make signoff` took 99 minutes on 15 cores shared with other runs (run 017).
