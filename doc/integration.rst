@@ -552,8 +552,9 @@ Kit SRAMs in the DRC   The slice's run does not draw the SRAMs nested in the ban
 Surviving mutants      One of 30 and one of 20 survive sign-off's draw at each level (15 and 95 in the   017
                        bank's draw, 20 and 108 in the top's), in states that no input sequence of the
                        slice reaches, by reasoning. The equivalence checker gave no answer on three and
-                       refuted 20 only at the bank, with release credits the top never returns, so none
-                       has a proof.
+                       refuted 20 only at the bank, with release credits the top never returns. The
+                       open tools prove 95 at one bank under the top's port rules; 15, 108 and 20 have
+                       no proof.
 Bank views for the     The slice's sign-off and flat timing read the layout flow's bank views and        017
 top                    extraction. The handed-off views come from sign-off's parasitics (section 8).
 Cells as placed        153,104 cells are placed against the plan's 122,000 (four banks at 30,934 and     015

@@ -38,18 +38,19 @@ minutes (run 017).
 - Open weaknesses: four mutants survive, 15 and 95 in the bank, 20 and 108 at the top, where by reading
   the RTL no input sequence of the slice leads (entries 20 and 21 hold victims only, and no request
   reaches an initializing bank); the equivalence checker gave no answer on three and refuted 20 at the
-  bank only with release credits that the top never returns, so none has a proof. Sign-off's DRC draws a
-  fifth of each die's windows and favours densely routed ones: over all seed runs 545 of the slice's
-  1,015 windows were checked (688 with the bank's own runs) and 126 of the bank's 210, all passing, and
-  the stop rule of five seeds adding under 2% is not met. Two marker kinds that sign-off does not judge
-  are not of a stock kind: V5.M6.AUX.2 on every routed VIA56 and M4.S.2 and M4.S.3 at the kit SRAMs' own
-  pins (run 017). The slice's DRC does not draw the kit SRAMs nested in the bank. SRAM timing and power
-  rest on typical-only views, so those figures are estimates, and sign-off adds the specified SRAM power
-  to the views' own, which puts peak power at 1.77 times the specification's basis in the bank and 1.82
-  times in the slice (run 016). The bank's equivalence to its RTL rests for 555 of 17,323 compare points
-  on random simulation, all of them SEC-DED and counter next states that synthesis regroups; the
-  equivalence job proves every output and SRAM pin. The slice's sign-off and flat timing read the flow's
-  bank views and extraction, not sign-off's parasitics.
+  bank only with release credits that the top never returns. The open tools prove 95 at one bank under
+  the top's port rules; 15, 108 and 20 have no proof. Sign-off's DRC draws a fifth of each die's windows
+  and favours densely routed ones: over all seed runs 545 of the slice's 1,015 windows were checked (688
+  with the bank's own runs) and 126 of the bank's 210, all passing, and the stop rule of five seeds
+  adding under 2% is not met. Two marker kinds that sign-off does not judge are not of a stock kind:
+  V5.M6.AUX.2 on every routed VIA56 and M4.S.2 and M4.S.3 at the kit SRAMs' own pins (run 017). The
+  slice's DRC does not draw the kit SRAMs nested in the bank. SRAM timing and power rest on typical-only
+  views, so those figures are estimates, and sign-off adds the specified SRAM power to the views' own,
+  which puts peak power at 1.77 times the specification's basis in the bank and 1.82 times in the slice
+  (run 016). The bank's equivalence to its RTL rests for 555 of 17,323 compare points on random
+  simulation, all of them SEC-DED and counter next states that synthesis regroups; the equivalence job
+  proves every output and SRAM pin. The slice's sign-off and flat timing read the flow's bank views and
+  extraction, not sign-off's parasitics.
 
 ## Targets and results
 
