@@ -75,8 +75,8 @@ sf_bank    15    ``predecessor`` bit 3 of entry 21 stuck at 0    Survives. No re
                                                                  answer at the bank after 1,138 s; see below.
 sf_bank    95    ``u_write.ready`` stuck at 1 in stage I         Survives sign-off. Proved at the bank under the
                                                                  top's port rules by the open tools (below). The
-                                                                 router dispatches only with
-                                                                 ``core_ready``, so no request reaches an
+                                                                 router dispatches only with ``core_ready``, so
+                                                                 no request reaches an
                                                                  initializing bank. At the bank the checker finds
                                                                  the difference in 14 frames (a request written
                                                                  during initialization, which the top never
@@ -110,26 +110,27 @@ the toggled index when ``clk`` does not run (Haskovo-SF Design Review, RG-6). Th
 no answer on the neighbour (exit 2 after 11 minutes, ``make equivalence-mutant-017``).
 
 The four survivors lie where no input sequence of the slice leads, by the reading of sections 3.2 and
-2.9 of the Haskovo-SF Specification. None has a proof from the equivalence checker. ``make mutant-proofs`` runs the equivalence
-checker on each, the mutated RTL against the released netlist from reset, at 4 threads with a wall budget
-of 1,200 s; it fails, with three cases undecided and case 20 refuted at the bank as above.
-``make mutant-proofs-fails`` refutes both observable cases as it must (predecessor bit 3 of entry 5 after
-950 s, mutant 95 posed at the bank after 46 s). The smallest level at which the four are equal is the
-slice for 20 and 95, and the bank holds 15 and 108 only together with the top's credit rule. The equivalence checker having failed on them, the open tools
-were tried at one bank under the top's port rules as the Haskovo-SF Specification states them (sections
-2.8, 2.9 and 3.1; ``tests/proofs/sf_bank_top_rules.sv``): request credits, release and message credits
-returned only after a release or message, one reset, and for 95 no request while ``init_done`` is low or
-after an MBIST start before the bank's initialization. SRAM read data is free and every flop starts at
-zero before the reset. The two-copy miter of the bank (about 8,100 latches, 7,131 after ABC's ``&scorr``)
-gave no answer in 25 minutes. ``make check-proof-bank`` therefore checks each mutant at its site in one
-bank (``scripts/bank_miter.sh``): the mutated value is built beside the original and asserted equal
-wherever it is read, together with facts of the original bank that PDR must prove too (entry counts,
-releases waiting for credit, victim-only entries 20 and 21, age order). Mutant 95 is proved in 1.9 s
-("Property proved", 65 clauses). Mutants 15, 108 and 20 stay undecided after 20 to 25 minutes each
-(frames 22 and 23), so the target fails. ``make check-proof-bank-fails`` finds counterexamples for 95
-without the initialization rule (frame 6), for the two-copy miter of 95 posed at the bank (frame 7) and
-for the predecessor mutant moved to entry 5 (frame 285), but none within 307 frames for 20 without the
-release-credit rule, so that failing case fails as well; both stay in as listed misses.
+2.9 of the Haskovo-SF Specification. None has a proof from the equivalence checker. ``make mutant-
+proofs`` runs the equivalence checker on each, the mutated RTL against the released netlist from reset,
+at 4 threads with a wall budget of 1,200 s; it fails, with three cases undecided and case 20 refuted at
+the bank as above. ``make mutant-proofs-fails`` refutes both observable cases as it must (predecessor
+bit 3 of entry 5 after 950 s, mutant 95 posed at the bank after 46 s). The smallest level at which 20
+and 95 are equal is the slice, and 15 and 108 are equal at the bank only under the top's credit rule.
+The equivalence checker having failed on them, the open tools were tried at one bank under the top's
+port rules as the Haskovo-SF Specification states them (sections 2.8, 2.9 and 3.1;
+``tests/proofs/sf_bank_top_rules.sv``): request credits, release and message credits returned only after
+a release or message, one reset, and for 95 no request while ``init_done`` is low or after an MBIST
+start before the bank's initialization. SRAM read data is free and every flop starts at zero before the
+reset. The two-copy miter of the bank (about 8,100 latches, 7,131 after ABC's ``&scorr``) gave no answer
+in 25 minutes. ``make check-proof-bank`` therefore checks each mutant at its site in one bank
+(``scripts/bank_miter.sh``): the mutated value is built beside the original and asserted equal wherever
+it is read, together with facts of the original bank that PDR must prove too (entry counts, releases
+waiting for credit, victim-only entries 20 and 21, age order). Mutant 95 is proved in 1.9 s ("Property
+proved", 65 clauses). Mutants 15, 108 and 20 stay undecided after 20 to 25 minutes each (frames 22 and
+23), so the target fails. ``make check-proof-bank-fails`` finds counterexamples for 95 without the
+initialization rule (frame 6), for the two-copy miter of 95 posed at the bank (frame 7) and for the
+predecessor mutant moved to entry 5 (frame 285), but none within 307 frames for 20 without the release-
+credit rule, so that failing case fails as well; both stay in as listed misses.
 
 3.2 Tracker coverage
 --------------------
@@ -276,8 +277,8 @@ run against 0.2 for a uniform draw, and the windows with 1,600 to 6,400 vias at 
 windows over the backs of the way SRAMs, which hold supply straps alone, are drawn at 0.008 per run. No
 kind is out of reach, but the union grows slowly. The stop rule, five further seeds adding under 2% of
 the windows, is not met at either level (the last five runs added 257 windows, 25.3%, at the slice and
-10 windows, 4.8%, at the bank, against 2%). Estimated from the
-rates, which is arithmetic and no run, the slice would need 20 or more further seeds.
+10 windows, 4.8%, at the bank, against 2%). Estimated from the rates, which is arithmetic and no run,
+the slice would need 20 or more further seeds.
 
 The markers of the 15 stock rules that sign-off reports and does not judge were compared, in one window
 of each kind at each level (slice windows at columns and rows 15,16 logic, 22,0 strip, 23,16 SRAM, 0,4
