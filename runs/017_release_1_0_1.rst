@@ -395,4 +395,5 @@ The following stays open or was not run.
 
 CI (``.ci/run`` with an empty HOME, in a fresh clone of commit a2d4c33) passed all 10 steps in 24 minutes
 48 seconds, on a machine shared with the hand-off and DRC runs. The bench's twelve RTL runs take about 22
-s together under that load, against about 15 s for release 1.0's bench.
+s together under that load, against about 15 s for release 1.0's bench. CI on commit 4711d7d, which holds every
+record and check of this run, passed all 10 steps again in 23 minutes 40 seconds.
