@@ -539,10 +539,10 @@ twice                  so peak power is 1.77 times the specification's basis at 
                        at the slice, and the drops are pessimistic by about as much (section 5.3).
 Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um and favours densely     017
                        routed ones. Over the default draw and six seeds 545 windows were checked
-                       (53.7%), 688 (67.8%) with the windows inside a bank that the bank's own runs
+                       (53.7%), 708 (69.8%) with the windows inside a bank that the bank's own runs
                        checked.
 Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um. Over the default draw and  017
-                       eleven seeds 126 windows were checked (60.0%), and few of the windows over the
+                       16 seeds 133 windows were checked (63.3%), and few of the windows over the
                        way SRAMs' backs.
 DRC markers            V5.M6.AUX.2 marks every routed VIA56, and M4.S.2 and M4.S.3 mark the kit SRAMs'   017
                        signal pins beside their own M4 stripes. Sign-off judges neither, and neither is

@@ -239,7 +239,7 @@ seeds and all ones) had passed before.
 ==============================
 
 Sign-off's deck checks 42 of the bank's 210 windows of 10 um and 203 of the slice's 1,015 per run, and
-``--seed`` draws others. On the release layouts it was run with seeds 1 to 11 at the bank and 1 to 6 at
+``--seed`` draws others. On the release layouts it was run with seeds 1 to 16 at the bank and 1 to 6 at
 the slice, each with its own output folder, beside the default draw of the release runs. Every run
 passed. ``make drc-windows`` (``scripts/drc_windows.py``) finds the windows of every run, classifies each
 window by kind from the DEF and counts the union. A window takes every kind it overlaps and is counted
@@ -251,7 +251,7 @@ GDS. The credit covers the bank's shapes only, not the top's M7 to M9 grid and w
 
 The union of each level's runs is given below by first kind of window. The runs used at the slice are
 the release run's default draw and seeds 1 to 6 (seed 7 was stopped unfinished), and at the bank the
-release run's default draw and seeds 1 to 11.
+release run's default draw and seeds 1 to 16.
 
 =========  ==========  =======  =====  ======  ======================================
 Level      Kind        Windows  Drawn  Missed  Missed after the bank's credit
@@ -260,16 +260,16 @@ sf_slice   SRAM        25       24     1       1
 sf_slice   strip       58       54     4       4
 sf_slice   edge        66       32     34      34
 sf_slice   logic       194      160    34      34
-sf_slice   bank        672      275    397     254 (143 credited)
-sf_slice   all         1,015    545    470     327, so 688 of 1,015 (67.8%) checked
-sf_bank    SRAM        80       35     45
-sf_bank    edge        46       23     23
+sf_slice   bank        672      275    397     234 (163 credited)
+sf_slice   all         1,015    545    470     307, so 708 of 1,015 (69.8%) checked
+sf_bank    SRAM        80       41     39
+sf_bank    edge        46       24     22
 sf_bank    logic       84       68     16
-sf_bank    all         210      126    84      126 of 210 (60.0%) checked
+sf_bank    all         210      133    77      133 of 210 (63.3%) checked
 =========  ==========  =======  =====  ======  ======================================
 
 The new windows of each further run were 85, 66, 64, 48, 42 and 37 at the slice (union 545, 53.7%) and
-33, 18, 8, 5, 7, 3, 3, 2, 4, 1 and 0 at the bank (union 126).
+33, 18, 8, 5, 7, 3, 3, 2, 4, 1, 0, 1, 3, 1, 1 and 1 at the bank (union 133).
 
 The draw is not uniform: it follows the routing of the level's own DEF in each window. At the slice the
 759 windows with fewer than 25 vias of its own, the 672 inside banks among them, are drawn at 0.076 per
@@ -277,7 +277,7 @@ run against 0.2 for a uniform draw, and the windows with 1,600 to 6,400 vias at 
 windows over the backs of the way SRAMs, which hold supply straps alone, are drawn at 0.008 per run. No
 kind is out of reach, but the union grows slowly. The stop rule, five further seeds adding under 2% of
 the windows, is not met at either level (the last five runs added 257 windows, 25.3%, at the slice and
-10 windows, 4.8%, at the bank, against 2%). Estimated from the rates, which is arithmetic and no run,
+7 windows, 3.3%, at the bank, against 2%). Estimated from the rates, which is arithmetic and no run,
 the slice would need 20 or more further seeds.
 
 The markers of the 15 stock rules that sign-off reports and does not judge were compared, in one window

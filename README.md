@@ -40,8 +40,8 @@ minutes (run 017).
   reaches an initializing bank); the equivalence checker gave no answer on three and refuted 20 at the
   bank only with release credits that the top never returns. The open tools prove 95 at one bank under
   the top's port rules; 15, 108 and 20 have no proof. Sign-off's DRC draws a fifth of each die's windows
-  and favours densely routed ones: over all seed runs 545 of the slice's 1,015 windows were checked (688
-  with the bank's own runs) and 126 of the bank's 210, all passing, and the stop rule of five seeds
+  and favours densely routed ones: over all seed runs 545 of the slice's 1,015 windows were checked (708
+  with the bank's own runs) and 133 of the bank's 210, all passing, and the stop rule of five seeds
   adding under 2% is not met. Two marker kinds that sign-off does not judge are not of a stock kind:
   V5.M6.AUX.2 on every routed VIA56 and M4.S.2 and M4.S.3 at the kit SRAMs' own pins (run 017). The
   slice's DRC does not draw the kit SRAMs nested in the bank. SRAM timing and power rest on typical-only
