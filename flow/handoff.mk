@@ -95,8 +95,8 @@ views-sf_slice: $(VIEWS_sf_slice)
 # layout, sign-off's parasitics and the mode's constraints without input
 # drivers, against the arcs of the view of the same corner and mode
 VIEW_CHECK_DIR     := $(VIEWS_DIR)/check
-VIEW_CHECK_CORNERS := SS FF
-VIEW_CHECK_MODES   := func shift
+VIEW_CHECK_CORNERS := SS TT FF
+VIEW_CHECK_MODES   := func shift mbist
 TIMER_RUN          := openroad -exit -no_init -no_splash
 CHECK_VIEWS        := python3 scripts/check_views.py
 
@@ -104,18 +104,33 @@ VIEW_INPUTS_sf_bank_func    := req_valid snp_credit
 VIEW_OUTPUTS_sf_bank_func   := snp_valid rel_valid
 VIEW_INPUTS_sf_bank_shift   := scan_in[0]
 VIEW_OUTPUTS_sf_bank_shift  := scan_out[0]
+VIEW_INPUTS_sf_bank_mbist   := bist_write
+VIEW_OUTPUTS_sf_bank_mbist  := bist_fail[0]
 VIEW_INPUTS_sf_slice_func   := req_in_valid birsp_valid[0]
 VIEW_OUTPUTS_sf_slice_func  := req_out_valid bisnp_valid[0]
 VIEW_INPUTS_sf_slice_shift  := scan_in[0]
 VIEW_OUTPUTS_sf_slice_shift := scan_out[0]
+
+# The slice's mbist views hold the func views' arcs, so its mbist check takes
+# the ports of the MBIST itself: the start bit through APB and the done
+# interrupt, both on pclk
+VIEW_INPUTS_sf_slice_mbist  := apb_pwdata[0]
+VIEW_OUTPUTS_sf_slice_mbist := irq
+VIEW_CLOCK_sf_slice_mbist   := pclk
+
+# $(call view_clock,LEVEL,MODE)
+view_clock = $(or $(VIEW_CLOCK_$(1)_$(2)),clk)
 
 VIEW_BLOCK_LEFS_sf_bank  :=
 VIEW_BLOCK_LEFS_sf_slice := $(BUILD)/sf_bank/sf_bank.lef
 
 # A view's delay arcs carry no derate: the level above derates them as it
 # does its own cells. Its check arcs hold the level's own derates. Both
-# levels' constraints take 5% on late delays.
-VIEW_LATE_DERATE := 1.05
+# levels' constraints take 5% on late and on early delays, so the view's
+# late and early clock-to-output are scaled by 1.05 and 0.95, and its setup
+# and hold are compared as they stand.
+VIEW_LATE_DERATE  := 1.05
+VIEW_EARLY_DERATE := 0.95
 
 # $(call view_paths,LEVEL,MODE,CORNER)
 define view_paths
@@ -127,7 +142,7 @@ $(paths).tsv: flow/common/setup.tcl flow/common/port_timing.tcl constraints/$(1)
   $(VIEW_BLOCK_LEFS_$(1))
 	@mkdir -p $$(@D)
 	rm -f $$@
-	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) CLOCK=$(call view_clock,$(1),$(2)) \
 	  BLOCK_LEFS="$(VIEW_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(call VIEW_BLOCKS_$(1),$(3),$(2))" \
 	  DEF_FILE=$(BUILD)/$(1)/final.def SPEF_FILE=$(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef \
 	  SDC_FILE=constraints/$(1).$(2).sdc INPUTS="$(VIEW_INPUTS_$(1)_$(2))" OUTPUTS="$(VIEW_OUTPUTS_$(1)_$(2))" \
@@ -147,7 +162,8 @@ define view_check
 $(VIEW_CHECK_DIR)/$(1).txt: scripts/check_views.py $(VIEW_PATH_FILES_$(1)) \
   $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_file,$(1),$(corner),$(mode))))
 	$(CHECK_VIEWS) --cell $(1) $(call view_arguments,$(1),$(VIEWS_DIR)/$(1)) \
-	  $(addprefix --reference ,$(VIEW_PATH_FILES_$(1))) --late-derate $(VIEW_LATE_DERATE) > $$@.new || \
+	  $(addprefix --reference ,$(VIEW_PATH_FILES_$(1))) --late-derate $(VIEW_LATE_DERATE) \
+	  --early-derate $(VIEW_EARLY_DERATE) > $$@.new || \
 	  { cat $$@.new; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 	@cat $$@
@@ -447,28 +463,42 @@ check-handoff-fails:
 	  { echo "the sign-off run of another file was not caught"; exit 1; }
 	@echo "check-handoff-fails: the broken pins, the empty view and the wrong sign-off runs fail as they must"
 
-# The bank's slow func view with the setup arc of req_valid moved must fail
-# on exactly that path, and an empty view must stop the check
-VIEW_FAILS_DIR := $(BUILD)/views/fails
-VIEW_BAD_ARC   := tests/cases/view_bank_setup_arc.sed
+# The bank's slow func view with the setup arc of req_valid moved, or with
+# the hold arc of snp_credit moved, must fail on exactly that path, and an
+# empty view must stop the check
+VIEW_FAILS_DIR  := $(BUILD)/views/fails
+VIEW_FAILS_VIEW := $(call view_file,sf_bank,SS,func)
+VIEW_FAILS_TSV  := $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv
+VIEW_BAD_ARCS   := view_bank_setup_arc view_bank_hold_arc
 
-check-views-fails: $(call view_file,sf_bank,SS,func) $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv
+VIEW_EXPECT_view_bank_setup_arc := ^func +SS +clk +setup +req_valid +rise .* FAIL$$
+VIEW_EXPECT_view_bank_hold_arc  := ^func +SS +clk +hold +snp_credit +rise .* FAIL$$
+
+# $(call check_view_fails,LIBERTY,LOG)
+check_view_fails = $(CHECK_VIEWS) --cell sf_bank --view func/SS=$(1) --reference $(VIEW_FAILS_TSV) \
+  --late-derate $(VIEW_LATE_DERATE) --early-derate $(VIEW_EARLY_DERATE) > $(2)
+
+check-views-fails: $(VIEW_FAILS_VIEW) $(VIEW_FAILS_TSV)
 	@rm -rf $(VIEW_FAILS_DIR)
 	@mkdir -p $(VIEW_FAILS_DIR)
-	sed -f $(VIEW_BAD_ARC) $(call view_file,sf_bank,SS,func) > $(VIEW_FAILS_DIR)/bad_arc.lib
-	@! cmp -s $(call view_file,sf_bank,SS,func) $(VIEW_FAILS_DIR)/bad_arc.lib || \
-	  { echo "$(VIEW_BAD_ARC) changed nothing"; exit 1; }
-	! $(CHECK_VIEWS) --cell sf_bank --view func/SS=$(VIEW_FAILS_DIR)/bad_arc.lib \
-	  --reference $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv --late-derate $(VIEW_LATE_DERATE) > $(VIEW_FAILS_DIR)/bad_arc.log
-	@cat $(VIEW_FAILS_DIR)/bad_arc.log
-	@test "$$(grep -c ' FAIL$$' $(VIEW_FAILS_DIR)/bad_arc.log)" = 1 || { echo "not exactly one path failed"; exit 1; }
-	@grep -qE '^func +SS +setup +req_valid +rise .* FAIL$$' $(VIEW_FAILS_DIR)/bad_arc.log || \
-	  { echo "the moved arc was not caught"; exit 1; }
-	@grep -q '^FAIL sf_bank: 1 of ' $(VIEW_FAILS_DIR)/bad_arc.log || { echo "no closing FAIL"; exit 1; }
+	@for case in $(VIEW_BAD_ARCS); do \
+	  sed -f tests/cases/$$case.sed $(VIEW_FAILS_VIEW) > $(VIEW_FAILS_DIR)/$$case.lib; \
+	  ! cmp -s $(VIEW_FAILS_VIEW) $(VIEW_FAILS_DIR)/$$case.lib || { echo "$$case.sed changed nothing"; exit 1; }; \
+	done
+	! $(call check_view_fails,$(VIEW_FAILS_DIR)/view_bank_setup_arc.lib,$(VIEW_FAILS_DIR)/view_bank_setup_arc.log)
+	! $(call check_view_fails,$(VIEW_FAILS_DIR)/view_bank_hold_arc.lib,$(VIEW_FAILS_DIR)/view_bank_hold_arc.log)
+	@for case in $(VIEW_BAD_ARCS); do \
+	  log=$(VIEW_FAILS_DIR)/$$case.log; cat $$log; \
+	  test "$$(grep -c ' FAIL$$' $$log)" = 1 || { echo "$$case: not exactly one path failed"; exit 1; }; \
+	  grep -q '^FAIL sf_bank: 1 of ' $$log || { echo "$$case: no closing FAIL"; exit 1; }; \
+	done
+	@grep -qE '$(VIEW_EXPECT_view_bank_setup_arc)' $(VIEW_FAILS_DIR)/view_bank_setup_arc.log || \
+	  { echo "the moved setup arc was not caught"; exit 1; }
+	@grep -qE '$(VIEW_EXPECT_view_bank_hold_arc)' $(VIEW_FAILS_DIR)/view_bank_hold_arc.log || \
+	  { echo "the moved hold arc was not caught"; exit 1; }
 	: > $(VIEW_FAILS_DIR)/empty.lib
-	! $(CHECK_VIEWS) --cell sf_bank --view func/SS=$(VIEW_FAILS_DIR)/empty.lib \
-	  --reference $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv --late-derate $(VIEW_LATE_DERATE) > $(VIEW_FAILS_DIR)/empty.log
+	! $(call check_view_fails,$(VIEW_FAILS_DIR)/empty.lib,$(VIEW_FAILS_DIR)/empty.log)
 	@cat $(VIEW_FAILS_DIR)/empty.log
 	@grep -qxF 'ERROR sf_bank: $(VIEW_FAILS_DIR)/empty.lib is empty' $(VIEW_FAILS_DIR)/empty.log || \
 	  { echo "the empty view was not caught"; exit 1; }
-	@echo "check-views-fails: the moved arc and the empty view fail as they must"
+	@echo "check-views-fails: the moved setup and hold arcs and the empty view fail as they must"

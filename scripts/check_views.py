@@ -13,6 +13,14 @@ import sys
 RELATIVE_BOUND = 0.02
 ABSOLUTE_BOUND_PS = 1.0
 
+# Check to timing type, early group and table
+ARCS = {
+    "clock_to_output":       ("rising_edge", False, "cell"),
+    "early_clock_to_output": ("rising_edge", True, "cell"),
+    "setup":                 ("setup_rising", False, "constraint"),
+    "hold":                  ("hold_rising", False, "constraint"),
+}
+
 
 class ViewError(Exception):
     pass
@@ -186,32 +194,28 @@ class View:
             for pin in bus.children("pin"):
                 self.pins[pin.names[0]] = pin
 
-    def timing(self, port, timing_type):
-        """The timing groups of a port to clk of one type; an early
-        clock-to-output group carries an sdf_cond."""
+    def timing(self, port, clock, timing_type, early):
+        """The timing groups of a port to a clock of one type. The early
+        clock-to-output groups carry an sdf_cond, the late ones none."""
         pin = self.pins.get(port)
         if pin is None:
             raise ViewError(f"{self.path}: no pin {port}")
         return [group for group in pin.children("timing")
-                if group.attributes.get("related_pin") == "clk"
+                if group.attributes.get("related_pin") == clock
                 and group.attributes.get("timing_type") == timing_type
-                and "sdf_cond" not in group.attributes]
+                and ("sdf_cond" in group.attributes) == early]
 
-    def figure(self, check, port, edge, clock_slew, data_slew, load):
+    def figure(self, check, clock, port, edge, clock_slew, data_slew, load):
         point = {"related_pin_transition": clock_slew, "input_net_transition": clock_slew,
                  "constrained_pin_transition": data_slew, "total_output_net_capacitance": load}
-        if check == "clock_to_output":
-            groups = self.timing(port, "rising_edge")
-            table = f"cell_{edge}"
-        elif check == "setup":
-            groups = self.timing(port, "setup_rising")
-            table = f"{edge}_constraint"
-        else:
+        if check not in ARCS:
             raise ViewError(f"unknown check {check}")
+        timing_type, early, kind = ARCS[check]
+        groups = self.timing(port, clock, timing_type, early)
         if len(groups) != 1:
-            raise ViewError(f"{self.path}: {port} has {len(groups)} late {check} arcs to clk, not one")
-        tables = groups[0].groups
-        found = [group for group in tables if group.kind == table]
+            raise ViewError(f"{self.path}: {port} has {len(groups)} {check} arcs to {clock}, not one")
+        table = f"{kind}_{edge}" if kind == "cell" else f"{edge}_{kind}"
+        found = [group for group in groups[0].groups if group.kind == table]
         if len(found) != 1:
             raise ViewError(f"{self.path}: the {check} arc of {port} has no {table} table")
         return Table(found[0], self.templates, self.path).at(point)
@@ -246,11 +250,13 @@ def compare(arguments):
     for reference in arguments.reference:
         rows += [(reference, row) for row in read_reference(reference)]
 
+    derates = {"clock_to_output": arguments.late_derate, "early_clock_to_output": arguments.early_derate}
     failed = 0
-    header = (f"{'mode':<6} {'corner':<6} {'check':<16} {'port':<16} {'edge':<5} {'view':>9} {'derated':>9} "
-              f"{'timing':>9} {'diff':>8}  result")
+    header = (f"{'mode':<6} {'corner':<6} {'clock':<5} {'check':<21} {'port':<16} {'edge':<5} {'view':>9} "
+              f"{'derated':>9} {'timing':>9} {'diff':>8}  result")
     print(f"{arguments.cell}: view arcs against the timing of sign-off's parasitics, in ps "
-          f"(bound {RELATIVE_BOUND:.0%} or {ABSOLUTE_BOUND_PS:g} ps; delay arcs derated by {arguments.late_derate:g})")
+          f"(bound {RELATIVE_BOUND:.0%} or {ABSOLUTE_BOUND_PS:g} ps; delay arcs derated by "
+          f"{arguments.late_derate:g} late and {arguments.early_derate:g} early)")
     print(header)
     print("-" * len(header))
     for reference, row in rows:
@@ -259,17 +265,17 @@ def compare(arguments):
         key = f"{row['mode']}/{row['corner']}"
         if key not in views:
             raise ViewError(f"no view of {key} given for {reference}")
-        view = views[key].figure(row["check"], row["port"], row["edge"], arguments.clock_slew,
+        view = views[key].figure(row["check"], row["clock"], row["port"], row["edge"], arguments.clock_slew,
                                  arguments.data_slew, arguments.load)
-        derated = view * arguments.late_derate if row["check"] == "clock_to_output" else view
+        derated = view * derates.get(row["check"], 1.0)
         timing = float(row["figure_ps"])
         difference = derated - timing
         bound = max(ABSOLUTE_BOUND_PS, RELATIVE_BOUND * abs(timing))
         result = "ok" if abs(difference) <= bound else "FAIL"
         if result == "FAIL":
             failed += 1
-        print(f"{row['mode']:<6} {row['corner']:<6} {row['check']:<16} {row['port']:<16} {row['edge']:<5} "
-              f"{view:>9.2f} {derated:>9.2f} {timing:>9.2f} {difference:>+8.2f}  {result}")
+        print(f"{row['mode']:<6} {row['corner']:<6} {row['clock']:<5} {row['check']:<21} {row['port']:<16} "
+              f"{row['edge']:<5} {view:>9.2f} {derated:>9.2f} {timing:>9.2f} {difference:>+8.2f}  {result}")
     print()
     for key, view in sorted(views.items()):
         print(f"  {key}: {view.path} (library {view.library})")
@@ -289,6 +295,7 @@ def main():
     parser.add_argument("--data-slew", type=float, default=0.0, help="ps at an input pin")
     parser.add_argument("--load", type=float, default=10.0, help="fF on an output pin")
     parser.add_argument("--late-derate", type=float, required=True, help="the level's late derate of delays")
+    parser.add_argument("--early-derate", type=float, required=True, help="the level's early derate of delays")
     arguments = parser.parse_args()
     try:
         return compare(arguments)

@@ -36,35 +36,50 @@ proc ps {seconds} {
   return [format %.3f [expr {$seconds * 1e12}]]
 }
 
-proc path_end {args} {
-  set ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$args]
+# A search frees the path ends of the search before it (reading one then
+# crashes the timer), so each end is read before the next search
+proc path_end {delay args} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
   if {[llength $ends] != 1} {
-    puts stderr "ERROR: no path for $args"
+    puts stderr "ERROR: no $delay path for $args"
     exit 1
   }
   return [lindex $ends 0]
 }
 
+# The view holds the ports' arcs to this clock only. The slice's crossing
+# bounds would otherwise make a path to or from another clock the worst.
+set clock_name $::env(CLOCK)
+set clock      [get_clocks $clock_name]
+
 set out [open $::env(OUT_FILE) w]
-puts $out [join {level mode corner check port edge figure_ps} \t]
+puts $out [join {level mode corner clock check port edge figure_ps} \t]
+
+proc figure {check port edge value} {
+  puts $::out [join [list $::env(LEVEL) $::mode $::corner $::clock_name $check $port $edge [ps $value]] \t]
+}
 
 # Clock-to-output: the arrival at the port, from the clock edge at its pin
 foreach port $::env(OUTPUTS) {
   foreach edge {rise fall} {
-    set end [path_end -${edge}_to [get_ports $port]]
-    puts $out [join [list $::env(LEVEL) $mode $corner clock_to_output $port $edge [ps [$end data_arrival_time]]] \t]
+    set end [path_end max -from $clock -${edge}_to [get_ports $port]]
+    figure clock_to_output $port $edge [$end data_arrival_time]
+    set end [path_end min -from $clock -${edge}_to [get_ports $port]]
+    figure early_clock_to_output $port $edge [$end data_arrival_time]
   }
 }
 
-# Setup: with the port at the clock edge, the arrival at the register and
-# its setup time less the clock's own arrival there. Uncertainty is left to
-# the level above, as in the view.
+# Setup and hold, with the port at the clock edge: the arrival at the
+# register and its setup time less the clock's own arrival there, and the
+# clock's arrival and hold time less the data's. Uncertainty is left to the
+# level above, as in the view.
 foreach port $::env(INPUTS) {
-  set_input_delay 0 -clock clk [get_ports $port]
+  set_input_delay 0 -clock $clock [get_ports $port]
   foreach edge {rise fall} {
-    set end [path_end -${edge}_from [get_ports $port]]
-    set figure [expr {[$end data_arrival_time] + [$end margin] - [$end target_clk_delay]}]
-    puts $out [join [list $::env(LEVEL) $mode $corner setup $port $edge [ps $figure]] \t]
+    set end [path_end max -${edge}_from [get_ports $port] -to $clock]
+    figure setup $port $edge [expr {[$end data_arrival_time] + [$end margin] - [$end target_clk_delay]}]
+    set end [path_end min -${edge}_from [get_ports $port] -to $clock]
+    figure hold $port $edge [expr {[$end target_clk_delay] + [$end margin] - [$end data_arrival_time]}]
   }
 }
 close $out
