@@ -67,7 +67,7 @@ $(call view_file,$(1),$(2),$(3)): $(VIEW_SCRIPTS) constraints/$(1).sdc constrain
   $(BUILD)/$(1)/final.sha $(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef $(call VIEW_BLOCKS_$(1),$(2),$(3)) \
   | $(BUILD)/$(1)/final.odb $(HANDOFF_DIR)/$(1)/reports/signoff_run.txt
 	@mkdir -p $$(@D)
-	rm -f $$@
+	rm -f $$@ $$(@D)/$(call view_name,$(1),$(2),$(3)).log $$(@D)/$(call view_name,$(1),$(2),$(3))_sdc.log
 	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) CORNER=$(2) LIBRARY=$(call view_name,$(1),$(2),$(3)) \
 	  BLOCK_LIBS="$(call VIEW_BLOCKS_$(1),$(2),$(3))" SPEF_FILE=$(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef \
 	  SDC_FILE=constraints/$(1).$(3).sdc VIEW_DIR=$$(@D) $(LAYOUT_RUN) flow/common/views.tcl \
@@ -141,7 +141,7 @@ $(paths).tsv: flow/common/setup.tcl flow/common/port_timing.tcl constraints/$(1)
   $(BUILD)/$(1)/final.def $(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef $(call VIEW_BLOCKS_$(1),$(3),$(2)) \
   $(VIEW_BLOCK_LEFS_$(1))
 	@mkdir -p $$(@D)
-	rm -f $$@
+	rm -f $$@ $(paths).log
 	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) CLOCK=$(call view_clock,$(1),$(2)) \
 	  BLOCK_LEFS="$(VIEW_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(call VIEW_BLOCKS_$(1),$(3),$(2))" \
 	  DEF_FILE=$(BUILD)/$(1)/final.def SPEF_FILE=$(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef \
