@@ -376,8 +376,8 @@ replace the reference pin of the port budgets.
 Reports: the sign-off run's worst slack of every check, mode and corner (timing_summary.txt), its
 five worst setup and hold paths of each path group (timing/), the static drop of each rail with a
 map drawn from its voltage table (ir_summary.txt, ir/), and the view check (view_check.txt), which
-compares named port paths of the func and shift views at SS and FF with the open timer's figures on
-the same layout, parasitics and constraints (see View check above).
+compares the late and early clock-to-output and the setup and hold of named ports in every view with
+the open timer's figures on the same layout, parasitics and constraints (see View check above).
 endef
 
 HANDOFF_RECORDS = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/reports/$(1))
