@@ -465,44 +465,83 @@ every mode, so the func views hold the scan arcs too.
 
 ``make check-views`` times named port paths of each level in an OpenROAD session from the routed DEF,
 sign-off's parasitics and the mode's constraints without input drivers, the constraints that the view was
-written from, and reads the same paths from the view. It compares the clock-to-output of each output, the
-view's delay times the late derate of 1.05, and the setup of each input, at a clock and data slew of 0 and
-a load of 10 fF, for both edges. A figure passes within 2% or 1 ps of the session's. The check fails on a
-bank view with one setup arc moved (``make check-views-fails``). The paths are listed below.
+written from, and reads the same paths from the view. It covers every view, the three modes at SS, TT and
+FF. For each output it compares the late and the early clock-to-output, and for each input the setup and
+the hold, for both edges, at a clock and data slew of 0 and a load of 10 fF. The view's delay arcs carry
+no derate (section 8.2), so its late clock-to-output is multiplied by the late derate of 1.05 and its
+early clock-to-output by the early derate of 0.95. Its setup and hold arcs already hold the level's
+derates and are compared as they stand. In the session the port is set at the clock edge. The setup
+figure is then the data arrival at the register plus its setup time less the clock arrival there, and the
+hold figure the clock arrival plus the hold time less the data arrival, both without clock uncertainty. A
+figure passes within 2% or 1 ps of the session's. The check fails on a bank view with one setup arc or
+one hold arc moved (``make check-views-fails``). The paths are listed below.
 
-=========  =====  ======================================  ======================================
-Level      Mode   Inputs (setup)                          Outputs (clock-to-output)
-=========  =====  ======================================  ======================================
-sf_bank    func   ``req_valid``, ``snp_credit``           ``snp_valid``, ``rel_valid``
-sf_bank    shift  ``scan_in[0]``                          ``scan_out[0]``
-sf_slice   func   ``req_in_valid``, ``birsp_valid[0]``    ``req_out_valid``, ``bisnp_valid[0]``
-sf_slice   shift  ``scan_in[0]``                          ``scan_out[0]``
-=========  =====  ======================================  ======================================
+=========  =====  =====  ======================================  ======================================
+Level      Mode   Clock  Inputs (setup, hold)                    Outputs (late, early clock-to-output)
+=========  =====  =====  ======================================  ======================================
+sf_bank    func   clk    ``req_valid``, ``snp_credit``           ``snp_valid``, ``rel_valid``
+sf_bank    shift  clk    ``scan_in[0]``                          ``scan_out[0]``
+sf_bank    mbist  clk    ``bist_write``                          ``bist_fail[0]``
+sf_slice   func   clk    ``req_in_valid``, ``birsp_valid[0]``    ``req_out_valid``, ``bisnp_valid[0]``
+sf_slice   shift  clk    ``scan_in[0]``                          ``scan_out[0]``
+sf_slice   mbist  pclk   ``apb_pwdata[0]``                       ``irq``
+=========  =====  =====  ======================================  ======================================
 
-The worst difference between view and session at each level, mode and corner is given in the following
+The slice's mbist views hold the same arcs as its func views, so its mbist paths are those of the MBIST
+itself, the start bit written through APB and the done interrupt. The number of failed figures and the
+worst difference between view and session at each level, mode and corner are given in the following
 table.
 
-=========  =====  ======  ==========  ===============================  =====
-Level      Mode   Corner  Worst diff  Path                             Run
-=========  =====  ======  ==========  ===============================  =====
-sf_bank    func   SS      -0.39 ps    ``snp_valid`` rise, 360.1 ps     017
-sf_bank    func   FF      -0.11 ps    ``rel_valid`` fall, 211.7 ps     017
-sf_bank    shift  SS      -0.38 ps    ``scan_out[0]`` rise, 363.8 ps   017
-sf_bank    shift  FF      -0.19 ps    ``scan_out[0]`` fall, 210.6 ps   017
-sf_slice   func   SS      -1.10 ps    ``bisnp_valid[0]`` rise,         017
-                                      509.1 ps
-sf_slice   func   FF      -0.25 ps    ``bisnp_valid[0]`` rise,         017
-                                      297.7 ps
-sf_slice   shift  SS      -0.08 ps    ``scan_in[0]`` setup rise,       017
-                                      49.4 ps
-sf_slice   shift  FF      +0.06 ps    ``scan_out[0]`` fall, 388.9 ps   017
-=========  =====  ======  ==========  ===============================  =====
+=========  =====  ======  =======  ==========  =======================================  =====
+Level      Mode   Corner  Failed   Worst diff  Path                                     Run
+=========  =====  ======  =======  ==========  =======================================  =====
+sf_bank    func   SS      0 of 16  -0.75 ps    ``snp_valid`` early rise, 308.1 ps       018
+sf_bank    func   TT      0 of 16  -0.42 ps    ``rel_valid`` early fall, 231.7 ps       018
+sf_bank    func   FF      0 of 16  -0.32 ps    ``rel_valid`` early fall, 183.0 ps       018
+sf_bank    shift  SS      0 of 8   -0.67 ps    ``scan_out[0]`` early rise, 313.5 ps     018
+sf_bank    shift  TT      0 of 8   -0.52 ps    ``scan_out[0]`` early fall, 229.3 ps     018
+sf_bank    shift  FF      0 of 8   -0.38 ps    ``scan_out[0]`` early fall, 182.5 ps     018
+sf_bank    mbist  SS      0 of 8   -1.06 ps    ``bist_fail[0]`` early rise, 445.3 ps    018
+sf_bank    mbist  TT      0 of 8   -0.69 ps    ``bist_fail[0]`` early rise, 322.7 ps    018
+sf_bank    mbist  FF      0 of 8   -0.53 ps    ``bist_fail[0]`` early rise, 252.2 ps    018
+sf_slice   func   SS      4 of 16  +5.48 ps    ``birsp_valid[0]`` hold fall, 200.5 ps   018
+sf_slice   func   TT      4 of 16  +3.55 ps    ``req_in_valid`` hold fall, 145.8 ps     018
+sf_slice   func   FF      2 of 16  +2.75 ps    ``birsp_valid[0]`` hold fall, 146.3 ps   018
+sf_slice   shift  SS      0 of 8   -0.92 ps    ``scan_out[0]`` early rise, 579.1 ps     018
+sf_slice   shift  TT      0 of 8   -0.72 ps    ``scan_out[0]`` early rise, 426.3 ps     018
+sf_slice   shift  FF      0 of 8   -0.51 ps    ``scan_out[0]`` early rise, 338.0 ps     018
+sf_slice   mbist  SS      1 of 8   +6.55 ps    ``apb_pwdata[0]`` setup fall, 141.5 ps   018
+sf_slice   mbist  TT      1 of 8   +4.51 ps    ``apb_pwdata[0]`` setup fall, 93.4 ps    018
+sf_slice   mbist  FF      1 of 8   +3.48 ps    ``apb_pwdata[0]`` setup fall, 69.6 ps    018
+=========  =====  ======  =======  ==========  =======================================  =====
 
-All 24 figures of each level pass. The largest difference, 1.10 ps on the rising clock-to-output of
-``bisnp_valid[0]`` at SS, is 0.22% of it. The layout flow's own views, written from its extraction, fail
-the same check on 5 of the bank's 24 figures (setup up to 1.66 ps off) and on 14 of the slice's (setup
-up to 10.7 ps off, 6.0%). The slice's shift paths run through bank 0's scan pins, and so through the
-bank's shift view.
+All 96 figures of the bank pass, the largest difference being 1.06 ps (0.24%) on the early clock-to-output
+of ``bist_fail[0]`` at SS. Every late and early clock-to-output of the slice passes, within 1.38 ps, as do
+its shift figures. The slice fails 13 of its 96 figures, so ``make check-views``, and with it ``make
+handoff``, stops at the slice. In each miss the view is more pessimistic than the session. The misses are
+the following.
+
+* The hold of ``req_in_valid`` and ``birsp_valid[0]`` in func at SS (5.2 to 5.5 ps, up to 3.3%) and TT
+  (3.4 to 3.6 ps), and of ``req_in_valid`` at FF (2.54 and 2.65 ps). ``birsp_valid[0]`` at FF is 2.59 and
+  2.75 ps off, inside the 2% bound.
+* The falling setup of ``apb_pwdata[0]`` at every corner (6.55 ps at SS, 4.6% of 141.5 ps), where the
+  rising setup agrees within 0.36 ps.
+
+The cause has not been found. The slice's mbist views equal its func views arc for arc, and the session
+gives the same ``apb_pwdata[0]`` figures with the func constraints, so the setup miss lies in the func
+views as well and is not one of the mbist mode. Removing the case analysis of ``test_mode`` and
+``scan_en`` leaves the session's hold figures unchanged, and every net of these paths carries sign-off's
+parasitics in the session. Two other delay calculators of the open timer (``dmp_ceff_two_pole`` and
+``arnoldi``) do not give the views' figures either. The two hold misses are nearly equal at ports whose
+paths end at different registers and clock branches, while the late clock-to-output of ``req_out_valid``,
+clocked through the same first four clock buffers as the register of the ``req_in_valid`` hold, agrees
+within 0.22 ps. The views come from the layout tool's timer and the session from the open timer, and the
+layout tool was not run to report these paths, so it is not known which of the two figures is right.
+
+The layout flow's own views, written from its extraction, fail the check of run 017 (clock-to-output
+and setup in func and shift at SS and FF) on 5 of the bank's 24 figures (setup up to 1.66 ps off) and on
+14 of the slice's (setup up to 10.7 ps off, 6.0%). The slice's shift paths run through bank 0's scan
+pins, and so through the bank's shift view.
 
 8.4 Limits of the views
 -----------------------
@@ -516,10 +555,14 @@ Derates                Delay arcs carry no derate, so chip timing must apply its
 Exceptions left out    A timing model leaves out exceptions given with ``-to`` or ``-through``. A
                        boundary path under the slice's clock-crossing bounds may therefore be timed
                        tighter in the views than in the slice.
-Checked paths          The view check covers six ports of each level in func and shift at SS and FF,     017
-                       not every arc. It compares against the open timer on the same parasitics, since
-                       sign-off's reports hold only the five worst paths of each group, timed with the
-                       input drivers. Hold, TT and the mbist views are not checked.
+Checked paths          The view check covers eight ports of each level, in every mode at SS, TT and FF,  018
+                       late and early, and not every arc. It compares against the open timer on the
+                       same parasitics, since sign-off's reports hold only the five worst paths of each
+                       group, timed with the input drivers.
+Slice view misses      13 of the slice's 96 figures miss the bound, the views above the open timer by    018
+                       2.5 to 5.5 ps in the hold of ``req_in_valid`` and ``birsp_valid[0]`` in func
+                       and by 3.5 to 6.6 ps in the falling setup of ``apb_pwdata[0]``. The cause is not
+                       found, and ``make handoff`` stops at the slice's view check (section 8.3).
 One extraction corner  The kit has one set of extraction rules, so the three SPEF files hold the same
                        parasitics.
 =====================  ================================================================================  =====
