@@ -47,8 +47,8 @@ proc path_end {delay args} {
   return [lindex $ends 0]
 }
 
-# The view holds the ports' arcs to this clock only. The slice's crossing
-# bounds would otherwise make a path to or from another clock the worst.
+# The view holds a port's arcs to each clock apart, so only paths to and
+# from the named clock are taken
 set clock_name $::env(CLOCK)
 set clock      [get_clocks $clock_name]
 
