@@ -157,13 +157,16 @@ $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(
 view_arguments = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
   --view $(mode)/$(corner)=$(2)/$(call view_name,$(1),$(corner),$(mode)).lib))
 
-# $(call view_check,LEVEL)
+# $(call view_check,LEVEL): the report is kept when paths fall outside the
+# bound, so that the hand-off carries it, and check-views fails on it. A
+# check that cannot compare leaves no report.
 define view_check
 $(VIEW_CHECK_DIR)/$(1).txt: scripts/check_views.py $(VIEW_PATH_FILES_$(1)) \
   $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_file,$(1),$(corner),$(mode))))
 	$(CHECK_VIEWS) --cell $(1) $(call view_arguments,$(1),$(VIEWS_DIR)/$(1)) \
 	  $(addprefix --reference ,$(VIEW_PATH_FILES_$(1))) --late-derate $(VIEW_LATE_DERATE) \
 	  --early-derate $(VIEW_EARLY_DERATE) > $$@.new || \
+	  grep -qE '^FAIL $(1): [0-9]+ of [0-9]+ paths outside the bound$$$$' $$@.new || \
 	  { cat $$@.new; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 	@cat $$@
@@ -171,8 +174,15 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_check,$(level))))
 
-.PHONY: check-views
-check-views: $(foreach level,$(LEVELS),$(VIEW_CHECK_DIR)/$(level).txt)
+VIEW_REPORTS := $(foreach level,$(LEVELS),$(VIEW_CHECK_DIR)/$(level).txt)
+
+.PHONY: check-views view-reports
+view-reports: $(VIEW_REPORTS)
+
+check-views: $(VIEW_REPORTS)
+	@failed=0; for report in $^; do \
+	  grep -qE '^PASS [a-z_]+: [0-9]+ paths within the bound$$' $$report || { tail -n 1 $$report; failed=1; }; \
+	done; exit $$failed
 
 # -----------------------------------------------------------------------------
 # LVS netlists
@@ -251,7 +261,7 @@ $(call handoff_copy,$(level_dir)/gds/$(1).gds,$(BUILD)/$(1)/final.gds,gds-$(1))
 $(call handoff_copy,$(level_dir)/lef/$(1).lef,$(BUILD)/$(1)/$(1).lef,abstract-$(1))
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
 $(call handoff_copy,$(level_dir)/lib/$(call view_name,$(1),$(corner),$(mode)).lib,$(call view_file,$(1),$(corner),$(mode)),views-$(1))))
-$(call handoff_copy,$(level_dir)/reports/view_check.txt,$(VIEW_CHECK_DIR)/$(1).txt,check-views)
+$(call handoff_copy,$(level_dir)/reports/view_check.txt,$(VIEW_CHECK_DIR)/$(1).txt,view-reports)
 $(call handoff_copy,$(level_dir)/netlist/$(1).v,$(BUILD)/$(1)/final.v,final-$(1))
 $(call handoff_copy,$(level_dir)/netlist/$(1)_lvs.v,$(BUILD)/$(1)/final_lvs.v,lvs-netlist-$(1))
 $(foreach corner,$(HANDOFF_CORNERS),
