@@ -67,7 +67,7 @@ $(call view_file,$(1),$(2),$(3)): $(VIEW_SCRIPTS) constraints/$(1).sdc constrain
   $(BUILD)/$(1)/final.sha $(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef $(call VIEW_BLOCKS_$(1),$(2),$(3)) \
   | $(BUILD)/$(1)/final.odb $(HANDOFF_DIR)/$(1)/reports/signoff_run.txt
 	@mkdir -p $$(@D)
-	rm -f $$@
+	rm -f $$@ $$(@D)/$(call view_name,$(1),$(2),$(3)).log $$(@D)/$(call view_name,$(1),$(2),$(3))_sdc.log
 	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) CORNER=$(2) LIBRARY=$(call view_name,$(1),$(2),$(3)) \
 	  BLOCK_LIBS="$(call VIEW_BLOCKS_$(1),$(2),$(3))" SPEF_FILE=$(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef \
 	  SDC_FILE=constraints/$(1).$(3).sdc VIEW_DIR=$$(@D) $(LAYOUT_RUN) flow/common/views.tcl \
@@ -95,8 +95,8 @@ views-sf_slice: $(VIEWS_sf_slice)
 # layout, sign-off's parasitics and the mode's constraints without input
 # drivers, against the arcs of the view of the same corner and mode
 VIEW_CHECK_DIR     := $(VIEWS_DIR)/check
-VIEW_CHECK_CORNERS := SS FF
-VIEW_CHECK_MODES   := func shift
+VIEW_CHECK_CORNERS := SS TT FF
+VIEW_CHECK_MODES   := func shift mbist
 TIMER_RUN          := openroad -exit -no_init -no_splash
 CHECK_VIEWS        := python3 scripts/check_views.py
 
@@ -104,18 +104,33 @@ VIEW_INPUTS_sf_bank_func    := req_valid snp_credit
 VIEW_OUTPUTS_sf_bank_func   := snp_valid rel_valid
 VIEW_INPUTS_sf_bank_shift   := scan_in[0]
 VIEW_OUTPUTS_sf_bank_shift  := scan_out[0]
+VIEW_INPUTS_sf_bank_mbist   := bist_write
+VIEW_OUTPUTS_sf_bank_mbist  := bist_fail[0]
 VIEW_INPUTS_sf_slice_func   := req_in_valid birsp_valid[0]
 VIEW_OUTPUTS_sf_slice_func  := req_out_valid bisnp_valid[0]
 VIEW_INPUTS_sf_slice_shift  := scan_in[0]
 VIEW_OUTPUTS_sf_slice_shift := scan_out[0]
+
+# The slice's mbist views hold the func views' arcs, so its mbist check takes
+# the ports of the MBIST itself: the start bit through APB and the done
+# interrupt, both on pclk
+VIEW_INPUTS_sf_slice_mbist  := apb_pwdata[0]
+VIEW_OUTPUTS_sf_slice_mbist := irq
+VIEW_CLOCK_sf_slice_mbist   := pclk
+
+# $(call view_clock,LEVEL,MODE)
+view_clock = $(or $(VIEW_CLOCK_$(1)_$(2)),clk)
 
 VIEW_BLOCK_LEFS_sf_bank  :=
 VIEW_BLOCK_LEFS_sf_slice := $(BUILD)/sf_bank/sf_bank.lef
 
 # A view's delay arcs carry no derate: the level above derates them as it
 # does its own cells. Its check arcs hold the level's own derates. Both
-# levels' constraints take 5% on late delays.
-VIEW_LATE_DERATE := 1.05
+# levels' constraints take 5% on late and on early delays, so the view's
+# late and early clock-to-output are scaled by 1.05 and 0.95, and its setup
+# and hold are compared as they stand.
+VIEW_LATE_DERATE  := 1.05
+VIEW_EARLY_DERATE := 0.95
 
 # $(call view_paths,LEVEL,MODE,CORNER)
 define view_paths
@@ -126,8 +141,8 @@ $(paths).tsv: flow/common/setup.tcl flow/common/port_timing.tcl constraints/$(1)
   $(BUILD)/$(1)/final.def $(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef $(call VIEW_BLOCKS_$(1),$(3),$(2)) \
   $(VIEW_BLOCK_LEFS_$(1))
 	@mkdir -p $$(@D)
-	rm -f $$@
-	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+	rm -f $$@ $(paths).log
+	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LEVEL=$(1) MODE=$(2) CORNER=$(3) CLOCK=$(call view_clock,$(1),$(2)) \
 	  BLOCK_LEFS="$(VIEW_BLOCK_LEFS_$(1))" BLOCK_LIBS="$(call VIEW_BLOCKS_$(1),$(3),$(2))" \
 	  DEF_FILE=$(BUILD)/$(1)/final.def SPEF_FILE=$(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef \
 	  SDC_FILE=constraints/$(1).$(2).sdc INPUTS="$(VIEW_INPUTS_$(1)_$(2))" OUTPUTS="$(VIEW_OUTPUTS_$(1)_$(2))" \
@@ -142,12 +157,16 @@ $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(
 view_arguments = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
   --view $(mode)/$(corner)=$(2)/$(call view_name,$(1),$(corner),$(mode)).lib))
 
-# $(call view_check,LEVEL)
+# $(call view_check,LEVEL): the report is kept when paths fall outside the
+# bound, so that the hand-off carries it, and check-views fails on it. A
+# check that cannot compare leaves no report.
 define view_check
 $(VIEW_CHECK_DIR)/$(1).txt: scripts/check_views.py $(VIEW_PATH_FILES_$(1)) \
   $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_file,$(1),$(corner),$(mode))))
 	$(CHECK_VIEWS) --cell $(1) $(call view_arguments,$(1),$(VIEWS_DIR)/$(1)) \
-	  $(addprefix --reference ,$(VIEW_PATH_FILES_$(1))) --late-derate $(VIEW_LATE_DERATE) > $$@.new || \
+	  $(addprefix --reference ,$(VIEW_PATH_FILES_$(1))) --late-derate $(VIEW_LATE_DERATE) \
+	  --early-derate $(VIEW_EARLY_DERATE) > $$@.new || \
+	  grep -qE '^FAIL $(1): [0-9]+ of [0-9]+ paths outside the bound$$$$' $$@.new || \
 	  { cat $$@.new; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 	@cat $$@
@@ -155,8 +174,15 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_check,$(level))))
 
-.PHONY: check-views
-check-views: $(foreach level,$(LEVELS),$(VIEW_CHECK_DIR)/$(level).txt)
+VIEW_REPORTS := $(foreach level,$(LEVELS),$(VIEW_CHECK_DIR)/$(level).txt)
+
+.PHONY: check-views view-reports
+view-reports: $(VIEW_REPORTS)
+
+check-views: $(VIEW_REPORTS)
+	@failed=0; for report in $^; do \
+	  grep -qE '^PASS [a-z_]+: [0-9]+ paths within the bound$$' $$report || { tail -n 1 $$report; failed=1; }; \
+	done; exit $$failed
 
 # -----------------------------------------------------------------------------
 # LVS netlists
@@ -235,7 +261,7 @@ $(call handoff_copy,$(level_dir)/gds/$(1).gds,$(BUILD)/$(1)/final.gds,gds-$(1))
 $(call handoff_copy,$(level_dir)/lef/$(1).lef,$(BUILD)/$(1)/$(1).lef,abstract-$(1))
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
 $(call handoff_copy,$(level_dir)/lib/$(call view_name,$(1),$(corner),$(mode)).lib,$(call view_file,$(1),$(corner),$(mode)),views-$(1))))
-$(call handoff_copy,$(level_dir)/reports/view_check.txt,$(VIEW_CHECK_DIR)/$(1).txt,check-views)
+$(call handoff_copy,$(level_dir)/reports/view_check.txt,$(VIEW_CHECK_DIR)/$(1).txt,view-reports)
 $(call handoff_copy,$(level_dir)/netlist/$(1).v,$(BUILD)/$(1)/final.v,final-$(1))
 $(call handoff_copy,$(level_dir)/netlist/$(1)_lvs.v,$(BUILD)/$(1)/final_lvs.v,lvs-netlist-$(1))
 $(foreach corner,$(HANDOFF_CORNERS),
@@ -360,8 +386,8 @@ replace the reference pin of the port budgets.
 Reports: the sign-off run's worst slack of every check, mode and corner (timing_summary.txt), its
 five worst setup and hold paths of each path group (timing/), the static drop of each rail with a
 map drawn from its voltage table (ir_summary.txt, ir/), and the view check (view_check.txt), which
-compares named port paths of the func and shift views at SS and FF with the open timer's figures on
-the same layout, parasitics and constraints (see View check above).
+compares the late and early clock-to-output and the setup and hold of named ports in every view with
+the open timer's figures on the same layout, parasitics and constraints (see View check above).
 endef
 
 HANDOFF_RECORDS = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/reports/$(1))
@@ -447,28 +473,42 @@ check-handoff-fails:
 	  { echo "the sign-off run of another file was not caught"; exit 1; }
 	@echo "check-handoff-fails: the broken pins, the empty view and the wrong sign-off runs fail as they must"
 
-# The bank's slow func view with the setup arc of req_valid moved must fail
-# on exactly that path, and an empty view must stop the check
-VIEW_FAILS_DIR := $(BUILD)/views/fails
-VIEW_BAD_ARC   := tests/cases/view_bank_setup_arc.sed
+# The bank's slow func view with the setup arc of req_valid moved, or with
+# the hold arc of snp_credit moved, must fail on exactly that path, and an
+# empty view must stop the check
+VIEW_FAILS_DIR  := $(BUILD)/views/fails
+VIEW_FAILS_VIEW := $(call view_file,sf_bank,SS,func)
+VIEW_FAILS_TSV  := $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv
+VIEW_BAD_ARCS   := view_bank_setup_arc view_bank_hold_arc
 
-check-views-fails: $(call view_file,sf_bank,SS,func) $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv
+VIEW_EXPECT_view_bank_setup_arc := ^func +SS +clk +setup +req_valid +rise .* FAIL$$
+VIEW_EXPECT_view_bank_hold_arc  := ^func +SS +clk +hold +snp_credit +rise .* FAIL$$
+
+# $(call check_view_fails,LIBERTY,LOG)
+check_view_fails = $(CHECK_VIEWS) --cell sf_bank --view func/SS=$(1) --reference $(VIEW_FAILS_TSV) \
+  --late-derate $(VIEW_LATE_DERATE) --early-derate $(VIEW_EARLY_DERATE) > $(2)
+
+check-views-fails: $(VIEW_FAILS_VIEW) $(VIEW_FAILS_TSV)
 	@rm -rf $(VIEW_FAILS_DIR)
 	@mkdir -p $(VIEW_FAILS_DIR)
-	sed -f $(VIEW_BAD_ARC) $(call view_file,sf_bank,SS,func) > $(VIEW_FAILS_DIR)/bad_arc.lib
-	@! cmp -s $(call view_file,sf_bank,SS,func) $(VIEW_FAILS_DIR)/bad_arc.lib || \
-	  { echo "$(VIEW_BAD_ARC) changed nothing"; exit 1; }
-	! $(CHECK_VIEWS) --cell sf_bank --view func/SS=$(VIEW_FAILS_DIR)/bad_arc.lib \
-	  --reference $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv --late-derate $(VIEW_LATE_DERATE) > $(VIEW_FAILS_DIR)/bad_arc.log
-	@cat $(VIEW_FAILS_DIR)/bad_arc.log
-	@test "$$(grep -c ' FAIL$$' $(VIEW_FAILS_DIR)/bad_arc.log)" = 1 || { echo "not exactly one path failed"; exit 1; }
-	@grep -qE '^func +SS +setup +req_valid +rise .* FAIL$$' $(VIEW_FAILS_DIR)/bad_arc.log || \
-	  { echo "the moved arc was not caught"; exit 1; }
-	@grep -q '^FAIL sf_bank: 1 of ' $(VIEW_FAILS_DIR)/bad_arc.log || { echo "no closing FAIL"; exit 1; }
+	@for case in $(VIEW_BAD_ARCS); do \
+	  sed -f tests/cases/$$case.sed $(VIEW_FAILS_VIEW) > $(VIEW_FAILS_DIR)/$$case.lib; \
+	  ! cmp -s $(VIEW_FAILS_VIEW) $(VIEW_FAILS_DIR)/$$case.lib || { echo "$$case.sed changed nothing"; exit 1; }; \
+	done
+	! $(call check_view_fails,$(VIEW_FAILS_DIR)/view_bank_setup_arc.lib,$(VIEW_FAILS_DIR)/view_bank_setup_arc.log)
+	! $(call check_view_fails,$(VIEW_FAILS_DIR)/view_bank_hold_arc.lib,$(VIEW_FAILS_DIR)/view_bank_hold_arc.log)
+	@for case in $(VIEW_BAD_ARCS); do \
+	  log=$(VIEW_FAILS_DIR)/$$case.log; cat $$log; \
+	  test "$$(grep -c ' FAIL$$' $$log)" = 1 || { echo "$$case: not exactly one path failed"; exit 1; }; \
+	  grep -q '^FAIL sf_bank: 1 of ' $$log || { echo "$$case: no closing FAIL"; exit 1; }; \
+	done
+	@grep -qE '$(VIEW_EXPECT_view_bank_setup_arc)' $(VIEW_FAILS_DIR)/view_bank_setup_arc.log || \
+	  { echo "the moved setup arc was not caught"; exit 1; }
+	@grep -qE '$(VIEW_EXPECT_view_bank_hold_arc)' $(VIEW_FAILS_DIR)/view_bank_hold_arc.log || \
+	  { echo "the moved hold arc was not caught"; exit 1; }
 	: > $(VIEW_FAILS_DIR)/empty.lib
-	! $(CHECK_VIEWS) --cell sf_bank --view func/SS=$(VIEW_FAILS_DIR)/empty.lib \
-	  --reference $(VIEW_CHECK_DIR)/sf_bank_func_SS.tsv --late-derate $(VIEW_LATE_DERATE) > $(VIEW_FAILS_DIR)/empty.log
+	! $(call check_view_fails,$(VIEW_FAILS_DIR)/empty.lib,$(VIEW_FAILS_DIR)/empty.log)
 	@cat $(VIEW_FAILS_DIR)/empty.log
 	@grep -qxF 'ERROR sf_bank: $(VIEW_FAILS_DIR)/empty.lib is empty' $(VIEW_FAILS_DIR)/empty.log || \
 	  { echo "the empty view was not caught"; exit 1; }
-	@echo "check-views-fails: the moved arc and the empty view fail as they must"
+	@echo "check-views-fails: the moved setup and hold arcs and the empty view fail as they must"
