@@ -517,8 +517,8 @@ sf_slice   mbist  FF      1 of 8   +3.48 ps    ``apb_pwdata[0]`` setup fall, 69.
 
 All 96 figures of the bank pass, the largest difference being 1.06 ps (0.24%) on the early clock-to-output
 of ``bist_fail[0]`` at SS. Every late and early clock-to-output of the slice passes, within 1.38 ps, as do
-its shift figures. The slice fails 13 of its 96 figures, so ``make check-views``, and with it ``make
-handoff``, stops at the slice. In each miss the view is more pessimistic than the session. The misses are
+its shift figures. The slice fails 13 of its 96 figures, so ``make check-views`` fails at the slice.
+The hand-off still carries the report with the failing lines (``reports/view_check.txt``). In each miss the view is more pessimistic than the session. The misses are
 the following.
 
 * The hold of ``req_in_valid`` and ``birsp_valid[0]`` in func at SS (5.2 to 5.5 ps, up to 3.3%) and TT

@@ -53,7 +53,8 @@ minutes (run 017).
   extraction, not sign-off's parasitics. The view check, extended to hold, TT and the mbist views, passes
   all 96 figures of the bank but fails 13 of the slice's 96, where the views' hold of two func inputs is
   up to 5.5 ps and the falling setup of `apb_pwdata[0]` up to 6.6 ps above the open timer's, for a cause
-  not yet found, so `make handoff` stops at the slice (run 018).
+  not yet found, so `make check-views` fails at the slice; the hand-off carries the report with those
+  lines (run 018).
 
 ## Targets and results
 
@@ -98,7 +99,7 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make` | synthesis and layout of both levels to GDS from the committed sources |
 | `make signoff` | the sign-off: both levels rebuilt to GDS at a pinned thread count, a whole run of the command at the bank and then the slice, and every own check on the same layouts, with one closing summary (`build/signoff/summary.txt`); `RECORD=1` renews runs/signoff.csv, and `RELEASE=1` makes the command's runs release runs |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` with a manifest, after `make signoff` |
-| `make check-views` | named port paths of each level's Liberty views, late and early, setup and hold, in every mode at SS, TT and FF, against the open timer on sign-off's parasitics (part of `make handoff`) |
+| `make check-views` | named port paths of each level's Liberty views, late and early, setup and hold, in every mode at SS, TT and FF, against the open timer on sign-off's parasitics; fails while a figure misses the bound, and `make handoff` carries its report |
 | `make model` | the protocol models (outside CI) |
 | `make tb-verilator`, `make tb-sim` | the twelve bench runs under both simulators |
 | `make flat-timing` | flat timing of the slice through the banks, every mode at SS and FF |
