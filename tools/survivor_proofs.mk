@@ -99,3 +99,77 @@ mutant-proofs-fails: $(patsubst tests/cases/%.sed,$(SURVIVOR_DIR)/%/status,$(SUR
 	  [ "$$(cat $$status)" = 1 ] || { echo "$$status: the observable mutant was not refuted"; failed=1; }; \
 	  done; exit $$failed
 	@echo "mutant-proofs-fails: every observable mutant ends not equivalent as it must"
+
+# -----------------------------------------------------------------------------
+# Survivors at one bank behind the top's port rules
+# -----------------------------------------------------------------------------
+
+# The golden is sf_bank behind tests/proofs/sf_bank_rules_env.sv, the top's
+# port rules as gates, and the candidate the same with one mutant planted.
+# Hints pair the registers by name and give the case's invariants, which the
+# checker proves with the rest (tools/hints/). Only exit status 0 passes, and
+# a failing case must end in exit 1.
+RULES_DIR    := $(BUILD)/survivor_rules
+RULES_WALL_S ?= 3600
+RULES_BANK   := $(addprefix rtl/,sf_pkg.sv sf_bank.sv sf_input_queue.sv sf_issue.sv sf_tracker.sv \
+                  sf_age_order.sv sf_oldest.sv sf_clock_gate.sv sf_way_ram.sv sf_bist_collar.sv sf_lookup.sv \
+                  sf_decide.sv sf_write.sv sf_response.sv sf_bank_ports.sv)
+RULES_ENV    := tests/proofs/sf_bank_rules_env.sv
+RULES_BOXES  := tests/proofs/sf_bank_boxes.sv
+
+# Case NAME: its mutant, whether the MBIST rule applies, its invariants and the
+# exit status that passes
+RULES_CASE_095          := tests/cases/proof_095_ready_stage_i.sed
+RULES_INIT_095          := 1
+RULES_HINTS_095         := tools/hints/proof_095_ready.lec
+RULES_EXPECT_095        := 0
+RULES_CASE_095_no_init  := tests/cases/proof_095_ready_stage_i.sed
+RULES_INIT_095_no_init  := 0
+RULES_HINTS_095_no_init := tools/hints/proof_095_ready.lec
+RULES_EXPECT_095_no_init := 1
+
+RULES_PROOFS := 095
+RULES_FAILS  := 095_no_init
+
+# $(call rules_netlist,RTL_FILES,ENV,OUT,LOG)
+rules_netlist = yosys -q -l $(4) -p "read_slang $(1) $(2) $(RULES_BOXES) --top sf_bank_rules_env; \
+  hierarchy -top sf_bank_rules_env; proc; chformal -remove; flatten; opt_dff; opt_clean; techmap; \
+  setundef -zero; opt_clean; write_verilog -noattr -noexpr $(3)" > /dev/null || { tail -20 $(4); exit 1; }
+
+$(RULES_DIR)/%/status: $(RULES_BANK) $(RULES_ENV) $(RULES_BOXES) tools/survivor_hints.py \
+  tools/survivor_rules_job.yaml FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/check/in/hints
+	@cp $(RULES_BANK) $(@D)/rtl/ && sed -i -E -f $(RULES_CASE_$*) $(@D)/rtl/*.sv
+	@changed=$$({ diff -r rtl $(@D)/rtl || true; } | grep -c '^>' || true); \
+	  if [ "$$changed" -ne "$(or $(call survivor_header,$(RULES_CASE_$*),lines),1)" ]; then \
+	    echo "$*: the case changed $$changed lines"; exit 1; fi
+	@sed 's/parameter bit INIT_RULE    = 0/parameter bit INIT_RULE    = $(RULES_INIT_$*)/' $(RULES_ENV) > $(@D)/env.sv
+	@grep -q 'INIT_RULE    = $(RULES_INIT_$*)' $(@D)/env.sv || { echo "$*: INIT_RULE not set"; exit 1; }
+	$(call rules_netlist,$(RULES_BANK),$(@D)/env.sv,$(@D)/check/in/golden.v,$(@D)/golden.log)
+	$(call rules_netlist,$(addprefix $(@D)/,$(RULES_BANK)),$(@D)/env.sv,$(@D)/check/in/candidate.v,$(@D)/candidate.log)
+	python3 tools/survivor_hints.py $(@D)/check/in/golden.v $(@D)/check/in/candidate.v $(RULES_HINTS_$*) \
+	  > $(@D)/check/in/hints/hints.lec
+	@sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@THREADS@|$(PROOF_THREADS)|" -e "s|@WALL@|$(RULES_WALL_S)|" \
+	  tools/survivor_rules_job.yaml > $(@D)/check/job.yaml
+	@cd $$(realpath $(@D)/check) && status=0; \
+	  $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  echo $$status > ../status; grep 'Verdict' run.log | tail -n 1 || tail -n 1 run.log
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1]))["resources"]; \
+	  print("$*: exit %s, %.0f s wall, %.0f s CPU, %d MB peak" % (open(sys.argv[2]).read().strip(), \
+	  r["wall_s"], r["cpu_s"], r["peak_rss_mb"]))' $(@D)/check/report.json $@ | tee $(@D)/figures.txt
+
+.PHONY: survivor-rules survivor-rules-fails
+
+# $(call rules_verdict,CASES): every case ends with its expected exit status
+rules_verdict = failed=0; $(foreach case,$(1),\
+  if [ "$$(cat $(RULES_DIR)/$(case)/status)" = "$(RULES_EXPECT_$(case))" ]; \
+  then echo "PASS  $$(cat $(RULES_DIR)/$(case)/figures.txt)"; \
+  else echo "FAIL  $$(cat $(RULES_DIR)/$(case)/figures.txt), expected exit $(RULES_EXPECT_$(case))"; failed=1; fi;) \
+  exit $$failed
+
+# Each case runs to its end before the verdict
+survivor-rules: $(foreach case,$(RULES_PROOFS),$(RULES_DIR)/$(case)/status)
+	@$(call rules_verdict,$(RULES_PROOFS))
+
+survivor-rules-fails: $(foreach case,$(RULES_FAILS),$(RULES_DIR)/$(case)/status)
+	@$(call rules_verdict,$(RULES_FAILS))
