@@ -17,8 +17,8 @@ gave SIGNOFF PASS with the release bars at `sf_bank` and at `sf_slice`, and all 
 (run 017). Release 1.0's sign-off of record is run 015, a fresh clone rebuilt from an empty build folder,
 and its release run is run 016. Every figure below comes from run 015 unless its row names another run;
 runs 016 and 017 repeat run 015's figures on the same layouts. The runs are recorded in runs/. Later
-commits change documents, records and checks outside the sign-off's inputs only. CI passes in 25
-minutes (run 017).
+commits change documents, records and checks outside the sign-off's inputs only (run 018 holds the
+checks added after the release). CI passes in 25 minutes (run 017).
 
 - Closed: both levels are signed off (SIGNOFF PASS in runs 015 and 017). Flat timing through the
   partitions passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes
@@ -35,14 +35,22 @@ minutes (run 017).
   mutants by hand, each of which fails its run. The hand-off's Liberty views are written from sign-off's
   parasitics for every corner and mode, and 24 port path figures of each level agree with the open timer
   on those parasitics within 1.1 ps (`make check-views`). Drop maps: doc/images/sf_*_ir_*.png (run 016).
+- Added after 1.0.1 (run 018): the view check covers hold and early clock-to-output, TT and the mbist
+  views. `make survivor-rules` compares a bank holding one of sign-off's survivors with the original
+  bank, both behind the top's port rules written as gates, giving the equivalence checker invariants and
+  a pairing of the registers as hints; its failing case (mutant 95 without the MBIST rule) is refuted in
+  6 s. Further DRC seed runs at both levels, all passing, raise the windows checked to 832 of the slice's 1,015
+  (with the bank's own runs) and 149 of the bank's 210.
 - Open weaknesses: four mutants survive, 15 and 95 in the bank, 20 and 108 at the top, where by reading
   the RTL no input sequence of the slice leads (entries 20 and 21 hold victims only, and no request
-  reaches an initializing bank); the equivalence checker gave no answer on three and refuted 20 at the
-  bank only with release credits that the top never returns. The open tools prove 95 at one bank under
-  the top's port rules; 15, 108 and 20 have no proof. Sign-off's DRC draws a fifth of each die's windows
-  and favours densely routed ones: over all seed runs 545 of the slice's 1,015 windows were checked (708
-  with the bank's own runs) and 133 of the bank's 210, all passing, and the stop rule of five seeds
-  adding under 2% is not met. Two marker kinds that sign-off does not judge are not of a stock kind:
+  reaches an initializing bank). The open tools prove 95 at one bank under the top's port rules; 15, 108
+  and 20 have no proof. The equivalence checker proves none of them: with the port rules and the
+  invariants as hints it proves every goal of the step for 95 but gives no answer, since it does not
+  show how the registers without a reset pair after the reset, and for 15 it leaves one goal of the step
+  undecided after an hour (run 018). Sign-off's DRC draws a fifth of each die's windows and favours densely routed ones:
+  over all seed runs 719 of the slice's 1,015 windows were checked (832 with the bank's own runs) and 149
+  of the bank's 210, all passing, and the stop rule of five seeds adding under 2% is not met at either
+  level (run 018). Two marker kinds that sign-off does not judge are not of a stock kind:
   V5.M6.AUX.2 on every routed VIA56 and M4.S.2 and M4.S.3 at the kit SRAMs' own pins (run 017). The
   slice's DRC does not draw the kit SRAMs nested in the bank. SRAM timing and power rest on typical-only
   views, so those figures are estimates, and sign-off adds the specified SRAM power to the views' own,
@@ -50,11 +58,11 @@ minutes (run 017).
   (run 016). The bank's equivalence to its RTL rests for 555 of 17,323 compare points on random
   simulation, all of them SEC-DED and counter next states that synthesis regroups; the equivalence job
   proves every output and SRAM pin. The slice's sign-off and flat timing read the flow's bank views and
-  extraction, not sign-off's parasitics. The view check, extended to hold, TT and the mbist views, passes
-  all 96 figures of the bank but fails 13 of the slice's 96, where the views' hold of two func inputs is
-  up to 5.5 ps and the falling setup of `apb_pwdata[0]` up to 6.6 ps above the open timer's, for a cause
-  not yet found, so `make check-views` fails at the slice; the hand-off carries the report with those
-  lines (run 018).
+  extraction, not sign-off's parasitics. The view check passes all 96 figures of the bank but fails 13 of
+  the slice's 96, where the views' hold of two func inputs is up to 5.5 ps and the falling setup of
+  `apb_pwdata[0]` up to 6.6 ps above the open timer's, always on the pessimistic side, for a cause not
+  yet found, so `make check-views` fails at the slice; the hand-off carries the report with those lines
+  (run 018).
 
 ## Targets and results
 
@@ -111,6 +119,7 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make check-proof-017` | sf_ctrl proved equal to a copy whose `core_index[2]` toggles while the APB side idles, with clk running through `prst_n` (open tools) |
 | `make bench-mutant-fails` | sign-off's mutants planted by hand in RTL copies (`tests/cases/mutant_*.sed`), each of which must fail its bench run |
 | `make mutant-proofs`, `make equivalence-mutant-017` | equivalence jobs for mutants that no bench run reaches (outside CI; they end undecided, see tools/README.rst) |
+| `make survivor-rules`, `make survivor-rules-fails` | sign-off's survivor 95 at one bank behind the top's port rules, against the original bank, by the equivalence checker with invariants as hints (outside CI; ends undecided and fails the target, see tools/README.rst); the failing case without the MBIST rule must be refuted |
 | `make check-proof-bank`, `make check-proof-bank-fails` | sign-off's survivors 15, 108, 20 and 95 at one bank under the top's port rules, by ABC's PDR (`scripts/bank_miter.sh`); 95 is proved, 15, 108 and 20 end undecided and fail the target |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
