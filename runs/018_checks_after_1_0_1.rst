@@ -119,3 +119,6 @@ The following stays open or was not run.
   credit) and 61 of the bank's 210 were never drawn (section 4).
 * The view check and the failing cases ran in a build folder beside the release build, on the views of
   run 017; the hand-off was not rewritten.
+
+CI (``.ci/run`` with an empty HOME, in a fresh clone of commit f91e8d5) passed all 10 steps in 24 minutes
+54 seconds.

@@ -18,7 +18,7 @@ gave SIGNOFF PASS with the release bars at `sf_bank` and at `sf_slice`, and all 
 and its release run is run 016. Every figure below comes from run 015 unless its row names another run;
 runs 016 and 017 repeat run 015's figures on the same layouts. The runs are recorded in runs/. Later
 commits change documents, records and checks outside the sign-off's inputs only (run 018 holds the
-checks added after the release). CI passes in 25 minutes (run 017).
+checks added after the release). CI passes in 25 minutes (run 018, commit f91e8d5).
 
 - Closed: both levels are signed off (SIGNOFF PASS in runs 015 and 017). Flat timing through the
   partitions passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes
