@@ -603,6 +603,22 @@ def print_kinds(design, grid, drawn, draws, runs_count, mean_drawn):
               + ", ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kinds[kind]))
 
 
+def print_stop_rule(design, members, sizes, total, counted=""):
+    """Judge the stop rule on the checked windows after each run"""
+    limit = STOP_SHARE * total
+    met = next((index for index in range(STOP_RUNS, len(sizes))
+                if sizes[index] - sizes[index - STOP_RUNS] < limit), None)
+    if len(sizes) <= STOP_RUNS:
+        print(f"{design}: stop rule{counted} not judged: {len(sizes)} runs, it needs {STOP_RUNS + 1}")
+    elif met is None:
+        gained = sizes[-1] - sizes[-1 - STOP_RUNS]
+        print(f"{design}: stop rule{counted} not met: the last {STOP_RUNS} runs added {gained} windows, "
+              f"{percent(gained, total)}, limit {100 * STOP_SHARE:.0f}% ({limit:.1f} windows)")
+    else:
+        print(f"{design}: stop rule{counted} met at run {members[met][0]}: its last {STOP_RUNS} runs added "
+              f"{sizes[met] - sizes[met - STOP_RUNS]} windows, under {limit:.1f}")
+
+
 def print_draws(design, members, grid):
     """Union growth, the stop rule, and draws against a uniform draw"""
     total = len(grid)
@@ -622,18 +638,7 @@ def print_draws(design, members, grid):
         print(f"{label:<4} {run['name']:<18} {len(places):>6} {len(new):>5} {len(union):>6} "
               f"{percent(len(union), total):>7} {added:>16}")
 
-    limit = STOP_SHARE * total
-    met = next((index for index in range(STOP_RUNS, len(sizes))
-                if sizes[index] - sizes[index - STOP_RUNS] < limit), None)
-    if len(sizes) <= STOP_RUNS:
-        print(f"{design}: stop rule not judged: {len(sizes)} runs, it needs {STOP_RUNS + 1}")
-    elif met is None:
-        gained = sizes[-1] - sizes[-1 - STOP_RUNS]
-        print(f"{design}: stop rule not met: the last {STOP_RUNS} runs added {gained} windows, "
-              f"{percent(gained, total)}, limit {100 * STOP_SHARE:.0f}% ({limit:.1f} windows)")
-    else:
-        print(f"{design}: stop rule met at run {members[met][0]}: its last {STOP_RUNS} runs added "
-              f"{sizes[met] - sizes[met - STOP_RUNS]} windows, under {limit:.1f}")
+    print_stop_rule(design, members, sizes, total)
 
     # Each run draws n of N; drawn alike, a window is missed by all R runs
     # with probability (1 - n/N)^R
@@ -654,18 +659,19 @@ def print_draws(design, members, grid):
     return union, draws, runs_count, mean_drawn
 
 
-def print_credit(design, grid, drawn, credit):
+def print_credit(design, grid, drawn, credit, members):
     """Slice windows inside a partition, checked by the partition's own runs"""
     total = len(grid)
     for master, (partition_plan, partition_drawn, names) in credit.items():
         inside = {place: window for place, window in grid.items() if window["inside"]
                   and window["inside"]["master"] == master}
-        missed = {place: window for place, window in inside.items() if place not in drawn}
-        credited = {}
-        for place, window in sorted(missed.items(), key=lambda item: (item[0][1], item[0][0])):
+        creditable = {}
+        for place, window in sorted(inside.items(), key=lambda item: (item[0][1], item[0][0])):
             local, under = partition_windows(window["inside"], window["box"], partition_plan)
             if under and all(part in partition_drawn for part in under):
-                credited[place] = (local, under)
+                creditable[place] = (local, under)
+        missed = {place: window for place, window in inside.items() if place not in drawn}
+        credited = {place: creditable[place] for place in missed if place in creditable}
         print(f"\n{design}: windows inside one {master}, credited from the {master} runs "
               f"{', '.join(names)} where every {master} window under them was checked")
         print(f"  inside a {master}: {len(inside)}; drawn by {design} runs: {len(inside) - len(missed)}; "
@@ -677,6 +683,16 @@ def print_credit(design, grid, drawn, credit):
                           if place not in drawn and place not in credited)
         print(f"  missed after credit by first kind: "
               + ", ".join(f"{kind} {by_kind[kind]}" for kind in KINDS if by_kind[kind]))
+
+        # The same union run by run, with the windows that the partition's
+        # runs (all of them) cover counted as checked
+        checked = set(creditable)
+        sizes = []
+        for _, run in members:
+            checked |= set(run["windows"].values())
+            sizes.append(len(checked))
+        print(f"  checked with credit after each {design} run: " + ", ".join(str(size) for size in sizes))
+        print_stop_rule(design, members, sizes, total, f" with the {master} credit")
         print(f"\n{'column':>6} {'row':>4}  {'instance':<10} {master + ' box (um)':<36} {master} windows")
         for (column, row), (local, under) in credited.items():
             box = " ".join(f"{value:8.3f}" for value in local)
@@ -715,7 +731,7 @@ def print_report(runs, plans, credits, show_markers):
 
         drawn, draws, runs_count, mean_drawn = print_draws(design, members, grid)
         print_kinds(design, grid, drawn, draws, runs_count, mean_drawn)
-        print_credit(design, grid, drawn, credits.get(design, {}))
+        print_credit(design, grid, drawn, credits.get(design, {}), members)
 
         print(f"\n{'column':>6} {'row':>4}  {'box (um)':<36} {'first':<9} {'kinds':<26} {'cells':>6} "
               f"{'vias':>6} {'draws':>5}  checked by run:file")

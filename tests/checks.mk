@@ -241,7 +241,7 @@ drc-windows:
 	@mkdir -p $(CHECKS_DIR)
 	$(DRC_WINDOWS) --lef $(DRC_BANK_LEF) --jobs $(DRC_JOBS) $(DRC_BANK_RUNS) $(DRC_SLICE_RUNS) \
 	  > $(CHECKS_DIR)/drc_windows.txt
-	@grep -E '^(sf_bank|sf_slice): (union|stop|windows inside)|^  (union|inside|missed)' $(CHECKS_DIR)/drc_windows.txt
+	@grep -E '^(sf_bank|sf_slice): (union|stop|windows inside)|^  (union|inside|missed|checked)' $(CHECKS_DIR)/drc_windows.txt
 	@echo "drc-windows: every window in $(CHECKS_DIR)/drc_windows.txt"
 
 # A slice with a turned bank, an SRAM without a LEF, an SRAM past the die
