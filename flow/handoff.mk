@@ -51,8 +51,9 @@ abstract-sf_slice: $(BUILD)/sf_slice/sf_slice.lef
 # time the banks by the bank's view of the same corner and mode. These are
 # the hand-off's views only: the bank's views that the top's layout and
 # sign-off read stay those of layout.mk.
-VIEWS_DIR    := $(BUILD)/views
-VIEW_SCRIPTS := flow/common/setup.tcl flow/common/checks.tcl flow/common/views.tcl
+VIEWS_DIR     := $(BUILD)/views
+VIEW_SETTINGS := tools/view_session.tcl
+VIEW_SCRIPTS  := flow/common/setup.tcl flow/common/checks.tcl flow/common/views.tcl $(VIEW_SETTINGS)
 
 # $(call view_name,LEVEL,CORNER,MODE)
 view_name = $(1)_$(ROLE_$(2))_$(3)
@@ -70,7 +71,8 @@ $(call view_file,$(1),$(2),$(3)): $(VIEW_SCRIPTS) constraints/$(1).sdc constrain
 	rm -f $$@ $$(@D)/$(call view_name,$(1),$(2),$(3)).log $$(@D)/$(call view_name,$(1),$(2),$(3))_sdc.log
 	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) CORNER=$(2) LIBRARY=$(call view_name,$(1),$(2),$(3)) \
 	  BLOCK_LIBS="$(call VIEW_BLOCKS_$(1),$(2),$(3))" SPEF_FILE=$(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef \
-	  SDC_FILE=constraints/$(1).$(3).sdc VIEW_DIR=$$(@D) $(LAYOUT_RUN) flow/common/views.tcl \
+	  SDC_FILE=constraints/$(1).$(3).sdc TIMER_SETTINGS=$(VIEW_SETTINGS) VIEW_DIR=$$(@D) \
+	  $(LAYOUT_RUN) flow/common/views.tcl \
 	  > $$(@D)/$(call view_name,$(1),$(2),$(3)).log 2>&1 || \
 	  { tail -30 $$(@D)/$(call view_name,$(1),$(2),$(3)).log; rm -f $$@; exit 1; }
 endef

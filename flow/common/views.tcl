@@ -17,6 +17,10 @@ foreach view $::env(BLOCK_LIBS) {
 read_kit_liberty $corner
 set_kit_rc
 
+# The router's own timer settings, so that every cell is timed by its
+# Liberty arcs as sign-off times it
+source $::env(TIMER_SETTINGS)
+
 # Sign-off's parasitics and mode constraints, without the input drivers,
 # which the view would add to every arc. The port budgets refer to the
 # clock arrival at the registers, so the parasitics come before the SDC,
