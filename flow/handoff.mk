@@ -187,6 +187,43 @@ check-views: $(VIEW_REPORTS)
 	done; exit $$failed
 
 # -----------------------------------------------------------------------------
+# Port paths in full
+# -----------------------------------------------------------------------------
+
+# The input paths of one checked view in full: in the view writer's session
+# with the router's timer settings and with its defaults, and in the check's
+# session, compared pin by pin. It reads the present files and builds none.
+PATHS_LEVEL  ?= sf_slice
+PATHS_MODE   ?= func
+PATHS_CORNER ?= SS
+PATHS_DIR    := $(VIEWS_DIR)/paths
+PATHS_NAME    = $(PATHS_LEVEL)_$(PATHS_MODE)_$(PATHS_CORNER)
+
+# $(call port_paths,SESSION,TIMER_SETTINGS,TOOL,NAME)
+port_paths = BUILD_DIR=$(BUILD)/$(PATHS_LEVEL) THREADS=$(THREADS) CORNER=$(PATHS_CORNER) SESSION=$(1) \
+  TIMER_SETTINGS=$(2) CLOCK=$(call view_clock,$(PATHS_LEVEL),$(PATHS_MODE)) \
+  BLOCK_LEFS="$(VIEW_BLOCK_LEFS_$(PATHS_LEVEL))" \
+  BLOCK_LIBS="$(call VIEW_BLOCKS_$(PATHS_LEVEL),$(PATHS_CORNER),$(PATHS_MODE))" \
+  DEF_FILE=$(BUILD)/$(PATHS_LEVEL)/final.def SPEF_FILE=$(SIGNOFF_RUNS)/$(PATHS_LEVEL)/parasitics/$(PATHS_CORNER).spef \
+  SDC_FILE=constraints/$(PATHS_LEVEL).$(PATHS_MODE).sdc INPUTS="$(VIEW_INPUTS_$(PATHS_LEVEL)_$(PATHS_MODE))" \
+  OUT_FILE=$(PATHS_DIR)/$(PATHS_NAME)_$(4).rpt $(3) flow/common/port_paths.tcl \
+  > $(PATHS_DIR)/$(PATHS_NAME)_$(4).log 2>&1 || { tail -30 $(PATHS_DIR)/$(PATHS_NAME)_$(4).log; exit 1; }
+
+.PHONY: view-paths
+view-paths:
+	@mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/$(PATHS_NAME)_*
+	$(call port_paths,view,$(VIEW_SETTINGS),$(LAYOUT_RUN),view)
+	$(call port_paths,view,,$(LAYOUT_RUN),router_defaults)
+	$(call port_paths,check,,$(TIMER_RUN),check)
+	python3 scripts/compare_paths.py --names view check $(PATHS_DIR)/$(PATHS_NAME)_view.rpt \
+	  $(PATHS_DIR)/$(PATHS_NAME)_check.rpt > $(PATHS_DIR)/$(PATHS_NAME)_view_check.txt
+	python3 scripts/compare_paths.py --names router_defaults check $(PATHS_DIR)/$(PATHS_NAME)_router_defaults.rpt \
+	  $(PATHS_DIR)/$(PATHS_NAME)_check.rpt > $(PATHS_DIR)/$(PATHS_NAME)_router_defaults_check.txt
+	@grep -E '^(===|figure|first)' $(PATHS_DIR)/$(PATHS_NAME)_view_check.txt \
+	  $(PATHS_DIR)/$(PATHS_NAME)_router_defaults_check.txt
+
+# -----------------------------------------------------------------------------
 # LVS netlists
 # -----------------------------------------------------------------------------
 
