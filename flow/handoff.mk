@@ -402,8 +402,9 @@ LEF: abstracts written from final.odb, with every layer in use blocked over the 
 
 Liberty: LEVEL_ROLE_MODE.lib for the roles slow (SS), typical (TT) and fast (FF) and the modes func,
 shift and mbist, each written in a session of its own from final.odb, the sign-off run's parasitics of
-that corner and the mode's constraints, without the input drivers. The slice's views time the banks by
-the bank's view of the same corner and mode. Delay arcs (clock-to-output, clock tree) carry no derate,
+that corner and the mode's constraints, without the input drivers. Every cell is timed by its Liberty
+arcs, inputs that share a net included, as sign-off times it. The slice's views time the banks by the
+bank's view of the same corner and mode. Delay arcs (clock-to-output, clock tree) carry no derate,
 so the level above derates them as its own cells; setup and hold arcs hold the level's own derates. A
 timing model leaves out path exceptions given with -to or -through (in the slice, the bounds on its
 clock crossings), so a boundary path that one of them covers may be timed tighter in the views than in

@@ -96,7 +96,7 @@ def compare(first, second, names, threshold):
                 if mark and first_difference is None:
                     first_difference = (row, match)
                 print(f"{row[0]:<52} {row[1]:<4} {row[2]:>8.3f} {match[2]:>8.3f} {row[3]:>8.3f} {match[3]:>8.3f}"
-                      f" {difference:>+8.3f} {row[4]:>9.3f} {match[4]:>9.3f}  {row[5]} {mark}")
+                      f" {difference:>+8.3f} {row[4]:>9.3f} {match[4]:>9.3f}  {row[5]}" + (f" {mark}" if mark else ""))
         print(f"library {path.check} time: {path.library:.3f} against {other.library:.3f}")
         figure, other_figure = path.figure(), other.figure()
         print(f"figure: {figure:.2f} against {other_figure:.2f} ({figure - other_figure:+.2f})")
