@@ -442,9 +442,10 @@ the resolved files, which name the reference register of each port delay at each
 
 Each Liberty view is written in a session of its own, from the routed level, the sign-off run's parasitics
 of its corner (``CORNER.spef``, the file handed off) and the mode's constraints read without the input
-drivers, which the view would otherwise add to every arc. The slice's views time the four banks by the
-bank's view of the same corner and mode. The bank's views that the slice's layout and sign-off read are
-the layout flow's, written from the flow's own extraction, and are not handed off.
+drivers, which the view would otherwise add to every arc. In that session the router times every cell by
+its Liberty arcs, inputs that share a net included, as sign-off does (section 8.3). The slice's views time
+the four banks by the bank's view of the same corner and mode. The bank's views that the slice's layout
+and sign-off read are the layout flow's, written from the flow's own extraction, and are not handed off.
 
 The views carry the level's derates in their setup and hold arcs but none in their delay arcs
 (clock-to-output and the clock tree paths). Chip timing must therefore derate the slice's delay arcs as it
@@ -492,56 +493,73 @@ itself, the start bit written through APB and the done interrupt. The number of 
 worst difference between view and session at each level, mode and corner are given in the following
 table.
 
-=========  =====  ======  =======  ==========  =======================================  =====
-Level      Mode   Corner  Failed   Worst diff  Path                                     Run
-=========  =====  ======  =======  ==========  =======================================  =====
-sf_bank    func   SS      0 of 16  -0.75 ps    ``snp_valid`` early rise, 308.1 ps       018
-sf_bank    func   TT      0 of 16  -0.42 ps    ``rel_valid`` early fall, 231.7 ps       018
-sf_bank    func   FF      0 of 16  -0.32 ps    ``rel_valid`` early fall, 183.0 ps       018
-sf_bank    shift  SS      0 of 8   -0.67 ps    ``scan_out[0]`` early rise, 313.5 ps     018
-sf_bank    shift  TT      0 of 8   -0.52 ps    ``scan_out[0]`` early fall, 229.3 ps     018
-sf_bank    shift  FF      0 of 8   -0.38 ps    ``scan_out[0]`` early fall, 182.5 ps     018
-sf_bank    mbist  SS      0 of 8   -1.06 ps    ``bist_fail[0]`` early rise, 445.3 ps    018
-sf_bank    mbist  TT      0 of 8   -0.69 ps    ``bist_fail[0]`` early rise, 322.7 ps    018
-sf_bank    mbist  FF      0 of 8   -0.53 ps    ``bist_fail[0]`` early rise, 252.2 ps    018
-sf_slice   func   SS      4 of 16  +5.48 ps    ``birsp_valid[0]`` hold fall, 200.5 ps   018
-sf_slice   func   TT      4 of 16  +3.55 ps    ``req_in_valid`` hold fall, 145.8 ps     018
-sf_slice   func   FF      2 of 16  +2.75 ps    ``birsp_valid[0]`` hold fall, 146.3 ps   018
-sf_slice   shift  SS      0 of 8   -0.92 ps    ``scan_out[0]`` early rise, 579.1 ps     018
-sf_slice   shift  TT      0 of 8   -0.72 ps    ``scan_out[0]`` early rise, 426.3 ps     018
-sf_slice   shift  FF      0 of 8   -0.51 ps    ``scan_out[0]`` early rise, 338.0 ps     018
-sf_slice   mbist  SS      1 of 8   +6.55 ps    ``apb_pwdata[0]`` setup fall, 141.5 ps   018
-sf_slice   mbist  TT      1 of 8   +4.51 ps    ``apb_pwdata[0]`` setup fall, 93.4 ps    018
-sf_slice   mbist  FF      1 of 8   +3.48 ps    ``apb_pwdata[0]`` setup fall, 69.6 ps    018
-=========  =====  ======  =======  ==========  =======================================  =====
+=========  =====  ======  =======  ==========  ============================================  =====
+Level      Mode   Corner  Failed   Worst diff  Path                                          Run
+=========  =====  ======  =======  ==========  ============================================  =====
+sf_bank    func   SS      0 of 16  -0.75 ps    ``snp_valid`` early rise, 308.1 ps            019
+sf_bank    func   TT      0 of 16  -0.42 ps    ``rel_valid`` early fall, 231.7 ps            019
+sf_bank    func   FF      0 of 16  -0.32 ps    ``rel_valid`` early fall, 183.0 ps            019
+sf_bank    shift  SS      0 of 8   -0.67 ps    ``scan_out[0]`` early rise, 313.5 ps          019
+sf_bank    shift  TT      0 of 8   -0.52 ps    ``scan_out[0]`` early fall, 229.3 ps          019
+sf_bank    shift  FF      0 of 8   -0.38 ps    ``scan_out[0]`` early fall, 182.5 ps          019
+sf_bank    mbist  SS      0 of 8   -1.06 ps    ``bist_fail[0]`` early rise, 445.3 ps         019
+sf_bank    mbist  TT      0 of 8   -0.69 ps    ``bist_fail[0]`` early rise, 322.7 ps         019
+sf_bank    mbist  FF      0 of 8   -0.53 ps    ``bist_fail[0]`` early rise, 252.2 ps         019
+sf_slice   func   SS      0 of 16  -1.38 ps    ``bisnp_valid[0]`` early rise, 446.1 ps       019
+sf_slice   func   TT      0 of 16  -0.73 ps    ``bisnp_valid[0]`` early rise, 329.1 ps       019
+sf_slice   func   FF      0 of 16  -0.56 ps    ``bisnp_valid[0]`` early rise, 262.1 ps       019
+sf_slice   shift  SS      0 of 8   -0.92 ps    ``scan_out[0]`` early rise, 579.1 ps          019
+sf_slice   shift  TT      0 of 8   -0.72 ps    ``scan_out[0]`` early rise, 426.3 ps          019
+sf_slice   shift  FF      0 of 8   -0.51 ps    ``scan_out[0]`` early rise, 338.0 ps          019
+sf_slice   mbist  SS      0 of 8   -0.35 ps    ``irq`` early rise, 160.2 ps                  019
+sf_slice   mbist  TT      0 of 8   -0.23 ps    ``irq`` early rise, 113.3 ps                  019
+sf_slice   mbist  FF      0 of 8   -0.19 ps    ``irq`` early rise, 87.2 ps                   019
+=========  =====  ======  =======  ==========  ============================================  =====
 
-All 96 figures of the bank pass, the largest difference being 1.06 ps (0.24%) on the early clock-to-output
-of ``bist_fail[0]`` at SS. Every late and early clock-to-output of the slice passes, within 1.38 ps, as do
-its shift figures. The slice fails 13 of its 96 figures, so ``make check-views`` fails at the slice.
-The hand-off still carries the report with the failing lines (``reports/view_check.txt``). In each miss the view is more pessimistic than the session. The misses are
-the following.
+All 96 figures of each level pass, so ``make check-views`` passes. The largest difference is 1.38 ps
+(0.31%) on the early clock-to-output of ``bisnp_valid[0]`` at SS. Setup and hold agree within 0.04 ps
+in the bank and within 0.19 ps in the slice.
 
-* The hold of ``req_in_valid`` and ``birsp_valid[0]`` in func at SS (5.2 to 5.5 ps, up to 3.3%) and TT
-  (3.4 to 3.6 ps), and of ``req_in_valid`` at FF (2.54 and 2.65 ps). ``birsp_valid[0]`` at FF is 2.59 and
-  2.75 ps off, inside the 2% bound.
-* The falling setup of ``apb_pwdata[0]`` at every corner (6.55 ps at SS, 4.6% of 141.5 ps), where the
-  rising setup agrees within 0.36 ps.
+In run 018 the slice failed 13 of its 96 figures, the hold of ``req_in_valid`` and ``birsp_valid[0]``
+and the falling setup of ``apb_pwdata[0]``, with the view above the session by up to 6.55 ps. The
+router's timer, which writes the views, times the inputs of a gate that share one net as switching
+together, and the open timer, like sign-off's timing, times each input by its Liberty arc alone.
+Synthesis maps many functions onto ``AO32x1`` cells whose A2 and A3 are one net (3,292 cells of the
+slice's top and 2,668 of the bank, counted in the routed netlists). At SS the router adds 6.2 to 6.5 ps
+to the late rise of such a cell from A2 or A3, and takes 4.9 ps (rise) and 5.4 ps (fall) off its early
+arcs from B2, before derates. Each failing path runs through one such cell, as the following table
+shows for the SS paths, timed in the view writer's session with the router's own setting and in the
+check's session (``make view-paths``, run 019).
 
-The cause has not been found. The slice's mbist views equal its func views arc for arc, and the session
-gives the same ``apb_pwdata[0]`` figures with the func constraints, so the setup miss lies in the func
-views as well and is not one of the mbist mode. Removing the case analysis of ``test_mode`` and
-``scan_en`` leaves the session's hold figures unchanged, and every net of these paths carries sign-off's
-parasitics in the session. Two other delay calculators of the open timer (``dmp_ceff_two_pole`` and
-``arnoldi``) do not give the views' figures either. The two hold misses are nearly equal at ports whose
-paths end at different registers and clock branches, while the late clock-to-output of ``req_out_valid``,
-clocked through the same first four clock buffers as the register of the ``req_in_valid`` hold, agrees
-within 0.22 ps. The views come from the layout tool's timer and the session from the open timer, and the
-layout tool was not run to report these paths, so it is not known which of the two figures is right.
+=============================  ===============  ========  ========  ==============================
+Path                           Cell and arc     Router    Open      Figure, router and open timer
+=============================  ===============  ========  ========  ==============================
+``req_in_valid`` hold, fall    ``_25280_`` B2   17.16 ps  22.24 ps  173.38 ps, 167.91 ps
+``birsp_valid[0]`` hold, fall  ``_24640_`` B2   26.99 ps  32.08 ps  206.00 ps, 200.52 ps
+``apb_pwdata[0]`` setup, fall  ``_36399_`` A2   39.23 ps  32.69 ps  148.03 ps, 141.48 ps
+=============================  ===============  ========  ========  ==============================
+
+The router's figures equal those of the run-018 views, and the open timer's equal the check's. Up to
+that cell the two timers agree within 0.03 ps on every pin. Behind it the changed slew moves the next
+delay by up to 0.23 ps, and the clock arrival at the register differs by 0.21 ps at most. The port slew
+is 0 in both sessions, the clocks are propagated in both, the paths start at a port and so carry no
+reconvergence credit, and both timers apply the derates of 0.95 and 1.05 alike, arc for arc. The views'
+tables at a clock and data slew of 0 give the router's session figures within 0.01 ps, and the edges
+agree pin by pin. No path runs through a bank: the registers are
+``u_request_router.u_input.skid_data[83]``, ``g_port[0].u_birsp_return.tag[9]`` and
+``u_ctrl.u_apb_registers.irq`` of the top, clocked through the top's own tree.
+
+The views are now written with the router set to time each input by its Liberty arc, as sign-off does
+(Haskovo-SF Tool Layer, section 7). This moved every failing figure onto the session's, within 0.19 ps,
+and left the session's figures as they were. In the bank's views only the minimum period changed, by
+0.4 to 0.9 ps. Whether two inputs of a series stack that switch together are slower than the Liberty
+arc, as the router assumes, was not checked against a circuit simulation.
 
 The layout flow's own views, written from its extraction, fail the check of run 017 (clock-to-output
 and setup in func and shift at SS and FF) on 5 of the bank's 24 figures (setup up to 1.66 ps off) and on
-14 of the slice's (setup up to 10.7 ps off, 6.0%). The slice's shift paths run through bank 0's scan
-pins, and so through the bank's shift view.
+14 of the slice's (setup up to 10.7 ps off, 6.0%). They are still written with the router's own timing
+of shared inputs. The slice's shift paths run through bank 0's scan pins, and so through the bank's shift
+view.
 
 8.4 Limits of the views
 -----------------------
@@ -559,10 +577,10 @@ Checked paths          The view check covers eight ports of each level, in every
                        late and early, and not every arc. It compares against the open timer on the
                        same parasitics, since sign-off's reports hold only the five worst paths of each
                        group, timed with the input drivers.
-Slice view misses      13 of the slice's 96 figures miss the bound, the views above the open timer by    018
-                       2.5 to 5.5 ps in the hold of ``req_in_valid`` and ``birsp_valid[0]`` in func
-                       and by 3.5 to 6.6 ps in the falling setup of ``apb_pwdata[0]``. The cause is not
-                       found, and ``make handoff`` stops at the slice's view check (section 8.3).
+Shared inputs          The views time the inputs of a gate that share one net by their Liberty arcs,     019
+                       as sign-off does. The router's own timing of such inputs, which adds up to
+                       6.5 ps late and takes up to 5.4 ps early on ``AO32x1`` cells at SS, is not in
+                       them (section 8.3).
 One extraction corner  The kit has one set of extraction rules, so the three SPEF files hold the same
                        parasitics.
 =====================  ================================================================================  =====

@@ -17,8 +17,9 @@ gave SIGNOFF PASS with the release bars at `sf_bank` and at `sf_slice`, and all 
 (run 017). Release 1.0's sign-off of record is run 015, a fresh clone rebuilt from an empty build folder,
 and its release run is run 016. Every figure below comes from run 015 unless its row names another run;
 runs 016 and 017 repeat run 015's figures on the same layouts. The runs are recorded in runs/. Later
-commits change documents, records and checks outside the sign-off's inputs only (run 018 holds the
-checks added after the release). CI passes in 25 minutes (run 018, commit f91e8d5).
+commits change documents, records, checks and the hand-off views outside the sign-off's inputs only
+(run 018 holds the checks added after the release, run 019 the rewritten views). CI passes in 25
+minutes (run 018, commit f91e8d5).
 
 - Closed: both levels are signed off (SIGNOFF PASS in runs 015 and 017). Flat timing through the
   partitions passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes
@@ -41,6 +42,10 @@ checks added after the release). CI passes in 25 minutes (run 018, commit f91e8d
   a pairing of the registers as hints; its failing case (mutant 95 without the MBIST rule) is refuted in
   6 s. Further DRC seed runs at both levels, all passing, raise the windows checked to 832 of the slice's 1,015
   (with the bank's own runs) and 149 of the bank's 210.
+- Added in run 019: the hand-off views are written with the router timing every cell by its Liberty arcs,
+  as sign-off does, where it had timed inputs on one net as switching together. The view check now
+  passes all 96 figures of each level, within 1.38 ps (`make check-views`), and `make view-paths` shows
+  a view's checked paths pin by pin in both timers.
 - Open weaknesses: four mutants survive, 15 and 95 in the bank, 20 and 108 at the top, where by reading
   the RTL no input sequence of the slice leads (entries 20 and 21 hold victims only, and no request
   reaches an initializing bank). The open tools prove 95 at one bank under the top's port rules; 15, 108
@@ -58,11 +63,9 @@ checks added after the release). CI passes in 25 minutes (run 018, commit f91e8d
   (run 016). The bank's equivalence to its RTL rests for 555 of 17,323 compare points on random
   simulation, all of them SEC-DED and counter next states that synthesis regroups; the equivalence job
   proves every output and SRAM pin. The slice's sign-off and flat timing read the flow's bank views and
-  extraction, not sign-off's parasitics. The view check passes all 96 figures of the bank but fails 13 of
-  the slice's 96, where the views' hold of two func inputs is up to 5.5 ps and the falling setup of
-  `apb_pwdata[0]` up to 6.6 ps above the open timer's, always on the pessimistic side, for a cause not
-  yet found, so `make check-views` fails at the slice; the hand-off carries the report with those lines
-  (run 018).
+  extraction, not sign-off's parasitics. The hand-off views leave out the router's own allowance for
+  gate inputs on one net that switch together (up to 6.5 ps at SS on `AO32x1` cells), as sign-off
+  does; no circuit simulation has judged whether the allowance or the Liberty arc is right (run 019).
 
 ## Targets and results
 
@@ -107,6 +110,7 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make` | synthesis and layout of both levels to GDS from the committed sources |
 | `make signoff` | the sign-off: both levels rebuilt to GDS at a pinned thread count, a whole run of the command at the bank and then the slice, and every own check on the same layouts, with one closing summary (`build/signoff/summary.txt`); `RECORD=1` renews runs/signoff.csv, and `RELEASE=1` makes the command's runs release runs |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` with a manifest, after `make signoff` |
+| `make view-paths` | one view's checked input paths in full (`PATHS_LEVEL`, `PATHS_MODE`, `PATHS_CORNER`), in the view writer's session and in the check's, compared pin by pin |
 | `make check-views` | named port paths of each level's Liberty views, late and early, setup and hold, in every mode at SS, TT and FF, against the open timer on sign-off's parasitics; fails while a figure misses the bound, and `make handoff` carries its report |
 | `make model` | the protocol models (outside CI) |
 | `make tb-verilator`, `make tb-sim` | the twelve bench runs under both simulators |
