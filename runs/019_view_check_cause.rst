@@ -46,10 +46,10 @@ Path at SS                     Cell and arc    Router    Open      Figure, route
 ``apb_pwdata[0]`` setup, fall  ``_36399_`` A2  39.23 ps  32.69 ps  148.03 ps, 141.48 ps
 =============================  ==============  ========  ========  =====================
 
-Before that cell the two timers agree within 0.03 ps on every pin, wire delays included. The candidate
-causes listed in run 018 are ruled out by these reports: the port slew is 0 in both, the clocks are
-propagated in both and reach the register within 0.21 ps of each other, the paths start at a port and
-carry no reconvergence credit, every other arc carries the same derated delay in both, the views' tables
+Before that cell the two timers agree within 0.03 ps on every pin, wire delays included. The other
+candidate causes are ruled out by these reports: the port slew is 0 in both, the clocks are propagated
+in both and reach the register within 0.21 ps of each other, the paths start at a port and carry no
+reconvergence credit, the arcs before that cell carry the same derated delays in both, the views' tables
 at slew 0 give the router's figures within 0.01 ps, the edges agree pin by pin, and no path passes a
 bank.
 
