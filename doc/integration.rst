@@ -543,7 +543,8 @@ The router's figures equal those of the run-018 views, and the open timer's equa
 that cell the two timers agree within 0.03 ps on every pin. Behind it the changed slew moves the next
 delay by up to 0.23 ps, and the clock arrival at the register differs by 0.21 ps at most. The port slew
 is 0 in both sessions, the clocks are propagated in both, the paths start at a port and so carry no
-reconvergence credit, and both timers apply the derates of 0.95 and 1.05 alike, arc for arc. The views'
+reconvergence credit, and the derates of 0.95 and 1.05 act alike in both, as the equal arcs before that
+cell show. The views'
 tables at a clock and data slew of 0 give the router's session figures within 0.01 ps, and the edges
 agree pin by pin. No path runs through a bank: the registers are
 ``u_request_router.u_input.skid_data[83]``, ``g_port[0].u_birsp_return.tag[9]`` and
