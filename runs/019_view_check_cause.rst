@@ -18,9 +18,10 @@ beside the release build, on the routed layouts and sign-off parasitics of run 0
 
 ``make view-paths`` reports the checked input paths of one view in full: in the view writer's session
 (database, router's timer, view settings or the router's defaults) and in the check's session (DEF, open
-timer), and compares them pin by pin. It ran for the slice at SS in func and in mbist. With the router's
-defaults every failing path parts from the open timer at one cell, an ``AO32x1`` whose A2 and A3 are one
-net, as in this excerpt of the hold of ``req_in_valid`` (fall), router (A) against open timer (B).
+timer), and compares them pin by pin. It ran for the slice in func and mbist at SS, TT and FF. With the
+router's defaults every failing path parts from the open timer at one cell, an ``AO32x1`` whose A2 and
+A3 are one net, as in this excerpt of the hold of ``req_in_valid`` (fall) at SS, router (A) against
+open timer (B).
 
 .. code-block:: text
 
@@ -33,8 +34,9 @@ net, as in this excerpt of the hold of ``req_in_valid`` (fall), router (A) again
    figure: 173.38 against 167.91 (+5.47)
 
 The misses at SS are given in the following table. The router's figure equals the run-018 view's in
-each, and the open timer's equals the check's. At TT and FF the misses were on the same ports and
-edges.
+each, and the open timer's equals the check's. At TT and FF the misses part at the same cells, where
+the router's delay is shorter by 3.2 to 3.3 ps (TT) and 2.4 to 2.6 ps (FF) on the hold paths and longer
+by 4.5 ps (TT) and 3.5 ps (FF) on the setup of ``apb_pwdata[0]``.
 
 =============================  ==============  ========  ========  =====================
 Path at SS                     Cell and arc    Router    Open      Figure, router, open
@@ -66,8 +68,9 @@ arc that the router moves.
 
 The view sessions now set the router to time each input by its Liberty arc (commit 472e5d0 in tools/,
 sourced by ``flow/common/views.tcl`` from commit d363b8f). With that setting the router's report of the
-same paths meets the open timer's within 0.01 ps in mbist. In func only the clock buffer
-``clkbuf_2_2_0_clk`` differs by 0.11 to 0.14 ps, which leaves the figures within 0.19 ps. Whether the
+same paths meets the open timer's within 0.02 ps in mbist and within 0.09 ps in func at TT and FF. In
+func at SS only the clock buffer ``clkbuf_2_2_0_clk`` differs, by 0.11 to 0.14 ps, which leaves the
+figures within 0.19 ps. Whether the
 router's allowance or the Liberty arc is closer to the silicon was not judged, since no circuit
 simulation was run. The views now follow the kit's tables, as sign-off does.
 
@@ -100,4 +103,6 @@ The following stays open or was not run.
   still time such inputs as switching together.
 * ``make handoff`` was not run, so no hand-off folder holds the views of this run. They lie in the
   build folder only.
+* The cause of the 0.11 to 0.14 ps on ``clkbuf_2_2_0_clk`` at SS, a buffer with one input, was not
+  sought.
 * CI was not run on these commits.
