@@ -51,8 +51,9 @@ abstract-sf_slice: $(BUILD)/sf_slice/sf_slice.lef
 # time the banks by the bank's view of the same corner and mode. These are
 # the hand-off's views only: the bank's views that the top's layout and
 # sign-off read stay those of layout.mk.
-VIEWS_DIR    := $(BUILD)/views
-VIEW_SCRIPTS := flow/common/setup.tcl flow/common/checks.tcl flow/common/views.tcl
+VIEWS_DIR     := $(BUILD)/views
+VIEW_SETTINGS := tools/view_session.tcl
+VIEW_SCRIPTS  := flow/common/setup.tcl flow/common/checks.tcl flow/common/views.tcl $(VIEW_SETTINGS)
 
 # $(call view_name,LEVEL,CORNER,MODE)
 view_name = $(1)_$(ROLE_$(2))_$(3)
@@ -70,7 +71,8 @@ $(call view_file,$(1),$(2),$(3)): $(VIEW_SCRIPTS) constraints/$(1).sdc constrain
 	rm -f $$@ $$(@D)/$(call view_name,$(1),$(2),$(3)).log $$(@D)/$(call view_name,$(1),$(2),$(3))_sdc.log
 	BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) CORNER=$(2) LIBRARY=$(call view_name,$(1),$(2),$(3)) \
 	  BLOCK_LIBS="$(call VIEW_BLOCKS_$(1),$(2),$(3))" SPEF_FILE=$(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef \
-	  SDC_FILE=constraints/$(1).$(3).sdc VIEW_DIR=$$(@D) $(LAYOUT_RUN) flow/common/views.tcl \
+	  SDC_FILE=constraints/$(1).$(3).sdc TIMER_SETTINGS=$(VIEW_SETTINGS) VIEW_DIR=$$(@D) \
+	  $(LAYOUT_RUN) flow/common/views.tcl \
 	  > $$(@D)/$(call view_name,$(1),$(2),$(3)).log 2>&1 || \
 	  { tail -30 $$(@D)/$(call view_name,$(1),$(2),$(3)).log; rm -f $$@; exit 1; }
 endef
@@ -183,6 +185,43 @@ check-views: $(VIEW_REPORTS)
 	@failed=0; for report in $^; do \
 	  grep -qE '^PASS [a-z_]+: [0-9]+ paths within the bound$$' $$report || { tail -n 1 $$report; failed=1; }; \
 	done; exit $$failed
+
+# -----------------------------------------------------------------------------
+# Port paths in full
+# -----------------------------------------------------------------------------
+
+# The input paths of one checked view in full: in the view writer's session
+# with the router's timer settings and with its defaults, and in the check's
+# session, compared pin by pin. It reads the present files and builds none.
+PATHS_LEVEL  ?= sf_slice
+PATHS_MODE   ?= func
+PATHS_CORNER ?= SS
+PATHS_DIR    := $(VIEWS_DIR)/paths
+PATHS_NAME    = $(PATHS_LEVEL)_$(PATHS_MODE)_$(PATHS_CORNER)
+
+# $(call port_paths,SESSION,TIMER_SETTINGS,TOOL,NAME)
+port_paths = BUILD_DIR=$(BUILD)/$(PATHS_LEVEL) THREADS=$(THREADS) CORNER=$(PATHS_CORNER) SESSION=$(1) \
+  TIMER_SETTINGS=$(2) CLOCK=$(call view_clock,$(PATHS_LEVEL),$(PATHS_MODE)) \
+  BLOCK_LEFS="$(VIEW_BLOCK_LEFS_$(PATHS_LEVEL))" \
+  BLOCK_LIBS="$(call VIEW_BLOCKS_$(PATHS_LEVEL),$(PATHS_CORNER),$(PATHS_MODE))" \
+  DEF_FILE=$(BUILD)/$(PATHS_LEVEL)/final.def SPEF_FILE=$(SIGNOFF_RUNS)/$(PATHS_LEVEL)/parasitics/$(PATHS_CORNER).spef \
+  SDC_FILE=constraints/$(PATHS_LEVEL).$(PATHS_MODE).sdc INPUTS="$(VIEW_INPUTS_$(PATHS_LEVEL)_$(PATHS_MODE))" \
+  OUT_FILE=$(PATHS_DIR)/$(PATHS_NAME)_$(4).rpt $(3) flow/common/port_paths.tcl \
+  > $(PATHS_DIR)/$(PATHS_NAME)_$(4).log 2>&1 || { tail -30 $(PATHS_DIR)/$(PATHS_NAME)_$(4).log; exit 1; }
+
+.PHONY: view-paths
+view-paths:
+	@mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/$(PATHS_NAME)_*
+	$(call port_paths,view,$(VIEW_SETTINGS),$(LAYOUT_RUN),view)
+	$(call port_paths,view,,$(LAYOUT_RUN),router_defaults)
+	$(call port_paths,check,,$(TIMER_RUN),check)
+	python3 scripts/compare_paths.py --names view check $(PATHS_DIR)/$(PATHS_NAME)_view.rpt \
+	  $(PATHS_DIR)/$(PATHS_NAME)_check.rpt > $(PATHS_DIR)/$(PATHS_NAME)_view_check.txt
+	python3 scripts/compare_paths.py --names router_defaults check $(PATHS_DIR)/$(PATHS_NAME)_router_defaults.rpt \
+	  $(PATHS_DIR)/$(PATHS_NAME)_check.rpt > $(PATHS_DIR)/$(PATHS_NAME)_router_defaults_check.txt
+	@grep -E '^(===|figure|first)' $(PATHS_DIR)/$(PATHS_NAME)_view_check.txt \
+	  $(PATHS_DIR)/$(PATHS_NAME)_router_defaults_check.txt
 
 # -----------------------------------------------------------------------------
 # LVS netlists
@@ -363,8 +402,9 @@ LEF: abstracts written from final.odb, with every layer in use blocked over the 
 
 Liberty: LEVEL_ROLE_MODE.lib for the roles slow (SS), typical (TT) and fast (FF) and the modes func,
 shift and mbist, each written in a session of its own from final.odb, the sign-off run's parasitics of
-that corner and the mode's constraints, without the input drivers. The slice's views time the banks by
-the bank's view of the same corner and mode. Delay arcs (clock-to-output, clock tree) carry no derate,
+that corner and the mode's constraints, without the input drivers. Every cell is timed by its Liberty
+arcs, inputs that share a net included, as sign-off times it. The slice's views time the banks by the
+bank's view of the same corner and mode. Delay arcs (clock-to-output, clock tree) carry no derate,
 so the level above derates them as its own cells; setup and hold arcs hold the level's own derates. A
 timing model leaves out path exceptions given with -to or -through (in the slice, the bounds on its
 clock crossings), so a boundary path that one of them covers may be timed tighter in the views than in
