@@ -121,23 +121,43 @@ RULES_BOXES  := tests/proofs/sf_bank_boxes.sv
 # exit status that passes
 RULES_CASE_095          := tests/cases/proof_095_ready_stage_i.sed
 RULES_INIT_095          := 1
-RULES_HINTS_095         := tools/hints/proof_095_ready.lec
+RULES_HINTS_095         := tools/hints/proof_095_ready.lec tools/hints/proof_095_reset_data.lec
 RULES_EXPECT_095        := 0
 RULES_CASE_095_no_init  := tests/cases/proof_095_ready_stage_i.sed
 RULES_INIT_095_no_init  := 0
-RULES_HINTS_095_no_init := tools/hints/proof_095_ready.lec
+RULES_HINTS_095_no_init := tools/hints/proof_095_ready.lec tools/hints/proof_095_reset_data.lec
 RULES_EXPECT_095_no_init := 1
 
-RULES_PROOFS := 095
+# Cases 015 and 108 add the tracker invariants that tools/tracker_invariants.py
+# writes (entry accounting, release window, entries 20 and 21, pipeline, age
+# order). Case 020 is not among them: its mutant changes what rel_data holds
+# while rel_valid is 0, which the port rules as gates do not hide.
+RULES_TRACKER := $(RULES_DIR)/tracker_invariants.lec
+
+RULES_CASE_015          := tests/cases/proof_015_predecessor_entry21.sed
+RULES_INIT_015          := 1
+RULES_HINTS_015         := $(RULES_TRACKER) tools/hints/proof_015_entry21.lec
+RULES_EXPECT_015        := 0
+RULES_CASE_108          := tests/cases/proof_108_hold_way_entry20.sed
+RULES_INIT_108          := 1
+RULES_HINTS_108         := $(RULES_TRACKER) tools/hints/proof_108_entry20.lec
+RULES_EXPECT_108        := 0
+
+RULES_PROOFS := 095 015 108
 RULES_FAILS  := 095_no_init
 
-# $(call rules_netlist,RTL_FILES,ENV,OUT,LOG)
+# $(call rules_netlist,RTL_FILES,ENV,OUT,LOG): the clock gates are then written
+# as enables, so that every storage cell is a flop that the hints can name
 rules_netlist = yosys -q -l $(4) -p "read_slang $(1) $(2) $(RULES_BOXES) --top sf_bank_rules_env; \
   hierarchy -top sf_bank_rules_env; proc; chformal -remove; flatten; opt_dff; opt_clean; techmap; \
-  setundef -zero; opt_clean; write_verilog -noattr -noexpr $(3)" > /dev/null || { tail -20 $(4); exit 1; }
+  setundef -zero; opt_clean; write_verilog -noattr -noexpr $(3).gated" > /dev/null || { tail -20 $(4); exit 1; }; \
+  python3 scripts/icg_as_enable.py $(3).gated $(3) && rm $(3).gated
+
+$(RULES_TRACKER): tools/tracker_invariants.py
+	@mkdir -p $(@D) && python3 $< > $@
 
 $(RULES_DIR)/%/status: $(RULES_BANK) $(RULES_ENV) $(RULES_BOXES) tools/survivor_hints.py \
-  tools/survivor_rules_job.yaml FORCE
+  scripts/icg_as_enable.py tools/survivor_rules_job.yaml $(RULES_TRACKER) FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/check/in/hints
 	@cp $(RULES_BANK) $(@D)/rtl/ && sed -i -E -f $(RULES_CASE_$*) $(@D)/rtl/*.sv
 	@changed=$$({ diff -r rtl $(@D)/rtl || true; } | grep -c '^>' || true); \
