@@ -34,4 +34,5 @@ Run  Commit   Level     Stage        WNS     TNS  Hold    Overflow    DRC       
 017  53b79c6  sf_slice  release      +85.0   0    +7.7    0           0 (pass)   4,235     SIGNOFF PASS, release 1.0.1; mutants 29, 19
 018  fa0efdd  both      checks       n/a     n/a  n/a     n/a         0 (pass)   n/a       no sign-off run; views 96/96, 83/96; DRC seeds
 019  550069a  both      views        n/a     n/a  n/a     n/a         n/a        n/a       no sign-off run; views 96/96, 96/96
+020  68a202c  both      sign-off     n/a     n/a  n/a     n/a         0 (pass)   n/a       SIGNOFF PASS both, empty build folder
 ===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================

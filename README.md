@@ -18,10 +18,12 @@ gave SIGNOFF PASS with the release bars at `sf_bank` and at `sf_slice`, and all 
 and its release run is run 016. Every figure below comes from run 015 unless its row names another run;
 runs 016 and 017 repeat run 015's figures on the same layouts. The runs are recorded in runs/. Later
 commits change documents, records, checks and the hand-off views outside the sign-off's inputs only
-(run 018 holds the checks added after the release, run 019 the rewritten views). CI passes in 25
-minutes (run 018, commit f91e8d5).
+(run 018 holds the checks added after the release, run 019 the rewritten views). `make signoff` at
+commit 68a202c from an empty build folder rebuilt the same GDS and gave SIGNOFF PASS at both levels
+with all 14 own steps passed and the same figures (run 020). CI passes in 25 minutes
+(run 018, commit f91e8d5).
 
-- Closed: both levels are signed off (SIGNOFF PASS in runs 015 and 017). Flat timing through the
+- Closed: both levels are signed off (SIGNOFF PASS in runs 015, 017 and 020). Flat timing through the
   partitions passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes
   through all 8 chains of the bank and all 39 of the slice on the routed netlists, the four-state reset
   check passes on the routed netlists, MBIST with planted faults and the TAP pass on the routed netlists
@@ -46,16 +48,23 @@ minutes (run 018, commit f91e8d5).
   as sign-off does, where it had timed inputs on one net as switching together. The view check now
   passes all 96 figures of each level, within 1.38 ps (`make check-views`), and `make view-paths` shows
   a view's checked paths pin by pin in both timers.
+- Added in run 020: the survivor jobs at one bank write the tracker's payload clock gates as enables
+  (`scripts/icg_as_enable.py`), so that every storage cell is a flop that the hints pair; registers that
+  a mutant may load differently in the reset's first tick pair only where they are read; and cases 15
+  and 108 carry the tracker's invariants (entry accounting, release window, victim-only entries 20 and
+  21, pipeline, age order). None of them is proved yet (below).
 - Open weaknesses: four mutants survive, 15 and 95 in the bank, 20 and 108 at the top, where by reading
   the RTL no input sequence of the slice leads (entries 20 and 21 hold victims only, and no request
   reaches an initializing bank). The open tools prove 95 at one bank under the top's port rules; 15, 108
   and 20 have no proof. The equivalence checker proves none of them: with the port rules and the
   invariants as hints it proves every goal of the step for 95 but gives no answer, since it does not
-  show how the registers without a reset pair after the reset, and for 15 it leaves one goal of the step
-  undecided after an hour (run 018). Sign-off's DRC draws a fifth of each die's windows and favours densely routed ones:
+  find a power-up of the original that matches the mutant's through the reset, where the mutant's
+  stage I loads data registers in the reset's first tick that the original leaves; for 15 and 108 with the tracker's invariants
+  it leaves a sixth of the step's goals undecided (run 020). Sign-off's DRC draws a fifth of each die's windows and favours densely routed ones:
   over all seed runs 719 of the slice's 1,015 windows were checked (832 with the bank's own runs) and 149
   of the bank's 210, all passing, and the stop rule of five seeds adding under 2% is not met at either
-  level (run 018). Two marker kinds that sign-off does not judge are not of a stock kind:
+  level (run 018); the folders of those runs were lost with their build folder, so the union cannot be
+  counted further without rerunning every seed (run 020). Two marker kinds that sign-off does not judge are not of a stock kind:
   V5.M6.AUX.2 on every routed VIA56 and M4.S.2 and M4.S.3 at the kit SRAMs' own pins (run 017). The
   slice's DRC does not draw the kit SRAMs nested in the bank. SRAM timing and power rest on typical-only
   views, so those figures are estimates, and sign-off adds the specified SRAM power to the views' own,
@@ -123,7 +132,7 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make check-proof-017` | sf_ctrl proved equal to a copy whose `core_index[2]` toggles while the APB side idles, with clk running through `prst_n` (open tools) |
 | `make bench-mutant-fails` | sign-off's mutants planted by hand in RTL copies (`tests/cases/mutant_*.sed`), each of which must fail its bench run |
 | `make mutant-proofs`, `make equivalence-mutant-017` | equivalence jobs for mutants that no bench run reaches (outside CI; they end undecided, see tools/README.rst) |
-| `make survivor-rules`, `make survivor-rules-fails` | sign-off's survivor 95 at one bank behind the top's port rules, against the original bank, by the equivalence checker with invariants as hints (outside CI; ends undecided and fails the target, see tools/README.rst); the failing case without the MBIST rule must be refuted |
+| `make survivor-rules`, `make survivor-rules-fails` | sign-off's survivors 95, 15 and 108 at one bank behind the top's port rules, against the original bank, by the equivalence checker with invariants as hints (outside CI; each ends undecided and fails the target, see tools/README.rst); the failing case without the MBIST rule must be refuted |
 | `make check-proof-bank`, `make check-proof-bank-fails` | sign-off's survivors 15, 108, 20 and 95 at one bank under the top's port rules, by ABC's PDR (`scripts/bank_miter.sh`); 95 is proved, 15, 108 and 20 end undecided and fail the target |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
