@@ -153,3 +153,5 @@ credit counted run by run (commit b410af2), the slice's last five seeds added 79
 * The DRC seed stop rule is met at neither level, and the seed runs of run 018 and after are gone
   (section 5).
 
+CI (``.ci/run`` with an empty HOME, in a fresh clone of commit 8b8166c) passed all 10 steps in 25 minutes
+42 seconds.

@@ -20,8 +20,8 @@ runs 016 and 017 repeat run 015's figures on the same layouts. The runs are reco
 commits change documents, records, checks and the hand-off views outside the sign-off's inputs only
 (run 018 holds the checks added after the release, run 019 the rewritten views). `make signoff` at
 commit 68a202c from an empty build folder rebuilt the same GDS and gave SIGNOFF PASS at both levels
-with all 14 own steps passed and the same figures (run 020). CI passes in 25 minutes
-(run 018, commit f91e8d5).
+with all 14 own steps passed and the same figures (run 020). CI passes all 10 steps in 26
+minutes (run 020, commit 8b8166c).
 
 - Closed: both levels are signed off (SIGNOFF PASS in runs 015, 017 and 020). Flat timing through the
   partitions passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes
