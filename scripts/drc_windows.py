@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import hashlib
 import json
 import math
 import multiprocessing
@@ -105,11 +106,16 @@ def read_report(report_file):
         fail(f"{report_file}: missing, so the run did not finish")
     with open(report_file) as handle:
         report = json.load(handle)
-    notes = report.get("checks", {}).get("drc", {}).get("notes", [])
-    for note in notes:
+    check = report.get("checks", {}).get("drc", {})
+    for note in check.get("notes", []):
         match = RAN_ON.search(note)
         if match:
-            return int(match.group(1)), int(match.group(2)), report.get("inputs", {})
+            result = {"status": check.get("status"), "seconds": check.get("seconds"),
+                      "figures": {name: figure.get("value") for name, figure
+                                  in check.get("figures", {}).items()},
+                      "items": [f"{item.get('status')} {item.get('name')}" for item in check.get("items", [])],
+                      "signoff": report.get("version")}
+            return int(match.group(1)), int(match.group(2)), report.get("inputs", {}), result
     fail(f"{report_file}: the drc check has no note of the windows it ran on")
 
 
@@ -521,7 +527,7 @@ def read_run(folder, jobs):
         fail(f"{drc_dir}: the deck ran on {top_cell}, the DEF holds {design}")
     columns = math.ceil(width / WINDOW_UM)
     rows = math.ceil(height / WINDOW_UM)
-    ran, total, inputs = read_report(os.path.join(run_dir, "report.json"))
+    ran, total, inputs, result = read_report(os.path.join(run_dir, "report.json"))
     if ran != len(numbers) or total != columns * rows:
         fail(f"{run_dir}: the run says {ran} of {total} windows, its files give "
              f"{len(numbers)} of {columns} x {rows}")
@@ -550,8 +556,108 @@ def read_run(folder, jobs):
     return {
         "folder": drc_dir, "name": os.path.basename(run_dir), "def": def_file, "design": design,
         "width": width, "height": height, "origin": origin, "columns": columns, "rows": rows,
-        "windows": windows, "markers": markers, "inputs": inputs,
+        "windows": windows, "markers": markers, "inputs": inputs, "result": result,
+        "rules": dict(sorted(Counter(rule for rule, _ in markers).items())),
     }
+
+
+# -----------------------------------------------------------------------------
+# Run records
+# -----------------------------------------------------------------------------
+
+# A record keeps what the count needs of one run, so that the union can be
+# counted again once the run folders are gone: the run's name, die, grid,
+# inputs with their digests, the drc check's result, its markers by rule, and
+# the column and row of each window file
+RECORD_KEYS = ("generated_by", "name", "design", "width", "height", "origin", "columns", "rows",
+               "def", "inputs", "result", "rules", "windows")
+RECORD_NOTE = ("written by scripts/drc_windows.py --record-dir from one sign-off DRC run folder; "
+               "do not edit")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def def_input(inputs, where):
+    """The one DEF among a run's inputs, by its path from the project's root"""
+    names = [key for key in inputs if key.endswith(".def")]
+    if len(names) != 1:
+        fail(f"{where}: {len(names)} DEF inputs in its report, not one")
+    return names[0]
+
+
+def write_record(run, folder):
+    name = def_input(run["inputs"], run["folder"])
+    record = {
+        "generated_by": RECORD_NOTE, "name": run["name"], "design": run["design"],
+        "width": run["width"], "height": run["height"], "origin": list(run["origin"]),
+        "columns": run["columns"], "rows": run["rows"], "def": name, "inputs": run["inputs"],
+        "result": run["result"], "rules": run["rules"],
+        "windows": {str(number): list(place) for number, place in sorted(run["windows"].items())},
+    }
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, f"{run['name']}.json")
+    with open(path, "w") as handle:
+        text = json.dumps(record, indent=1)
+        # One window to a line
+        text = re.sub(r"\[\s+(-?[\d.]+),\s+(-?[\d.]+)\s+\]", r"[\1, \2]", text)
+        handle.write(text + "\n")
+    return path
+
+
+def read_record(path):
+    """A run from its record. The record's DEF must be at hand, with the
+    digest that the run read, since the windows are classified on it."""
+    try:
+        with open(path) as handle:
+            record = json.load(handle)
+    except json.JSONDecodeError as error:
+        fail(f"{path}: not a record ({error})")
+    missing = [key for key in RECORD_KEYS if key not in record]
+    if missing:
+        fail(f"{path}: the record lacks {', '.join(missing)}")
+    if not str(record["generated_by"]).startswith(RECORD_NOTE.split(" --")[0]):
+        fail(f"{path}: not a record of this script")
+    def_file = record["def"]
+    if def_input(record["inputs"], path) != def_file:
+        fail(f"{path}: its DEF {def_file} is not the DEF among its inputs")
+    if not os.path.isfile(def_file):
+        fail(f"{path}: {def_file} is missing, so the windows cannot be classified")
+    if sha256(def_file) != record["inputs"][def_file]:
+        fail(f"{path}: {def_file} is not the DEF {record['inputs'][def_file][:12]} that the run read")
+    design, width, height, origin = read_die(def_file)
+    columns, rows = record["columns"], record["rows"]
+    if design != record["design"] or abs(width - record["width"]) > 1e-6 \
+            or abs(height - record["height"]) > 1e-6 or list(origin) != list(record["origin"]) \
+            or columns != math.ceil(width / WINDOW_UM) or rows != math.ceil(height / WINDOW_UM):
+        fail(f"{path}: the die or grid of the record is not that of {def_file}")
+    windows = {}
+    for number, place in record["windows"].items():
+        column, row = place
+        if not (0 <= column < columns and 0 <= row < rows):
+            fail(f"{path}: window {number} at ({column},{row}) lies outside the {columns} x {rows} grid")
+        if (column, row) in windows.values():
+            fail(f"{path}: window ({column},{row}) is drawn twice in one run")
+        windows[int(number)] = (column, row)
+    if sorted(windows) != list(range(len(windows))):
+        fail(f"{path}: window numbers are not 0 to {len(windows) - 1}")
+    return {
+        "folder": path, "name": record["name"], "def": def_file, "design": design,
+        "width": width, "height": height, "origin": origin, "columns": columns, "rows": rows,
+        "windows": windows, "markers": None, "inputs": record["inputs"], "result": record["result"],
+        "rules": record["rules"],
+    }
+
+
+def read_input(path, jobs):
+    if path.endswith(".json"):
+        return read_record(path)
+    return read_run(path, jobs)
 
 
 # -----------------------------------------------------------------------------
@@ -744,15 +850,23 @@ def print_report(runs, plans, credits, show_markers):
                   f"{' '.join(covered[(column, row)])}")
 
         # Markers, one line each over all runs of this die
+        print(f"\n{design}: drc result and markers by rule of each run")
+        for label, run in members:
+            result = run["result"]
+            print(f"  {label:<4} {run['name']:<18} {result.get('status')} "
+                  f"({', '.join(result.get('items', []))}); "
+                  + ", ".join(f"{rule} {count}" for rule, count in run["rules"].items()))
         reported = defaultdict(list)
         for label, run in members:
-            for marker in run["markers"]:
+            for marker in run["markers"] or []:
                 if label not in reported[marker]:
                     reported[marker].append(label)
         rules = defaultdict(int)
         for rule, _ in reported:
             rules[rule] += 1
-        print(f"\n{design}: {len(reported)} distinct markers in {len(rules)} rules")
+        from_folders = [str(label) for label, run in members if run["markers"] is not None]
+        print(f"\n{design}: {len(reported)} distinct markers in {len(rules)} rules, "
+              f"over the runs read from their folders ({','.join(from_folders) or 'none'})")
         for rule in sorted(rules):
             print(f"  {rule:<20} {rules[rule]:>8}")
         if not show_markers:
@@ -833,13 +947,16 @@ def print_classification(plan):
 
 def main():
     parser = argparse.ArgumentParser(description="Windows of the die that sign-off DRC runs checked.")
-    parser.add_argument("folders", nargs="*", help="drc folders of sign-off runs (or the run folders)")
+    parser.add_argument("folders", nargs="*",
+                        help="drc folders of sign-off runs (or the run folders), or records of runs (.json)")
     parser.add_argument("--jobs", type=int, default=2, help="window files read at once")
     parser.add_argument("--lef", action="append", default=[], help="LEF file with sizes of blocks (repeated)")
     parser.add_argument("--partition", action="append", default=[],
                         help="master taken as a partition, besides the designs of the runs (repeated)")
     parser.add_argument("--classify", metavar="DEF", help="only classify the windows of this DEF")
     parser.add_argument("--markers", action="store_true", help="list every marker")
+    parser.add_argument("--record-dir", metavar="DIR",
+                        help="write a record of each run folder given into DIR, and count nothing")
     arguments = parser.parse_args()
     if not arguments.folders and not arguments.classify:
         parser.error("give run folders or --classify")
@@ -853,7 +970,16 @@ def main():
             print_classification(plan)
             return 1 if plan["problems"] else 0
 
-        runs = [read_run(folder, arguments.jobs) for folder in arguments.folders]
+        if arguments.record_dir:
+            for folder in arguments.folders:
+                if folder.endswith(".json"):
+                    fail(f"{folder}: a record is written from a run folder, not from a record")
+                run = read_run(folder, arguments.jobs)
+                print(f"{write_record(run, arguments.record_dir)}: {run['design']} {run['name']}, "
+                      f"{len(run['windows'])} windows, drc {run['result']['status']}")
+            return 0
+
+        runs = [read_input(folder, arguments.jobs) for folder in arguments.folders]
         partitions = set(arguments.partition) | {run["design"] for run in runs}
         plans = floorplans(runs, macros, partitions)
         credits = partition_credit(runs, plans, macros[1])

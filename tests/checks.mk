@@ -230,12 +230,18 @@ DRC_SLICE_RUNS  ?= $(BUILD)/signoff/sf_slice $(foreach seed,$(DRC_SLICE_SEEDS),$
 DRC_BANK_LEF    ?= $(BUILD)/sf_bank/sf_bank.lef
 DRC_JOBS        ?= 4
 
+# Records of the same runs, committed, so that the union can be counted again
+# without the run folders (on the layouts that the records' digests name)
+DRC_RECORDS       := runs/drc
+DRC_BANK_RECORDS  ?= $(DRC_RECORDS)/sf_bank.json $(foreach seed,$(DRC_BANK_SEEDS),$(DRC_RECORDS)/drc-bank-seed$(seed).json)
+DRC_SLICE_RECORDS ?= $(DRC_RECORDS)/sf_slice.json $(foreach seed,$(DRC_SLICE_SEEDS),$(DRC_RECORDS)/drc-seed$(seed).json)
+
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 DRC_LEF     := $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
 DRC_WINDOWS := python3 scripts/drc_windows.py $(addprefix --lef ,$(DRC_LEF))
 
-.PHONY: drc-windows check-drc-windows-fails
+.PHONY: drc-windows drc-records drc-windows-records check-drc-windows-fails
 
 drc-windows:
 	@mkdir -p $(CHECKS_DIR)
@@ -243,6 +249,19 @@ drc-windows:
 	  > $(CHECKS_DIR)/drc_windows.txt
 	@grep -E '^(sf_bank|sf_slice): (union|stop|windows inside)|^  (union|inside|missed|checked)' $(CHECKS_DIR)/drc_windows.txt
 	@echo "drc-windows: every window in $(CHECKS_DIR)/drc_windows.txt"
+
+# A record of each run folder above, into runs/drc
+drc-records:
+	$(DRC_WINDOWS) --jobs $(DRC_JOBS) --record-dir $(DRC_RECORDS) $(DRC_BANK_RUNS) $(DRC_SLICE_RUNS)
+
+# The same count as drc-windows, from the committed records
+drc-windows-records:
+	@mkdir -p $(CHECKS_DIR)
+	$(DRC_WINDOWS) --lef $(DRC_BANK_LEF) $(DRC_BANK_RECORDS) $(DRC_SLICE_RECORDS) \
+	  > $(CHECKS_DIR)/drc_windows_records.txt
+	@grep -E '^(sf_bank|sf_slice): (union|stop|windows inside)|^  (union|inside|missed|checked)' \
+	  $(CHECKS_DIR)/drc_windows_records.txt
+	@echo "drc-windows-records: every window in $(CHECKS_DIR)/drc_windows_records.txt"
 
 # A slice with a turned bank, an SRAM without a LEF, an SRAM past the die
 # edge and an unplaced buffer: each must be reported, and the windows of the
@@ -265,7 +284,15 @@ check-drc-windows-fails:
 	  { echo "faults other than the four planted ones were reported"; exit 1; }
 	@grep -q '^  3 eplllrre$$' $(CHECKS_DIR)/drc_windows_fails.log || \
 	  { echo "the windows of bank 0, the spine and egress SRAM 0 were not classified"; exit 1; }
-	@echo "check-drc-windows-fails: the four faults are reported and the rest is classified"
+	@for fault in 'digest:is not the DEF 000000000000 that the run read' \
+	    'window:window 2 at (8,4) lies outside the 8 x 5 grid'; do \
+	  case=$${fault%%:*}; text=$${fault#*:}; \
+	  ! $(DRC_WINDOWS) --lef tests/cases/drc_windows_bank.lef tests/cases/drc_windows_bad_record_$$case.json \
+	    > $(CHECKS_DIR)/drc_windows_record_$$case.log 2>&1 || { echo "record $$case: passed"; exit 1; }; \
+	  cat $(CHECKS_DIR)/drc_windows_record_$$case.log; \
+	  grep -qF "$$text" $(CHECKS_DIR)/drc_windows_record_$$case.log || { echo "not caught: record $$case"; exit 1; }; \
+	done
+	@echo "check-drc-windows-fails: the four faults are reported and the rest is classified, and both faulty records are refused"
 
 # Survivors 15, 108, 20 and 95 at the bank, formally
 # -----------------------------------------------------------------------------
