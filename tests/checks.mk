@@ -334,3 +334,51 @@ check-proof-bank-%:
 check-proof-bank-fails-%:
 	scripts/bank_miter.sh $(word 1,$(BANK_FAILS_$*)) $(CHECKS_DIR)/proof_bank_fails_$* counterexample \
 	  $(word 2,$(BANK_FAILS_$*))
+
+# -----------------------------------------------------------------------------
+# Survivor 95 in the first tick of reset
+# -----------------------------------------------------------------------------
+
+# The bank and the bank with sign-off's mutant 95, each from the same power-up
+# state (tests/proofs/sf_bank_powerup_probe.sv). The probe passes when, before
+# the first edge in reset, the mutant reads all eight way SRAMs (ce 1, we 0)
+# and the original's SRAM pins are idle: the two differ at the SRAMs' pins in
+# a reset frame, though at no port. The failing case compares the original
+# with itself and must find no difference.
+PROBE_DIR   := $(BUILD)/checks/powerup_095
+PROBE_CASE  := tests/cases/proof_095_ready_stage_i.sed
+PROBE_FILES := $(TB_RTL_FILES) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/sram_fault_pkg.sv \
+               tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv tests/proofs/sf_bank_powerup_probe.sv
+
+# $(call probe_run,NAME,RTL_DIR): one run, its PROBE lines in NAME.txt
+probe_run = sed 's|^rtl/|$(2)/|' $(PROBE_DIR)/files.f > $(PROBE_DIR)/$(1).f && \
+  $(subst {files},$(PROBE_DIR)/$(1).f,$(subst {top},sf_bank_powerup_probe,$(CHECK_SIMULATE))) \
+    > $(PROBE_DIR)/$(1).log 2>&1 && grep '^PROBE' $(PROBE_DIR)/$(1).log > $(PROBE_DIR)/$(1).txt
+
+# $(call probe_judge,GOLDEN,OTHER): the other reads every way SRAM before the
+# first edge and the golden none
+probe_judge = g=$$(grep -m1 'before the first edge' $(PROBE_DIR)/$(1).txt); \
+  o=$$(grep -m1 'before the first edge' $(PROBE_DIR)/$(2).txt); echo "$(1): $$g"; echo "$(2): $$o"; \
+  echo "$$g" | grep -q 'read_enable=0 init_active=0 ce=00000000 we0=0$$' && \
+  echo "$$o" | grep -q 'read_enable=1 init_active=0 ce=11111111 we0=0$$'
+
+.PHONY: probe-095-powerup probe-095-powerup-fails
+
+$(PROBE_DIR)/files.f: $(PROBE_FILES) $(PROBE_CASE) tests/checks.mk
+	@rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)/rtl_mutant
+	@printf '%s\n' $(abspath $(PROBE_FILES)) | sed 's|^$(CURDIR)/||' > $@
+	@cp $(TB_RTL_FILES) $(PROBE_DIR)/rtl_mutant/ && sed -i -E -f $(PROBE_CASE) $(PROBE_DIR)/rtl_mutant/*.sv
+	@test "$$({ diff -r rtl $(PROBE_DIR)/rtl_mutant || true; } | grep -c '^>')" -eq 1 || \
+	  { echo "probe: the case did not change exactly one line"; exit 1; }
+
+probe-095-powerup: $(PROBE_DIR)/files.f
+	@$(call probe_run,original,rtl) && $(call probe_run,mutant,$(PROBE_DIR)/rtl_mutant)
+	@if $(call probe_judge,original,mutant); then \
+	  echo "probe-095-powerup: PASS, the mutant reads the way SRAMs in the reset's first tick and the original does not"; \
+	else echo "probe-095-powerup: FAIL, no such difference"; exit 1; fi
+
+probe-095-powerup-fails: $(PROBE_DIR)/files.f
+	@$(call probe_run,original,rtl) && $(call probe_run,original_again,rtl)
+	@if $(call probe_judge,original,original_again); then \
+	  echo "probe-095-powerup-fails: the original against itself was taken as a difference"; exit 1; \
+	else echo "probe-095-powerup-fails: PASS, the original against itself shows no difference"; fi
