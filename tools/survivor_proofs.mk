@@ -111,6 +111,10 @@ mutant-proofs-fails: $(patsubst tests/cases/%.sed,$(SURVIVOR_DIR)/%/status,$(SUR
 # a failing case must end in exit 1.
 RULES_DIR    := $(BUILD)/survivor_rules
 RULES_WALL_S ?= 3600
+# The checker's share of the wall for its search of a relation (its own
+# default when empty), and what registers without a reset power up as
+RULES_SEARCH_S ?=
+RULES_UNSET    ?= coupled
 RULES_BANK   := $(addprefix rtl/,sf_pkg.sv sf_bank.sv sf_input_queue.sv sf_issue.sv sf_tracker.sv \
                   sf_age_order.sv sf_oldest.sv sf_clock_gate.sv sf_way_ram.sv sf_bist_collar.sv sf_lookup.sv \
                   sf_decide.sv sf_write.sv sf_response.sv sf_bank_ports.sv)
@@ -170,9 +174,9 @@ $(RULES_DIR)/%/status: $(RULES_BANK) $(RULES_ENV) $(RULES_BOXES) tools/survivor_
 	python3 tools/survivor_hints.py $(@D)/check/in/golden.v $(@D)/check/in/candidate.v $(RULES_HINTS_$*) \
 	  > $(@D)/check/in/hints/hints.lec
 	@sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@THREADS@|$(PROOF_THREADS)|" -e "s|@WALL@|$(RULES_WALL_S)|" \
-	  tools/survivor_rules_job.yaml > $(@D)/check/job.yaml
+	  -e "s|@UNSET@|$(RULES_UNSET)|" tools/survivor_rules_job.yaml > $(@D)/check/job.yaml
 	@cd $$(realpath $(@D)/check) && status=0; \
-	  $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  $(if $(RULES_SEARCH_S),EQCHECK_SEARCH_S=$(RULES_SEARCH_S)) $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  echo $$status > ../status; grep 'Verdict' run.log | tail -n 1 || tail -n 1 run.log
 	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1]))["resources"]; \
 	  print("$*: exit %s, %.0f s wall, %.0f s CPU, %d MB peak" % (open(sys.argv[2]).read().strip(), \
