@@ -599,24 +599,28 @@ SRAM views             SRAM timing and power come from the kit's typical-only vi
 SRAM power counted     Sign-off adds the specification's active figure to the kit Liberty's SRAM power,  016
 twice                  so peak power is 1.77 times the specification's basis at the bank and 1.82 times
                        at the slice, and the drops are pessimistic by about as much (section 5.3).
-Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um and favours densely     017
-                       routed ones. Over the default draw and six seeds 545 windows were checked
-                       (53.7%), 708 (69.8%) with the windows inside a bank that the bank's own runs
-                       checked.
-Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um. Over the default draw and  017
-                       16 seeds 133 windows were checked (63.3%), and few of the windows over the
-                       way SRAMs' backs.
+Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um and favours densely     018,
+                       routed ones. Over the default draw and twelve seeds 719 windows were checked,     021
+                       832 (82.0%) with the windows inside a bank that the bank's own runs checked
+                       (run 018). Those seed runs were lost; on the runs at hand 555 are checked with
+                       the credit (run 021).
+Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um. Over the default draw and  021
+                       46 seeds 165 windows were checked (78.6%), all passing; five seeds in a row
+                       added under 2% from seed 36 on. The 45 never drawn are sparsely routed, 20 of
+                       them over the way SRAMs' backs.
 DRC markers            V5.M6.AUX.2 marks every routed VIA56, and M4.S.2 and M4.S.3 mark the kit SRAMs'   017
                        signal pins beside their own M4 stripes. Sign-off judges neither, and neither is
                        of a stock block's kind.
 Kit SRAMs in the DRC   The slice's run does not draw the SRAMs nested in the bank. The bank's own run    015
                        draws them as their M4 LEF pins and never their obstructions.
-Surviving mutants      One of 30 and one of 20 survive sign-off's draw at each level (15 and 95 in the   017
-                       bank's draw, 20 and 108 in the top's), in states that no input sequence of the
-                       slice reaches, by reasoning. The equivalence checker gave no answer on three and
-                       refuted 20 only at the bank, with release credits the top never returns. The
-                       open tools prove 95 at one bank under the top's port rules; 15, 108 and 20 have
-                       no proof.
+Surviving mutants      One of 30 and one of 20 survive sign-off's draw at each level (15 and 95 in the   017,
+                       bank's draw, 20 and 108 in the top's). 15, 20 and 108 sit in states that no       021
+                       input sequence of the slice reaches, by reasoning. 95 reads all eight way SRAMs
+                       in the reset's first tick from a power-up where the original does not, with no
+                       difference at a port in any run. The equivalence checker gave no answer on
+                       three and refuted 20 only at the bank, with release credits the top never
+                       returns. The open tools prove 95 at one bank under the top's port rules from
+                       an all-zero power-up; 15, 108 and 20 have no proof.
 Bank views for the     The slice's sign-off and flat timing read the layout flow's bank views and        017
 top                    extraction. The handed-off views come from sign-off's parasitics (section 8).
 Cells as placed        153,104 cells are placed against the plan's 122,000 (four banks at 30,934 and     015

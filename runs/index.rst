@@ -35,4 +35,5 @@ Run  Commit   Level     Stage        WNS     TNS  Hold    Overflow    DRC       
 018  fa0efdd  both      checks       n/a     n/a  n/a     n/a         0 (pass)   n/a       no sign-off run; views 96/96, 83/96; DRC seeds
 019  550069a  both      views        n/a     n/a  n/a     n/a         n/a        n/a       no sign-off run; views 96/96, 96/96
 020  68a202c  both      sign-off     n/a     n/a  n/a     n/a         0 (pass)   n/a       SIGNOFF PASS both, empty build folder
+021  dd45e5d  sf_bank   DRC seeds    n/a     n/a  n/a     n/a         0 (pass)   n/a       no sign-off run; seeds 1-46, stop rule met
 ===  =======  ========  ===========  ======  ===  ======  ==========  =========  ========  =====================================

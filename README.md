@@ -20,8 +20,9 @@ runs 016 and 017 repeat run 015's figures on the same layouts. The runs are reco
 commits change documents, records, checks and the hand-off views outside the sign-off's inputs only
 (run 018 holds the checks added after the release, run 019 the rewritten views). `make signoff` at
 commit 68a202c from an empty build folder rebuilt the same GDS and gave SIGNOFF PASS at both levels
-with all 14 own steps passed and the same figures (run 020). CI passes all 10 steps in 26
-minutes (run 020, commit 8b8166c).
+with all 14 own steps passed and the same figures (run 020). Run 021 adds committed records of the DRC
+seed runs, reruns and extends the bank's seeds, and probes survivor 95 at reset; it changes no input of
+the layouts or of sign-off. CI passes all 10 steps in 29 minutes (run 021, commit dd45e5d).
 
 - Closed: both levels are signed off (SIGNOFF PASS in runs 015, 017 and 020). Flat timing through the
   partitions passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes
@@ -53,18 +54,26 @@ minutes (run 020, commit 8b8166c).
   a mutant may load differently in the reset's first tick pair only where they are read; and cases 15
   and 108 carry the tracker's invariants (entry accounting, release window, victim-only entries 20 and
   21, pipeline, age order). None of them is proved yet (below).
+- Added in run 021: each sign-off DRC run leaves a record in `runs/drc/` (its window places, inputs'
+  digests and result), from which `make drc-windows-records` counts the union without the run folders.
+  The bank's DRC seeds were rerun and carried to seed 46, all passing: the stop rule is met at seed 36,
+  and 165 of the bank's 210 windows are checked. `make probe-095-powerup` shows that survivor 95 reads all
+  eight way SRAMs in the reset's first tick from a power-up where the original leaves them idle; the
+  equivalence checker compares those pins in every frame, so it cannot prove 95 equal. Survivor jobs
+  with a search of 7,200 s still end without an answer (95, 15).
 - Open weaknesses: four mutants survive, 15 and 95 in the bank, 20 and 108 at the top, where by reading
   the RTL no input sequence of the slice leads (entries 20 and 21 hold victims only, and no request
-  reaches an initializing bank). The open tools prove 95 at one bank under the top's port rules; 15, 108
-  and 20 have no proof. The equivalence checker proves none of them: with the port rules and the
-  invariants as hints it proves every goal of the step for 95 but gives no answer, since it does not
-  find a power-up of the original that matches the mutant's through the reset, where the mutant's
-  stage I loads data registers in the reset's first tick that the original leaves; for 15 and 108 with the tracker's invariants
-  it leaves a sixth of the step's goals undecided (run 020). Sign-off's DRC draws a fifth of each die's windows and favours densely routed ones:
-  over all seed runs 719 of the slice's 1,015 windows were checked (832 with the bank's own runs) and 149
-  of the bank's 210, all passing, and the stop rule of five seeds adding under 2% is not met at either
-  level (run 018); the folders of those runs were lost with their build folder, so the union cannot be
-  counted further without rerunning every seed (run 020). Two marker kinds that sign-off does not judge are not of a stock kind:
+  reaches an initializing bank). The open tools prove 95 at one bank under the top's port rules from an
+  all-zero power-up; 15, 108 and 20 have no proof. The equivalence checker proves none of them: for 95
+  it proves every goal of the step but no end, and from one power-up 95 does differ from the original
+  at the way SRAMs' pins in the reset's first tick (a read), which the checker compares (run 021); for
+  15 and 108 with the tracker's invariants it leaves a sixth of the step's goals undecided (run 020),
+  and a longer search did not decide 15 (run 021). Sign-off's DRC draws a fifth of each die's windows
+  and favours densely routed ones. At the bank the seed stop rule is met (seed 36) and 165 of 210 windows are checked; the 45 never drawn are sparsely routed, 43 of them
+  with under 400 vias (20 over SRAMs, 14 at the edge, 11 over logic). At the slice only run 020's default draw is at hand, since
+  its seed runs were lost with their build folder and not rerun: 555 of 1,015 windows are checked with
+  the bank's credit (run 018 had counted 832 from seeds now lost), and the slice's stop rule is not
+  judged (run 021). Two marker kinds that sign-off does not judge are not of a stock kind:
   V5.M6.AUX.2 on every routed VIA56 and M4.S.2 and M4.S.3 at the kit SRAMs' own pins (run 017). The
   slice's DRC does not draw the kit SRAMs nested in the bank. SRAM timing and power rest on typical-only
   views, so those figures are estimates, and sign-off adds the specified SRAM power to the views' own,
@@ -128,6 +137,8 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make check-netlist-bench` | MBIST, TAP and traffic bench runs on the routed netlists of both levels |
 | `make check-floorplan`, `check-floorplan-sf_slice`, `check-slvt`, `check-ir-combined` | floorplan and scan targets, SLVT share, combined static drop |
 | `make drc-windows` | the windows that sign-off's DRC runs checked at both levels (the run of record and the seed runs `DRC_BANK_SEEDS`, `DRC_SLICE_SEEDS`), by kind of window, with the slice windows that the bank's own runs cover and the stop rule of the seed runs |
+| `make drc-records`, `make drc-windows-records` | a record of each of those run folders into `runs/drc/`, and the same count from the committed records |
+| `make probe-095-powerup`, `make probe-095-powerup-fails` | the bank and the bank with survivor 95 from one power-up state, compared at the way SRAMs' pins in the reset's first tick; the failing case compares the original with itself |
 | `make check-*-fails`, `make bench-idle-fails`, `make bench-read-fails` | each own check on a bad input, where it must fail |
 | `make check-proof-017` | sf_ctrl proved equal to a copy whose `core_index[2]` toggles while the APB side idles, with clk running through `prst_n` (open tools) |
 | `make bench-mutant-fails` | sign-off's mutants planted by hand in RTL copies (`tests/cases/mutant_*.sed`), each of which must fail its bench run |
