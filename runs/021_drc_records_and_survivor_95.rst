@@ -67,7 +67,8 @@ bank's 47 runs credited, the slice's union is 555 of 1,015 windows (54.7%): 203 
 and 352 inside banks where every bank window under them was checked. 460 windows stay unchecked:
 SRAM 12, strip 16, edge 60, logic 105 and 267 inside banks. The stop rule is not judged at the slice
 (one run). Run 018 counted 832 of 1,015 with the credit, from slice seeds 1 to 12 whose folders are
-gone; that count cannot be made again from records.
+gone; that count cannot be made again from records. The seed lists of ``make drc-windows`` and ``make
+drc-windows-records`` now default to these runs (bank seeds 1 to 46, no slice seed).
 
 4 Survivor jobs with a longer search
 ====================================
