@@ -122,8 +122,10 @@ C1     A woken request holds no way until its    serious   The oldest entry park
        the set evicts its line and the replay              while the line stays valid.
        runs beside the victim entry.
 C2     A host answers a BISnp before its own     serious   Host rule in the integration notes: a     message model, host models of
-       completion for the line arrives, so a               BISnp is answered only after the host's   the testbench
-       shared copy escapes the directory.                  own request for the line has completed.
+       completion for the line arrives, so a               host answers at once, unless the slice    the testbench
+       shared copy escapes the directory.                  has already released its own request for
+                                                           the line. It then answers after taking
+                                                           that request's completion.
 C3     A set waiter parked in D in the cycle     serious   A set waiter is parked already woken if   pipeline model, test=collisions
        in which the set's last holder retires              an entry of its set retired in R or D.
        is never woken.

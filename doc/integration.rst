@@ -159,9 +159,12 @@ at least 8 BISnps (the slice's initial credit) and return a pulse on ``bisnp_cre
 A host sends a BIRsp only with a credit, and sends one BIRsp for each BISnp. The BIRsp channel has no
 other backpressure.
 
-A host must answer a BISnp for a line only after its own outstanding request for that line has completed.
-The BIConflict handshake outside the slice gives this order. Without it a shared copy can escape the
-directory, as the message model of the protocol models document shows (counterexample C2).
+A host answers a BISnp for a line at once, unless the slice has already released its own request for
+that line. It then answers after taking that request's completion. The BIConflict handshake outside the
+slice tells the host which case holds. A host whose request is still in the slice must not hold the
+answer back, because the slice parks that request until the BIRsps of earlier requests for the line have
+arrived (Haskovo-SF Interface Specification, section 5). A host that answers ahead of a completion
+already on its way lets a shared copy escape the directory (Haskovo-SF Protocol Models, section 5, C2).
 
 The switch must route to a slice only the lines whose LA[1:0] is that slice's, because the slice does not
 check LA[1:0] (Haskovo-SF Interface Specification, section 2.1).

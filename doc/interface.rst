@@ -53,7 +53,9 @@ counts in the ``idle`` flag from its transfer on ``req_in`` (section 6.3).
 
 The switch must route to the slice only lines whose LA[1:0] is the slice's. The slice does not check
 LA[1:0], and it copies LA[1:0] of the request into the BI tag. Write-backs with data and BIConflict
-travel outside the slice, so no request on ``req_in`` waits for a BIRsp from its own source host.
+travel outside the slice. A request on ``req_in`` can wait for a BIRsp from its own source host to the
+BISnp of an earlier request for the line, which that host answers without waiting for its own request
+(Haskovo-SF Integration Notes, section 3).
 
 2.2 Request word
 ----------------
@@ -331,7 +333,7 @@ its events, which are the following:
 * each transfer on ``bisnp_valid`` of a BISnp that it caused, its own or its victim's,
 * each transfer on ``birsp_valid`` of a BIRsp that its tracker entry or its victim's entry awaited.
 
-The flag relies on the host rule of section 5, under which a BIRsp never comes before its BISnp. In the
+The flag relies on the rule of section 5 that a host sends one BIRsp per BISnp, after it. In the
 table below, cycle t holds a transfer on ``req_in``, and cycle E is the last cycle of a stretch in which
 some request is outstanding, so that none is outstanding in cycle E+1.
 

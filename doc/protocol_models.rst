@@ -90,8 +90,10 @@ the testbench must make the same ones.
    message flag set.
 6. An entry that retires in a cycle is free from the next cycle. The free-entry rule counts the free
    entries at the start of the cycle.
-7. Host side. A host answers a BISnp for a line only after it has taken its own completion for that line,
-   as the BIConflict handshake outside the slice provides. Without this a copy escapes the directory (C2).
+7. Host side. A host answers a BISnp for a line at once, unless the slice has already released its own
+   request for that line. It then answers after taking that request's completion. The BIConflict
+   handshake outside the slice tells the host which case holds. Without this a copy escapes the
+   directory (C2).
    A host writes back dirty data before it answers a BISnp, drops the line on BISnpInv, keeps S on
    BISnpData and keeps A on BISnpCur. Write-backs reach memory outside the slice and leave the directory
    as it was.
