@@ -166,7 +166,7 @@ Word    Bits      Field     Value
 ======  ========  ========  ===============================================================
 BI tag  [1:0]     slice     LA[1:0] of the line
         [3:2]     bank      bank number
-        [9:4]     entry     tracker entry, 0 to 31
+        [9:4]     entry     tracker entry, 0 to ``TRACKER_DEPTH`` - 1
         [11:10]   zero      2'b00
 BISnp   [3:0]     opcode    BISnpCur 4'b0000, BISnpData 4'b0001, BISnpInv 4'b0010
         [15:4]    bi_tag    BI tag
