@@ -365,7 +365,7 @@ Run length             2,560 clk cycles plus at most 32 for broadcast and compar
 Results by APB         BIST_STATUS (0x020) done and fail, BIST_FAIL_BANKS (0x028, bit 8b+w for way w
                        of bank b), BIST_FAIL_EGRESS (0x02C, bit k for egress SRAM k)
 Results by TAP         instruction BIST_RESULT, 45 bits: [8:0] BIST_STATUS, [40:9] BIST_FAIL_BANKS,
-                       [44:41] BIST_FAIL_EGRESS, stable while done is 1
+                       [44:41] BIST_FAIL_EGRESS, bits [4:0] and [44:9] stable while done is 1
 Done interrupt         IRQ_STATUS[1] ``bist_done``, on ``irq`` when IRQ_ENABLE[1] is 1, cleared by
                        writing 1
 Abort                  ``rst_n`` only

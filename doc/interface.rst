@@ -447,7 +447,8 @@ others   BYPASS          BYPASS
 =======  ==============  ========================================================================
 
 BIST_RESULT is laid out as [8:0] BIST_STATUS[8:0], [40:9] BIST_FAIL_BANKS and [44:41] BIST_FAIL_EGRESS.
-The values are taken from the clk domain through synchronizers and are stable whenever done is 1.
+The values are taken from the clk domain through synchronizers. Bits [4:0] and the fail fields [44:9]
+are stable whenever done is 1.
 ``tdo`` changes on the falling edge of ``tck``. It is 0 outside Shift-IR and Shift-DR, because the slice
 has no output enable for it.
 
