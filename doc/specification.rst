@@ -163,9 +163,9 @@ entries, and the testbench counts its per-entry coverage with that in mind.
 --------------------------------
 
 A miss of a read that grants a copy (classes RD_SHARED and RD_OWN) allocates a way. The victim is
-chosen among the ways that are not excluded, in this order: an invalid way, else the way with the fewest
-sharers, else the lowest way number. A way is excluded while a live tracker entry holds it, and while it
-shows an uncorrectable error. A held line is thus never evicted under its own request.
+chosen among the ways that are not excluded: the lowest-numbered invalid way, else the way with the
+fewest sharers, the lowest number among equals. A way is excluded while a live tracker entry holds it,
+and while it shows an uncorrectable error. A held line is thus never evicted under its own request.
 
 If the victim way is valid, a victim entry is allocated in W with the victim's LA and a BISnpInv to all
 its sharers. A later request to the victim line is parked behind that entry until the hosts have
@@ -192,12 +192,41 @@ While it is low the bank accepts no request and ignores BIRsps.
 ----------------------
 
 Every ``sf_bank`` port is registered inside the partition, so each crossing between partition and top is
-one flop-to-flop path. The bank's input queue, release and message ports are credited. The top starts
-with 4 input queue credits per bank. The bank starts with 4 release credits and 2 message credits. A
-release credit returns when one of the bank's requests has completed its transfer on ``req_out``, and the
-bank then retires the entry of its oldest released request, so an entry lives until its request has left
-the slice. A message credit returns when a slot of the top's 2-entry message buffer is freed. The way generate block is ``g_way``, its wrapper instance ``u_way_ram`` (module
-``sf_way_ram``) and the macro inside ``u_macro``.
+one flop-to-flop path. The ports are listed below by group. The request, release and message ports are
+credited, and each credit pulse returns one credit.
+
+=========  ======================================  ======================================================
+Group      Ports                                   Rule
+=========  ======================================  ======================================================
+Clock and  clk, rst_n, test_mode, scan_en,         ``rst_n`` is the slice's synchronized reset,
+scan       scan_in[7:0], scan_out[7:0],            re-registered near the bank. ``bank_id`` is tied to the
+           bank_id[1:0]                            bank number.
+Request    req_valid, req_data[95:0], req_credit   ``req_credit`` pulses once per freed input queue slot.
+                                                   The top holds 4 credits per bank at reset.
+Release    rel_valid, rel_data[95:0], rel_credit   ``rel_credit`` pulses once per completed ``req_out``
+                                                   transfer of the bank's requests, in release order. The
+                                                   bank holds 4 credits at reset. At each pulse it retires
+                                                   the entry of its oldest released request, so an entry
+                                                   lives until its request has left the slice.
+BISnp      snp_valid, snp_opcode[3:0],             ``snp_valid`` pulses once per message, with its opcode,
+message    snp_la[45:0], snp_entry[5:0],           line, tracker entry and target mask. ``snp_credit``
+           snp_mask[15:0], snp_credit              pulses once per freed slot of the top's 2-entry message
+                                                   buffer. The bank holds 2 credits at reset.
+BIRsp      rsp_valid[15:0], rsp_tag[191:0],        ``rsp_valid[p]`` carries only BIRsps of host port p
+           stray_count[4:0]                        whose bank field names the bank. ``stray_count`` is the
+                                                   number of them dropped in a cycle.
+Status     init_done, idle, ecc_ce, ecc_ded,       ``init_done`` as in section 2.8, ``idle`` as in section
+           ecc_ded_way[2:0], ecc_ded_set[7:0]      3.5. ``ecc_ce`` and ``ecc_ded`` pulse once per lookup
+                                                   with a corrected or an uncorrectable error, and
+                                                   ``ecc_ded`` comes with the lowest failing way and the
+                                                   set (section 2.7).
+MBIST      bist_mode, bist_clear, bist_write,      The broadcast of section 9.2, re-registered near the
+           bist_read, bist_addr[7:0], bist_data,   bank. ``bist_clear`` clears the sticky fail bits
+           bist_fail[7:0]                          ``bist_fail``, one per way.
+=========  ======================================  ======================================================
+
+The way generate block is ``g_way``, its wrapper instance ``u_way_ram`` (module ``sf_way_ram``) and the
+macro inside ``u_macro``.
 
 3 Top level
 ===========
