@@ -100,6 +100,9 @@ pclk     100 MHz (10 ns)     100 MHz (10 ns)   APB, ``irq``, scan 38
 tck      25 MHz (40 ns)      not used          TAP
 =======  ==================  ================  =========================================
 
+Each clock may run at any frequency up to its mission figure. The bound on an access to a clk register
+(Haskovo-SF Interface Specification, section 6.1) holds while clk is at least as fast as pclk.
+
 2.2 Driving cells, loads and port budgets
 -----------------------------------------
 

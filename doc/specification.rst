@@ -382,6 +382,9 @@ shift   10 ns     10 ns     40 ns  1          1        scan shift at 100 MHz
 mbist   1.111 ns  10 ns     40 ns  0          0        BIST multiplexers select the SRAMs
 ======  ========  ========  =====  =========  =======  ====================================
 
+Each clock may run at any frequency up to its func figure. The bound on an access to a clk register
+(Haskovo-SF Interface Specification, section 6.1) holds while clk is at least as fast as pclk.
+
 Each clock has its own reset. ``rst_n`` and ``prst_n`` are asserted asynchronously and released through
 the reset synchronizer wrapper ``sf_reset_sync``, and the synchronized clk reset is re-registered near
 each bank. Flops in the clk and pclk domains use a synchronous reset, because the ASAP7 scan flops have
