@@ -188,9 +188,12 @@ rst_n    clk    4 clk cycles, clk       tracker, queues, egress queues,     the 
                                         running MBIST. The array is                                APB access to clk registers
                                         initialized again (256 cycles).                            answers ``apb_pslverr`` until
                                                                                                    ``core_ready`` is 1.
-prst_n   pclk   4 pclk cycles, pclk     IRQ_ENABLE, IRQ_STATUS, the APB     none                   from the third rising edge of
-                and clk running         handshake on both sides and an                             pclk after the release
-                                        APB start not yet at the clk side
+prst_n   pclk   4 pclk cycles, pclk     IRQ_ENABLE, IRQ_STATUS, the APB     none                   first setup phase sampled at
+                and clk running         handshake on both sides and an                             the fourth rising edge of pclk
+                                        APB start not yet at the clk side                          after the release, or at the
+                                                                                                   third if the release meets the
+                                                                                                   synchronizer's recovery time
+                                                                                                   before the first edge
 trst_n   none   asynchronous            the TAP, to Test-Logic-Reset with   none                   at once, from Test-Logic-Reset
                                         IR = IDCODE, and a TAP start not
                                         yet at the clk side

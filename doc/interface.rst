@@ -261,13 +261,15 @@ The APB port follows APB3 with wait states, a 12-bit byte address and 32-bit dat
 
 * An access to a pclk register completes without wait states.
 * An access to a clk register uses a request and acknowledge handshake with wait states, and completes
-  within 16 pclk cycles while the clk domain runs.
+  within 16 pclk cycles of its setup phase while the clk domain runs. An access pending while clk is
+  stopped completes within 16 pclk cycles once clk runs again.
 * While the clk domain is in reset or initializing, an access to a clk register completes in its first
   access cycle with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. An access pending when ``rst_n`` asserts
   completes the same way. An MBIST run is not initialization, so clk registers can be accessed during a
   run, but not during the initialization that follows it.
 * An address not in the map below, including one that is not a multiple of 4, gives ``apb_pslverr`` = 1.
 * A write to a read-only register is ignored without error. Unused bits read 0.
+* A write that completes with ``apb_pslverr`` has no effect.
 
 6.2 Register map
 ----------------
@@ -295,14 +297,17 @@ Offset  Name              Domain  Access  Reset         Fields
 ======  ================  ======  ======  ============  ================================================
 
 ``core_ready`` is high when the clk domain is out of reset, every bank has finished initialization and
-no MBIST run is busy. The counters are 32 bits and saturate at 0xFFFF_FFFF. Each bank with ``ecc_ce`` or
-``ecc_ded`` in a cycle adds one, and STRAY_COUNT adds the number of BIRsps dropped in the cycle.
+no MBIST run is busy. CORE_STATUS[0] is ``core_ready`` through a two-stage pclk synchronizer, up to two
+clk and three pclk cycles late. The counters are 32 bits and saturate at 0xFFFF_FFFF. Each bank with
+``ecc_ce`` or ``ecc_ded`` in a cycle adds one, and STRAY_COUNT adds the number of BIRsps dropped in the
+cycle.
 DED_LOCATION holds the last uncorrectable error (lowest failing way of that lookup) with [31] set. A
 double-bit error stays in the array, so each lookup of its set counts again.
 
 ``irq`` is high when any bit of IRQ_STATUS AND IRQ_ENABLE is set. IRQ_STATUS bits are set by events
 from the clk domain, passed to pclk as synchronized pulses: ``ded`` on any ``ecc_ded``, ``ce`` on any
-``ecc_ce`` and ``bist_done`` at the end of a run. A write of 1 clears a bit.
+``ecc_ce`` and ``bist_done`` at the end of a run that ``rst_n`` did not abort (section 7). A write of 1
+clears a bit.
 
 6.3 BIST_STATUS
 ---------------
@@ -373,7 +378,7 @@ section 9.2) plus a broadcast and compare delay of at most 32 cycles. At its end
 fail is the OR of all fail bits, IRQ_STATUS ``bist_done`` is set, and the banks initialize again.
 ``req_in_ready`` returns after that initialization. Done, fail, owner and the fail registers hold until
 the next accepted start or ``rst_n``. A reset of ``rst_n`` aborts a run, and ``trst_n`` or ``prst_n``
-does not.
+does not. A run aborted by ``rst_n`` sets neither done nor ``bist_done``.
 
 An MBIST erases the directory. Because ``fresh`` is required, a second run is possible before any
 traffic, but a run after traffic needs a reset of the coherence domain first.
