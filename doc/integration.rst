@@ -316,7 +316,8 @@ Event                                          ``idle``
 =============================================  ==================================================================
 transfer on ``req_in`` in cycle t              0 in cycle t+1
 last event of the last request in cycle E      1 by cycle E+27 with no transfer on ``req_in`` meanwhile, and in
-                                               E+7 when no two tracker entries of one bank end in the same cycle
+                                               E+7 when, in each bank, at most k tracker entries end in the k
+                                               cycles up to E, for every k
 ``rst_n`` asserted                             0 from the first rising edge of ``clk``
 ``rst_n`` released                             1 at the sixth rising edge of ``clk``
 =============================================  ==================================================================

@@ -146,9 +146,10 @@ CLEAN_EVICT  nothing                  V without h, I if empty       V without h,
 NO_OP        nothing                  nothing                       nothing
 ===========  =======================  ============================  ======================================
 
-A request is released once all BIRsps for its BISnp have arrived, or at once if it sent none. A miss
-that evicts a valid victim also sends BISnpInv for the victim's line to all its sharers (victim choice
-and the set waiter rule are in the Haskovo-SF Specification, section 2.6). The request does not wait for
+A request is released once all BIRsps for its BISnp have arrived, or at once if it sent none
+(``req_out_valid`` 9 or 10 cycles after the transfer on ``req_in`` without contention). A miss that
+evicts a valid victim also sends BISnpInv for the victim's line to all its sharers (victim choice and
+the set waiter rule are in the Haskovo-SF Specification, section 2.6). The request does not wait for
 the victim's BIRsps.
 
 4 Back-invalidation channels
@@ -198,8 +199,8 @@ applies backpressure to BIRsps, and all 16 ports may deliver one in the same cyc
 Both host channels are credited, and both counts restart at ``rst_n``. The slice holds 8 BISnp credits per
 port (``BISNP_CREDITS``) and sends a BISnp on port p only with a credit. Each pulse of ``bisnp_credit[p]``
 returns one. The counter never holds more than 15, so a host must not return more credits than it was
-given. A host holds 8 BIRsp credits per port (``BIRSP_CREDITS``). ``birsp_credit[p]`` pulses in the cycle
-after a BIRsp on port p is consumed, stray ones included.
+given. A host holds 8 BIRsp credits per port (``BIRSP_CREDITS``). ``birsp_credit[p]`` pulses two cycles
+after a BIRsp on port p, stray ones included.
 
 5 Ordering and contention
 =========================
@@ -349,9 +350,10 @@ Transfer        0 in cycle t+1.
 Outstanding     0 in every cycle that follows a cycle in which a request is outstanding.
 Drained         1 in cycle E+D at the latest, with D = 27 (Haskovo-SF Specification, section 3.5), if no
                 transfer on ``req_in`` takes place in cycles E+1 to E+D-1. It then stays 1 until the
-                cycle after the next transfer. The rise comes in cycle E+7 exactly when no two tracker
-                entries of one bank end in the same cycle. A request's entry ends with its transfer on
-                ``req_out``, and a victim's entry with the last BIRsp that it awaited.
+                cycle after the next transfer. The rise comes in cycle E+7 exactly when, in each bank,
+                at most k tracker entries end in the k cycles up to E, for every k. A request's entry
+                ends with its transfer on ``req_out``, and a victim's entry with the last BIRsp that it
+                awaited.
 ``rst_n``       0 from the first rising edge of ``clk`` at which ``rst_n`` is low. After ``rst_n`` is
                 released it rises at the sixth rising edge of ``clk``.
 MBIST run       Not changed by a run. A run starts only while ``fresh`` is 1, so ``idle`` stays 1
@@ -465,9 +467,10 @@ The following figures are requirements that the testbench measures.
 ===============================  ===========================================================
 Figure                           Requirement
 ===============================  ===========================================================
-Partition latency                partition input register to ``snp_valid``, at most 10
-                                 cycles without contention
+Partition latency                at most 10 cycles without contention, counted from the
+                                 cycle in which ``req_valid`` carries the request into the
+                                 partition to the first cycle of ``snp_valid``
 Throughput                       at least 950 requests accepted per 1,000 cycles, with
-                                 requests spread over the four banks, no back-invalidation
+                                 requests to the four banks in turn, no back-invalidation
                                  and ``req_out_ready`` high
 ===============================  ===========================================================

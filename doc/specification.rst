@@ -589,8 +589,8 @@ RTL. Its runs are ``test=flows``, ``test=random``, ``test=collisions``, ``test=b
 ``test=stray``, ``test=resets``, ``test=ecc``, ``test=mbist``, ``test=tap``, ``test=latency`` and
 ``test=workload``. Results stand in runs/ and the README.
 
-The workload run has two windows. The throughput window offers one request per cycle on lines spread
-over the four banks that need no back-invalidation, with ``req_out_ready`` held high, and prints
+The workload run has two windows. The throughput window offers one request per cycle to the four banks
+in turn, on lines that need no back-invalidation, with ``req_out_ready`` held high, and prints
 ``FIGURE req_per_kcycle N``. The peak window keeps the request port saturated while victims with 16
 sharers are evicted often enough to keep the four egress SRAMs writing every cycle, with hosts returning
 credits and BIRsps at once. Its activity gives power and IR (section 8.3).

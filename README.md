@@ -102,7 +102,7 @@ rest on typical-only views and are estimates.
 | Channels between partitions | <= 12 um | | 11.66 um | 003 |
 | Port budgets | 450 / 550 / 4,500 ps | 600 ps outside (derived) | sign-off sdc and clocks checks | 015 |
 | Request throughput | >= 950 per 1,000 cycles | | 1,000 | 015 |
-| Partition latency, input register to BISnp | <= 10 cycles | 7 | | 015 |
+| Partition latency, from `req_valid` into the bank to the first cycle of `snp_valid` | <= 10 cycles | 7 | | 015 |
 | Static IR drop at peak, each level | 0.6% bank, 1.8% top | 0.319% VDD, 0.267% VSS (47.2 mW) | 1.130% VDD, 1.509% VSS (225.8 mW) | 015 |
 | Static IR drop, bank plus top, at 1.25 x peak | <= 3% per rail | | 1.811% VDD, 2.220% VSS | 015 |
 | Cells, synthesized | bank 54,000, top 28,000 ceilings | 26,876 | 20,828 (top's own) | 015 |
