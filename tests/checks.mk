@@ -384,3 +384,41 @@ probe-095-powerup-fails: $(PROBE_DIR)/files.f
 	@if $(call probe_judge,original,original_again); then \
 	  echo "probe-095-powerup-fails: the original against itself was taken as a difference"; exit 1; \
 	else echo "probe-095-powerup-fails: PASS, the original against itself shows no difference"; fi
+
+# -----------------------------------------------------------------------------
+# Reset-domain crossings
+# -----------------------------------------------------------------------------
+
+# The output of every reset synchronizer of the slice, traced through logic
+# into registers that it does not reset and into black-box pins.
+# RESET_CROSSINGS_ALLOW may name a file of allowed crossings, a source, a
+# target and a reason a line.
+RESET_CROSSINGS       := python3 scripts/reset_crossings.py
+RESET_CROSSINGS_DIR   := $(CHECKS_DIR)/reset_crossings
+RESET_CROSSINGS_ALLOW ?=
+RESET_CROSSING_CASE   := tests/cases/reset_crossing_refuse.sed
+RESET_CROSSING_COPY   := $(RESET_CROSSINGS_DIR)/refuse
+
+.PHONY: check-reset-crossings check-reset-crossings-fails
+
+check-reset-crossings:
+	$(RESET_CROSSINGS) --rtl rtl --out $(RESET_CROSSINGS_DIR)/rtl $(addprefix --allow ,$(RESET_CROSSINGS_ALLOW))
+
+# A copy whose register block takes the synchronized clk reset again in place
+# of its registered copy: the check must find crossings into core_read_data
+# and core_error. In RTL without the registered copy the case changes no line,
+# and the target stops there.
+check-reset-crossings-fails:
+	@rm -rf $(RESET_CROSSING_COPY) && mkdir -p $(RESET_CROSSING_COPY)/rtl
+	@cp rtl/*.sv $(RESET_CROSSING_COPY)/rtl/ && sed -i -E -f $(RESET_CROSSING_CASE) $(RESET_CROSSING_COPY)/rtl/*.sv
+	@test "$$({ diff -r rtl $(RESET_CROSSING_COPY)/rtl || true; } | grep -c '^>')" -eq 1 || \
+	  { echo "$(RESET_CROSSING_CASE) did not change exactly one line of rtl"; exit 1; }
+	status=0; $(RESET_CROSSINGS) --rtl $(RESET_CROSSING_COPY)/rtl --out $(RESET_CROSSING_COPY)/netlist \
+	  > $(RESET_CROSSING_COPY)/check.log 2>&1 || status=$$?; \
+	cat $(RESET_CROSSING_COPY)/check.log; \
+	test $$status -eq 1 || { echo "the check ended with exit status $$status, not 1 for crossings found"; exit 1; }
+	@for register in 'core_read_data\[31:0\]' 'core_error'; do \
+	  grep -Eq "^CROSSING u_reset_sync\.rst_n_sync -> u_ctrl\.u_core_registers\.$$register: " \
+	    $(RESET_CROSSING_COPY)/check.log || { echo "not caught: $$register"; exit 1; }; \
+	done
+	@echo "check-reset-crossings-fails: the crossings into core_read_data and core_error fail as they must"
