@@ -65,6 +65,10 @@ module sf_tb;
   localparam int PHASE_INIT  = 1;
   localparam int PHASE_RUN   = 2;
 
+  // Cycles of rst_n and of initialization in which ignored credits pulse
+  localparam int IGNORED_CREDIT_RESET_AGE = 10;
+  localparam int IGNORED_CREDIT_INIT_AGE  = 20;
+
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -226,6 +230,8 @@ module sf_tb;
   int          release_budget;
   int          release_parity;
   int          extra_credits [HOSTS];
+  logic [15:0] reset_credits;
+  logic [15:0] init_credits;
   longint      first_run_cycle;
   int          irq_expected;
 
@@ -291,6 +297,8 @@ module sf_tb;
     expected_ded       = 0;
     foreach (extra_credits[port])
       extra_credits[port] = 0;
+    reset_credits      = '0;
+    init_credits       = '0;
     cycle              = 0;
     error_count        = 0;
     idle_cycles_judged = 0;
@@ -468,6 +476,15 @@ module sf_tb;
       if (junk_birsps && (phase == PHASE_RESET || init_age < INIT_CYCLES - 32)) begin
         drive_birsp_valid = 16'(random32());
         drive_birsp_data  = {12{random32()}};
+      end
+
+      // Credit pulses for the slice to ignore, unknown to the host models
+      if (phase == PHASE_RESET && reset_age == IGNORED_CREDIT_RESET_AGE) begin
+        drive_bisnp_credit = reset_credits;
+        reset_credits      = '0;
+      end else if (phase == PHASE_INIT && init_age == IGNORED_CREDIT_INIT_AGE) begin
+        drive_bisnp_credit = init_credits;
+        init_credits       = '0;
       end
     end
     birsp_valid  = drive_birsp_valid;
@@ -2417,6 +2434,40 @@ module sf_tb;
       drain(4000, "resets credits");
       check_counters("resets rst_n");
     end
+
+    // The slice ignores both bisnp_credit[5] pulses and sends eight BISnpInvs
+    // to host 5, the ninth only after a credit returned in traffic
+    reset_credits = 16'h0020;
+    init_credits  = 16'h0020;
+    core_reset(20);
+    check(reset_credits == '0 && init_credits == '0,
+          $sformatf("resets: bisnp_credit pulses not given (rst_n %04h, initialization %04h left)", reset_credits, init_credits));
+    expected_strays = 0;
+    for (int index = 0; index < 9; index++) begin
+      send(RD_SHARED, lines[index], 5);
+      drain(1000, $sformatf("resets ignored credits, line %0d shared", index));
+    end
+    hold_credits[5] = 1'b1;
+    snoops_before   = snoops_at_port[5];
+    for (int index = 0; index < 9; index++)
+      send(RD_OWN, lines[index], 6);
+    wait_cycles(300);
+    check(snoops_at_port[5] - snoops_before == 8,
+          $sformatf("resets: %0d BISnps reached host 5 on eight credits after pulses during rst_n and initialization",
+                    snoops_at_port[5] - snoops_before));
+    check(outstanding() == 1 && credits_owed[5] == 8,
+          $sformatf("resets: %0d requests outstanding and %0d credits owed by host 5, expected 1 and 8", outstanding(), credits_owed[5]));
+
+    // Host 5 returns credits for one cycle, so exactly one pulse goes out
+    hold_credits[5] = 1'b0;
+    wait_cycles(1);
+    hold_credits[5] = 1'b1;
+    wait_cycles(100);
+    check(snoops_at_port[5] - snoops_before == 9,
+          $sformatf("resets: %0d BISnps reached host 5 after one credit returned, expected 9", snoops_at_port[5] - snoops_before));
+    hold_credits[5] = 1'b0;
+    drain(2000, "resets ignored credits");
+    check_counters("resets ignored credits");
 
     // prst_n mid-handshake while traffic runs on
     background_traffic(lines, 600);
