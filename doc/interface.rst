@@ -266,8 +266,10 @@ The APB port follows APB3 with wait states, a 12-bit byte address and 32-bit dat
   stopped completes within 16 pclk cycles once clk runs again.
 * While the clk domain is in reset or initializing, an access to a clk register completes in its first
   access cycle with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. An access pending when ``rst_n`` asserts
-  completes the same way. An MBIST run is not initialization, so clk registers can be accessed during a
-  run, but not during the initialization that follows it.
+  completes the same way if the clk side answers it after the second rising edge of ``clk`` from the
+  assertion. One answered at the first edge completes with the register's value, and one answered at the
+  second with the value or the error, never a mix of the two. An MBIST run is not initialization, so clk
+  registers can be accessed during a run, but not during the initialization that follows it.
 * An address not in the map below, including one that is not a multiple of 4, gives ``apb_pslverr`` = 1.
 * A write to a read-only register is ignored without error. Unused bits read 0.
 * A write that completes with ``apb_pslverr`` has no effect.
@@ -432,7 +434,7 @@ tdo                             0 during ``trst_n`` and outside Shift-IR and Shi
 
 After ``rst_n`` is released, ``req_in_ready`` rises within 300 clk cycles, and the first request may be
 offered in that cycle. The same bound applies from the end of an MBIST run. During a run no BISnp is
-outstanding, so a BIRsp is a host error and its handling is free.
+outstanding, so a BIRsp or a ``bisnp_credit`` pulse is a host error. Both are ignored.
 
 9 TAP
 =====

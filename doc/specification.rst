@@ -392,6 +392,12 @@ no asynchronous reset. Only the reset synchronizers and the TAP (``trst_n``) use
 test mode the synchronizer output is held inactive so that scan shift can run. What a reset of each
 domain alone does is given in the Haskovo-SF Interface Specification, section 8.
 
+A synchronizer's output asserts at any time, so through logic it must reach only flops that it resets.
+The clk registers and MBIST, whose state the pclk side and the TAP read, therefore take the synchronized
+clk reset re-registered as well. Their state then changes only at clk edges, where the refusal of an APB
+access sees the reset too. ``make check-reset-crossings`` traces every synchronizer output through the
+RTL and fails on a flop or macro pin that it reaches through logic without resetting it.
+
 6 Floorplan
 ===========
 

@@ -2,11 +2,14 @@
 // sf_bisnp_output.sv : BISnp output and credit input registers of one port
 // -----------------------------------------------------------------------------
 
+// A credit pulse during reset, initialization or an MBIST run is not
+// registered. No BISnp is outstanding then, so no credit is owed.
 module sf_bisnp_output
   import sf_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  accept,
 
   input  logic                  load,
   input  logic [BISNP_BITS-1:0] read_data,
@@ -35,7 +38,7 @@ module sf_bisnp_output
     if (!rst_n)
       credit_return <= 1'b0;
     else
-      credit_return <= bisnp_credit;
+      credit_return <= bisnp_credit && accept;
   end
 
 endmodule

@@ -47,7 +47,8 @@ module sf_ctrl #(
 
   localparam int RESULT_BITS = 45;
 
-  // pclk reset
+  // Resets
+  logic                   core_rst_n;
   logic                   prst_n_sync;
   logic                   apb_rst_n;
 
@@ -100,6 +101,14 @@ module sf_ctrl #(
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
+
+  // The register block and MBIST take rst_n from a register. The synchronized
+  // rst_n asserts at any time, and through logic it could reset part of a
+  // register in the cycle before pclk or the TAP takes its value. Registered,
+  // it changes only at clk edges, where the refusal of an access sees it too.
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n_sync;
+  end
 
   sf_reset_sync u_prst_sync (
     .clk        (pclk),
@@ -155,7 +164,7 @@ module sf_ctrl #(
 
   sf_core_registers u_core_registers (
     .clk                    (clk),
-    .rst_n                  (rst_n_sync),
+    .rst_n                  (core_rst_n),
     .apb_rst_n              (apb_rst_n),
     .core_ready             (core_ready),
     .idle                   (idle),
@@ -192,7 +201,7 @@ module sf_ctrl #(
 
   sf_mbist u_mbist (
     .clk              (clk),
-    .rst_n            (rst_n_sync),
+    .rst_n            (core_rst_n),
     .apb_start        (apb_start),
     .tap_start        (tap_start),
     .request_accepted (request_accepted),

@@ -446,6 +446,7 @@ module sf_slice
     sf_bisnp_output u_bisnp_output (
       .clk           (clk),
       .rst_n         (rst_n_sync),
+      .accept        (core_ready),
       .load          (port_load[port]),
       .read_data     (read_data[port/4]),
       .bisnp_valid   (bisnp_valid[port]),
