@@ -63,6 +63,8 @@ step "equivalence sf_bank"    make equivalence-sf_bank BANK_EQUIV_NETLIST=build/
 step "floorplan targets"      make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-fails
 step "DRC window classification fails on a bad input" make check-drc-windows-fails
+step "reset-domain crossings" make check-reset-crossings
+step "reset-domain crossing check fails on a bad input" make check-reset-crossings-fails
 step "early sf_bank"          early_step sf_bank build/sf_bank/place.def
 step "synthesis sf_slice"     make synth-sf_slice THREADS="$THREADS"
 step "early sf_slice"         early_step sf_slice build/sf_slice/synth.v
