@@ -9,6 +9,7 @@ SCRIPT_scan      := scan_swap
 SCRIPT_place     := place
 SCRIPT_cts       := cts
 SCRIPT_route     := route
+SCRIPT_repair    := repair
 SCRIPT_final     := finish
 
 # Constraints: the flow's own set for placement, func for the timing report
@@ -103,7 +104,8 @@ $(eval $(call layout_stage,sf_bank,route,cts))
 $(eval $(call layout_stage,sf_bank,final,route))
 $(eval $(call layout_stage,sf_slice,cts,place))
 $(eval $(call layout_stage,sf_slice,route,cts))
-$(eval $(call layout_stage,sf_slice,final,route))
+$(eval $(call layout_stage,sf_slice,repair,route))
+$(eval $(call layout_stage,sf_slice,final,repair))
 
 # The top's floorplan reads the bank's abstract, and its timing the views
 $(BUILD)/sf_slice/floorplan.odb: | $(BANK_VIEWS)
@@ -237,6 +239,15 @@ picture-$(1): $(BUILD)/$(1)/$(2)_cells.png $(BUILD)/$(1)/$(2)_grid.png
 endef
 
 $(foreach level,sf_bank sf_slice,$(foreach stage,place final,$(eval $(call layout_picture,$(level),$(stage)))))
+
+# The README's picture of each level, from its final layout
+DOC_PICTURES := doc/images/sf_bank.png doc/images/sf_slice.png
+
+.PHONY: doc-pictures
+doc-pictures: $(DOC_PICTURES)
+
+doc/images/%.png: $(BUILD)/%/final_cells.png
+	magick $< -resize 480x -colors 64 $@
 
 # -----------------------------------------------------------------------------
 # Floorplan check

@@ -6,7 +6,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/sf_slice/settings.tcl
 
-open_stage route
+open_stage repair
 
 # -----------------------------------------------------------------------------
 # Fill

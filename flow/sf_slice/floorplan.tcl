@@ -72,6 +72,29 @@ proc port_registers {bterm} {
       }
     }
   }
+
+  # The hold multiplexer of an output register reads the port's net and
+  # drives the register. It joins the register whatever drives its select,
+  # so that the loop never crosses the strip's edge.
+  if {!$input} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[is_flop $inst] || [[$inst getMaster] isBlock] || ![$iterm isInputSignal]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {![$other isOutputSignal] || $other_net eq "NULL"} {
+          continue
+        }
+        foreach far [$other_net getITerms] {
+          if {[$far isInputSignal] && [lsearch -exact $found [$far getInst]] >= 0} {
+            lappend found $inst
+          }
+        }
+      }
+    }
+  }
   return $found
 }
 

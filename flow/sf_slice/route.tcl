@@ -33,8 +33,10 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 # Hold is repaired here alone, where the estimate is near extraction. The
 # layout tool's options keep the repair to the ends under the margin: its
 # default also pads ends that meet it, with two to five times the cells
-# (run 014).
-repair_timing -hold -hold_margin $hold_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
+# (run 014). Hold cells keep the setup margin in hand: on an input port's
+# enable path, hold cells that left 8.8 ps of setup here read -8.5 ps after
+# detailed routing (run 022).
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
 
 # Flat timing takes its port reference from the mean arrival of every
 # register, the banks' included, and read the host ports' hold 8 to 10 ps
@@ -43,7 +45,7 @@ repair_timing -hold -hold_margin $hold_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
 # one call.
 set launch_pins [all_registers -clock_pins]
 set_false_path -hold -from $launch_pins
-repair_timing -hold -hold_margin $port_hold_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
+repair_timing -hold -hold_margin $port_hold_margin -setup_margin $setup_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
 unset_path_exceptions -hold -from $launch_pins
 
 # One delay cell more behind each scan input of the top's own chains. Their

@@ -144,4 +144,5 @@ set port_hold_margin  18        ;# ps from input ports; 10 left -1.7 ps at FF in
 
 set layer_adjustment  0.25      ;# share of each layer's tracks held back
 set route_slack_floor -20       ;# ps of setup at global route, below which detailed routing waits
+set repair_reach      1.0       ;# um round a violation left by routing, whose pins' nets are routed again
 set filler_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
