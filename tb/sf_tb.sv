@@ -232,6 +232,8 @@ module sf_tb;
   int          extra_credits [HOSTS];
   logic [15:0] reset_credits;
   logic [15:0] init_credits;
+  logic [15:0] bist_init_credits;
+  longint      bist_credit_cycle;
   longint      first_run_cycle;
   int          irq_expected;
 
@@ -299,6 +301,8 @@ module sf_tb;
       extra_credits[port] = 0;
     reset_credits      = '0;
     init_credits       = '0;
+    bist_init_credits  = '0;
+    bist_credit_cycle  = -1;
     cycle              = 0;
     error_count        = 0;
     idle_cycles_judged = 0;
@@ -451,6 +455,13 @@ module sf_tb;
       out_waiting_data = out_data;
 
       drive(drive_birsp_valid, drive_birsp_data, drive_bisnp_credit);
+
+      // Credit pulses for the slice to ignore after a run, unknown to the host models
+      if (bist_running && bist_init_credits != '0) begin
+        drive_bisnp_credit = drive_bisnp_credit | bist_init_credits;
+        bist_init_credits  = '0;
+        bist_credit_cycle  = cycle;
+      end
 
       // Request side
       if (request_queue.size() != 0 && cycle >= offer_from && (presenting || random_chance(in_valid_percent))) begin
@@ -2351,6 +2362,42 @@ module sf_tb;
   // resets: each reset alone in mid-traffic
   // ---------------------------------------------------------------------------
 
+  // One host shares nine lines and another takes each of them, while the
+  // sharer answers every BISnpInv but holds its credits. A slice that ignored
+  // the pulses given before holds eight credits, so the ninth BISnp waits.
+  task automatic ignored_credit_check(input line_t lines [$], input int host, input int owner, input string what,
+                                      input string pulses);
+    int snoops_before;
+
+    for (int index = 0; index < 9; index++) begin
+      send(RD_SHARED, lines[index], host);
+      drain(1000, $sformatf("%s ignored credits, line %0d shared", what, index));
+    end
+    hold_credits[host] = 1'b1;
+    snoops_before      = snoops_at_port[host];
+    for (int index = 0; index < 9; index++)
+      send(RD_OWN, lines[index], owner);
+    wait_cycles(300);
+    check(snoops_at_port[host] - snoops_before == 8,
+          $sformatf("%s: %0d BISnps reached host %0d on eight credits after %s",
+                    what, snoops_at_port[host] - snoops_before, host, pulses));
+    check(outstanding() == 1 && credits_owed[host] == 8,
+          $sformatf("%s: %0d requests outstanding and %0d credits owed by host %0d, expected 1 and 8",
+                    what, outstanding(), credits_owed[host], host));
+
+    // The sharer returns credits for one cycle, so exactly one pulse goes out
+    hold_credits[host] = 1'b0;
+    wait_cycles(1);
+    hold_credits[host] = 1'b1;
+    wait_cycles(100);
+    check(snoops_at_port[host] - snoops_before == 9,
+          $sformatf("%s: %0d BISnps reached host %0d after one credit returned, expected 9",
+                    what, snoops_at_port[host] - snoops_before, host));
+    hold_credits[host] = 1'b0;
+    drain(2000, {what, " ignored credits"});
+    check_counters({what, " ignored credits"});
+  endtask
+
   task automatic test_resets();
     line_t       lines [$];
     logic [31:0] data;
@@ -2443,31 +2490,7 @@ module sf_tb;
     check(reset_credits == '0 && init_credits == '0,
           $sformatf("resets: bisnp_credit pulses not given (rst_n %04h, initialization %04h left)", reset_credits, init_credits));
     expected_strays = 0;
-    for (int index = 0; index < 9; index++) begin
-      send(RD_SHARED, lines[index], 5);
-      drain(1000, $sformatf("resets ignored credits, line %0d shared", index));
-    end
-    hold_credits[5] = 1'b1;
-    snoops_before   = snoops_at_port[5];
-    for (int index = 0; index < 9; index++)
-      send(RD_OWN, lines[index], 6);
-    wait_cycles(300);
-    check(snoops_at_port[5] - snoops_before == 8,
-          $sformatf("resets: %0d BISnps reached host 5 on eight credits after pulses during rst_n and initialization",
-                    snoops_at_port[5] - snoops_before));
-    check(outstanding() == 1 && credits_owed[5] == 8,
-          $sformatf("resets: %0d requests outstanding and %0d credits owed by host 5, expected 1 and 8", outstanding(), credits_owed[5]));
-
-    // Host 5 returns credits for one cycle, so exactly one pulse goes out
-    hold_credits[5] = 1'b0;
-    wait_cycles(1);
-    hold_credits[5] = 1'b1;
-    wait_cycles(100);
-    check(snoops_at_port[5] - snoops_before == 9,
-          $sformatf("resets: %0d BISnps reached host 5 after one credit returned, expected 9", snoops_at_port[5] - snoops_before));
-    hold_credits[5] = 1'b0;
-    drain(2000, "resets ignored credits");
-    check_counters("resets ignored credits");
+    ignored_credit_check(lines, 5, 6, "resets", "pulses during rst_n and initialization");
 
     // prst_n mid-handshake while traffic runs on
     background_traffic(lines, 600);
@@ -2987,6 +3010,7 @@ module sf_tb;
     longint      mark;
     logic [35:0] apb_seen;
     logic [35:0] tap_seen;
+    logic [31:0] irq_status;
 
     apb_seen = '0;
     tap_seen = '0;
@@ -3040,14 +3064,34 @@ module sf_tb;
     check(apb_seen === '1, $sformatf("mbist: fail bits %09h never read as set through APB", ~apb_seen));
     check(tap_seen === '1, $sformatf("mbist: fail bits %09h never read as set through the TAP", ~tap_seen));
 
+    // The third run, with a bisnp_credit[5] pulse in the initialization after
+    // it. BIST_STATUS answers with an error then, so the end of the run is
+    // seen in IRQ_STATUS bist_done.
+    apb_write(ADDRESS_IRQ_STATUS, 32'h2);
     sram_fault_pkg::march_arm();
     mark = cycle;
     apb_write(ADDRESS_BIST_CONTROL, 32'h1);
-    bist_run(mark, 32'h0, 4'h0, "mbist APB third");
+    fork
+      bist_run(mark, 32'h0, 4'h0, "mbist APB third");
+      begin
+        wait (bist_running);
+        irq_status = '0;
+        while (irq_status[1] !== 1'b1 && bist_running)
+          apb_read(ADDRESS_IRQ_STATUS, irq_status);
+        bist_init_credits = 16'h0020;
+      end
+    join
+    check(bist_init_credits == '0, "mbist: no bisnp_credit pulse given between the end of the run and req_in_ready");
+    bist_init_credits = '0;
+    $display("NOTE mbist: bisnp_credit[5] pulsed %0d cycles after req_in_ready fell, %0d before it rose",
+             bist_credit_cycle - ready_fall_cycle, ready_fall_cycle + bist_length - bist_credit_cycle);
     check_core_registers(status_value(0, 1, 0, 1, 1, 0, 0, 1), 32'h0, 4'h0, 32'h0, "mbist: after the third run");
     tap_bist_result(result);
     check(result === {4'h0, 32'h0, 9'(status_value(0, 1, 0, 1, 1, 0, 0, 1))},
           $sformatf("mbist: BIST_RESULT %012h after the passing run", result));
+
+    // Nine BISnpInvs to host 5 on eight credits
+    ignored_credit_check(lines, 5, 6, "mbist", "a pulse during the initialization after the run");
 
     // Traffic after the run, then a start that must be refused
     for (int index = 0; index < 12; index++) begin
