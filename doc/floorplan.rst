@@ -115,7 +115,7 @@ The top's outline is built around the banks, south to north, as given in the fol
 =========================  ===================  ============================================================
 Region                     Height (um)          Content
 =========================  ===================  ============================================================
-South strip                4.32                 registers of host ports 8 to 15 and their logic (332 um2)
+South strip                4.32                 registers of host ports 8 to 15 and their logic (330 um2)
 Banks 2 and 3              142.56               partitions in MX, pins on their north edge
 Spine                      49.68                router, release arbiter, crossbar, egress SRAMs, control
 Banks 0 and 1              142.56               partitions in R0, pins on their south edge
@@ -127,7 +127,8 @@ and the die is 289.872 x 347.760 um. The core margin is 1.296 um in x and 2.16 u
 multiple of 0.432 um, so the banks' M5 pins fall on the top's M5 tracks. With a margin of 1.08 um they
 stood half a track off, and in a run on the netlists with a tracker depth of 32 the router found no
 access point for 2,164 bank pins. The spine is the plan's 48 um rounded up to the 2.16 um grid. The port
-registers are the flops within one logic cell of a host port, and their logic is that cell. A strip is
+registers are the flops within one logic cell of a host port, and their logic is that cell and the hold
+multiplexer of each output register, which reads the port's net and drives the register. A strip is
 sized for them at 45% density and is at least 4.32 um high. A placement region holds them in their
 strip, so that the boundary paths stay short and the wires to the spine cross the banks on M7. Without
 it the placer drew the BIRsp input registers into the spine, where the banks read them. Repair buffers
@@ -356,6 +357,12 @@ the top alone. For that call only, the paths from registers and blocks are set f
 setting is removed straight after it. It only keeps the call to the port paths: the constraint files
 have no such exception, and sign-off and flat timing time every path. FF binds: at both levels no end
 was under the margin at SS alone. The repair uses the kit's HB delay cells (HB1xp67 to HB4xp67) alone.
+At the top both calls keep the 15 ps setup margin in hand, because the enable of a BIRsp input register
+carries hold cells for its own input and for the data input behind its multiplexer (run 022).
+
+Where detailed routing leaves violations at the top, a repair stage takes up the nets of each one and
+every net with a pin within 1 um of it, and routes them again. In run 022 two end-of-line spacings on M5
+between write-data pins of an egress SRAM were left, and the 20 nets around them routed cleanly.
 
 The rows are then filled with plain LVT and SLVT filler cells, which carry nothing but the rails and
 cannot break spacing to the routed wires. The router's checker runs again on
