@@ -121,8 +121,8 @@ C1     A woken request holds no way until its    serious   The oldest entry park
        stage D, so a miss to another line of               retiring entry takes over its held way
        the set evicts its line and the replay              while the line stays valid.
        runs beside the victim entry.
-C2     A host answers a BISnp before its own     serious   Host rule in the integration notes: a     message model, host models of
-       completion for the line arrives, so a               host answers at once, unless the slice    the testbench
+C2     A host answers a BISnp before its own     serious   Host rule in the integration notes: a     message model (the testbench
+       completion for the line arrives, so a               host answers at once, unless the slice    has no completion in flight)
        shared copy escapes the directory.                  has already released its own request for
                                                            the line. It then answers after taking
                                                            that request's completion.

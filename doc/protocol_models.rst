@@ -227,8 +227,9 @@ RD_OWN X. h1's request is released and its completion is on its way. h2's lookup
 answers with BIRspI, then takes its completion and installs X in S, while h2 is granted A. The copy of h1
 is then outside the directory and goes stale when h2 writes. With the directory checks removed, the same
 fault shows as a BISnpData that reaches h1 in S while its RD_OWN completion is still on its way. Test:
-``test=collisions``, the host model of the testbench delays a completion behind a BISnp for the same line
-and must answer after the completion, and the checker flags a host copy that the directory does not cover.
+the message model. The testbench's hosts take a request's completion at its transfer on ``req_out``, so
+no completion is ever on its way and the case cannot arise there. Its checker still fails a release of
+RD_OWN or INVALIDATE while another host's copy of the line is recorded.
 
 C3, set waiter misses a wake-up (decision 2). Y misses with every way held by X's entry. In the cycle in
 which stage D parks Y as a set waiter, X's entry retires. Without the wake in that cycle no later
