@@ -31,16 +31,16 @@ sf_slice,bench_peak_bisnp_per_kcycle,3728
 sf_slice,bench_peak_end_ns,11692
 sf_slice,bench_peak_start_ns,11463
 sf_slice,bench_req_per_kcycle,1000
-sf_slice,cell_area_um2,4234.97
+sf_slice,cell_area_um2,4306.65
 sf_slice,core_area_um2,98663.4
 sf_slice,die_area_um2,100806
 sf_slice,excepted_endpoints,1426
 sf_slice,exceptions,11
-sf_slice,hold_slack_ns,0.007676
+sf_slice,hold_slack_ns,0.006891
 sf_slice,max_delays_ns,1.111
 sf_slice,period_ns,1.111
-sf_slice,power_mw,225.768
-sf_slice,setup_slack_ns,0.084972
-sf_slice,synth_cells,20828
-sf_slice,timed_endpoints,40812
-sf_slice,wire_length_um,444978
+sf_slice,power_mw,226.002
+sf_slice,setup_slack_ns,0.017863
+sf_slice,synth_cells,20625
+sf_slice,timed_endpoints,40817
+sf_slice,wire_length_um,480694
