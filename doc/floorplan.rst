@@ -195,7 +195,7 @@ bank's middle, and there each strap carried 2.5 mA along 4 um of M6 to the neare
 banks the M7 straps were therefore drawn as adjacent VDD and VSS pairs with one pair over each bank's
 middle, and the bump columns were moved so that neither net's column is 25 um from a middle. A
 diagnostic ``--only ir`` run read 0.85% and 1.74% after the first change, 1.13% and 1.51% after both.
-Run 015 reads 1.130% on VDD and 1.509% on VSS.
+Runs 015 and 022 read 1.130% on VDD and 1.509% on VSS.
 
 The analysis takes each bank as a single load: the bank's current from its own run enters the top's
 grid at the bank's middle, on each of the bank's M6 pin straps, and the bank's own drop (0.319% on VDD
@@ -210,7 +210,7 @@ with a bank's current spread over its pins was made, because sign-off feeds a pa
 .. figure:: images/sf_slice_grid.png
    :width: 600
 
-   The top's routed layout with its power grid, from the layout of run 015, commit 6e7e10d (``make
+   The top's routed layout with its power grid, from the layout of run 022, commit 356100f (``make
    picture-sf_slice``): three M9 straps for each bump column, M8 every 3.125 um, the M7 pairs over
    the banks, and the denser M7 over the four egress SRAMs at the spine's ends.
 
@@ -260,23 +260,23 @@ The placement runs global placement driven by timing, stitches the chains, place
 puts a buffer on every port, repairs slew, capacitance and setup, and legalizes. Timing is then read at
 the SS corner with the func constraints, ideal clocks and placement parasitics. The top reads the bank
 through its abstract and the slow timing view of the routed bank, so its figures leave out the paths
-inside the banks. The results of the layout of run 015 (commit 6e7e10d) are given in the following
-table.
+inside the banks. The results of the layouts of run 022 (commit 356100f, the bank's layout being that of
+run 015) are given in the following table.
 
 =========================  ===========  ===========
 Figure                     sf_bank      sf_slice
 =========================  ===========  ===========
-Setup WNS at SS            +92.7 ps     +70.6 ps
+Setup WNS at SS            +92.7 ps     +81.2 ps
 Setup TNS at SS            0            0
-Hold WNS at SS             +13.3 ps     +22.9 ps
-Standard cells             30,191       29,222
-SLVT share                 0.6%         3.8%
-Placed utilization         54.2%        85.0%
+Hold WNS at SS             +13.3 ps     +26.3 ps
+Standard cells             30,191       28,913
+SLVT share                 0.6%         2.8%
+Placed utilization         54.2%        85.1%
 Placement overflow         0.099        0.099
 =========================  ===========  ===========
 
 The top's utilization counts the banks as macros. Hold is repaired at global route, not here. The
-port buffers are 538 cells in the bank and 1,589 in the top. The SRAM timing rests on typical-only
+port buffers are 538 cells in the bank and 1,587 in the top. The SRAM timing rests on typical-only
 views, so these figures are estimates.
 
 5 Clock trees
@@ -315,25 +315,25 @@ small trees of their own.
 5.3 Results
 -----------
 
-The clock figures below are read on the extracted routed layout of run 015, one corner a session, with
-the 5% derates. Early is the earliest early arrival and late the latest late arrival at any register or
+The clock figures below are read on the extracted routed layouts of run 022, one corner a session, with
+the 5% derates (the bank's layout is that of run 015). Early is the earliest early arrival and late the latest late arrival at any register or
 SRAM clock pin. At the top they include the banks' own trees as their timing views give them.
 
 =========================  ==================  ==================
 Figure                     sf_bank             sf_slice
 =========================  ==================  ==================
-Clock buffers              264                 209
-Largest register slew, TT  41.1 ps             40.5 ps
-Arrival at SS              179.3 to 245.1 ps   283.4 to 358.6 ps
-Arrival at FF              110.6 to 163.1 ps   174.8 to 229.8 ps
-Hold cells                 717                 1,024
+Clock buffers              264                 258
+Largest register slew, TT  41.1 ps             42.8 ps
+Arrival at SS              179.3 to 245.1 ps   279.7 to 355.7 ps
+Arrival at FF              110.6 to 163.1 ps   173.4 to 233.1 ps
+Hold cells                 717                 871
 =========================  ==================  ==================
 
-The latest arrival, 358.6 ps at SS, stays well within the 600 ps that the specification allows from the
+The latest arrival, 355.7 ps at SS, stays well within the 600 ps that the specification allows from the
 slice's clock pin. The spread between earliest and latest takes the early derate at one end and the
 late derate at the other, so it is more than the skew between any two registers. Flat timing gives that
-skew across the hierarchy: 39.2 ps at SS and 38.1 ps at FF, with insertion from 274.0 to 360.8 ps at SS
-(run 015). The slew figures are sign-off's at TT, where its clock check reads them. Clock buffers count
+skew across the hierarchy: 39.8 ps at SS and 37.9 ps at FF, with insertion from 276.0 to 364.7 ps at SS
+(run 022). The slew figures are sign-off's at TT, where its clock check reads them. Clock buffers count
 the tree's buffers and the SRAMs' clock buffers. Hold cells are the delay cells of hold repair; before
 run 014 they were 4,262 and 10,303, most of them on scan links that crossed from one leaf to another.
 
@@ -368,18 +368,19 @@ The rows are then filled with plain LVT and SLVT filler cells, which carry nothi
 cannot break spacing to the routed wires. The router's checker runs again on
 the filled design, and the step stops on any violation. ASAP7 has no antenna rules.
 
-The figures of the layout of run 015 are given in the following table.
+The figures of the layouts of run 022 are given in the following table (the bank's layout being that of
+run 015).
 
 =========================  ==================  ==================
 Figure                     sf_bank             sf_slice
 =========================  ==================  ==================
-Setup WNS at global route  +71.6 ps            +32.7 ps
-Hold WNS at global route   +10.1 ps            +10.3 ps
+Setup WNS at global route  +71.6 ps            +23.9 ps
+Hold WNS at global route   +10.1 ps            +10.0 ps
 Overflow                   0                   0
-Edges over adjusted cap.   17                  19
+Edges over adjusted cap.   17                  45
 Router violations, final   0                   0
-Signal wire                251,839 um          444,978 um
-Vias                       372,659             316,214
+Signal wire                251,839 um          480,696 um
+Vias                       372,659             337,757
 =========================  ==================  ==================
 
 An edge over its adjusted capacity still has free tracks among the quarter held back. The global route
@@ -407,25 +408,26 @@ together.
 ================
 
 The final timing is read on the extracted layout with the func constraints, one corner a session. The
-results of the layout of run 015 (commit 6e7e10d) are given in the following table.
+results of the layouts of run 022 (commit 356100f, the bank's layout being that of run 015) are given in
+the following table.
 
 =========================  ===========  ===========
 Figure                     sf_bank      sf_slice
 =========================  ===========  ===========
-Setup WNS at SS            +82.1 ps     +70.9 ps
+Setup WNS at SS            +82.1 ps     +9.0 ps
 Setup TNS at SS            0            0
-Setup WNS at FF            +297.2 ps    +290.9 ps
-Hold WNS at SS             +31.9 ps     +25.3 ps
-Hold WNS at FF             +7.9 ps      +9.3 ps
-Standard cells             30,934       29,368
-Cell area                  4,651.1 um2  4,235.0 um2
-SLVT share                 0.8%         3.0%
-Utilization                55.3%        85.1%
+Setup WNS at FF            +297.2 ps    +258.9 ps
+Hold WNS at SS             +31.9 ps     +22.1 ps
+Hold WNS at FF             +7.9 ps      +8.1 ps
+Standard cells             30,934       30,695
+Cell area                  4,651.1 um2  4,306.7 um2
+SLVT share                 0.8%         5.6%
+Utilization                55.3%        85.2%
 =========================  ===========  ===========
 
 The top's figures read the banks through their views, so they leave out the paths inside the banks.
-Flat timing (``make flat-timing``) reads both routed netlists with their parasitics: in run 015 it gave
-setup +70.9 ps at SS and hold +7.9 ps at FF in every mode, and it is part of ``make signoff``. The shift
+Flat timing (``make flat-timing``) reads both routed netlists with their parasitics: in run 022 it gave
+setup +9.9 ps at SS and hold +7.9 ps at FF in every mode, and it is part of ``make signoff``. The shift
 and mbist modes are timed at sign-off and in flat timing, not here. The SRAM timing rests on
 typical-only views, so these figures are estimates.
 

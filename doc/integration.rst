@@ -7,11 +7,12 @@ neighbour and the stacks of the 16 host ports. Each slice holds four copies of t
 ``sf_bank``. The ports and their behaviour are given in the Haskovo-SF Interface Specification, and this
 document gives what chip integration needs beyond it.
 
-A measured figure names its run in a "Run" column. The runs are recorded in runs/. Run 015 is the clean
-sign-off of commit 6e7e10d (release 1.0), and "015 (flat)" is the flat timing of the slice through the
-banks that ``make signoff`` ran on the same layouts. Run 016 is release 1.0's release run on those
-layouts, and run 017 is release 1.0.1's, whose parasitics the hand-off's Liberty views are written from
-and checked against.
+A measured figure names its run in a "Run" column. The runs are recorded in runs/. Run 022 is the clean
+sign-off of commit 356100f (release 1.1), and "022 (flat)" is the flat timing of the slice through the
+banks that ``make signoff`` ran on the same layouts. The bank's layout is release 1.0's, which run 022
+rebuilt unchanged, so a bank figure of runs 015 to 017 (release 1.0 and 1.0.1) still holds. A slice
+figure of an earlier run is one that the slice's new layout does not change, such as its outline and
+pins.
 
 1 Outline and layers
 ====================
@@ -137,13 +138,13 @@ measured figures are given in the following table.
 ============================================================  =================  =================  ==========
 Figure                                                        SS                 FF                 Run
 ============================================================  =================  =================  ==========
-Insertion, ``clk`` pin to every flop and SRAM, flat           274.0 to 360.8 ps  169.1 to 237.3 ps  015 (flat)
-Mean insertion over every register, flat                      310.6 ps           194.7 ps           015 (flat)
-Skew, flat                                                    39.2 ps            38.1 ps            015 (flat)
-Mean arrival at the 1,690 clk port registers                  329.3 ps           206.5 ps           015
-Largest offset of a clk port register from that mean          13.8 ps            8.9 ps             015
-Mean arrival at the 49 pclk port registers                    57.7 ps            35.6 ps            015
-Mean arrival at the 10 tck port registers                     81.4 ps            50.2 ps            015
+Insertion, ``clk`` pin to every flop and SRAM, flat           276.0 to 364.7 ps  172.6 to 240.8 ps  022 (flat)
+Mean insertion over every register, flat                      310.3 ps           196.6 ps           022 (flat)
+Skew, flat                                                    39.8 ps            37.9 ps            022 (flat)
+Mean arrival at the 1,690 clk port registers                  321.9 ps           204.2 ps           022
+Largest offset of a clk port register from that mean          15.8 ps            19.7 ps            022
+Mean arrival at the 49 pclk port registers                    57.5 ps            35.2 ps            022
+Mean arrival at the 10 tck port registers                     84.3 ps            51.2 ps            022
 ``sf_bank`` alone, mean arrival at its 536 port registers     202.4 ps           127.9 ps           015
 ``sf_bank`` alone, skew                                       30.6 ps            not measured       015
 ============================================================  =================  =================  ==========
@@ -248,20 +249,20 @@ current and the measured drops. The combined rows add the drops of the two level
 ==========================================  ======  ===============  ========  ========  ========
 Figure                                      Limit   Power, current   VDD       VSS       Run
 ==========================================  ======  ===============  ========  ========  ========
-``sf_slice`` at peak, banks included                225.8 mW,                            015
-                                                    358.4 mA
-``sf_slice`` at 1.25 x peak                         282.2 mW,                            015
-                                                    448.0 mA
-Mean current per bump at peak                                        8.53 mA   10.24 mA  015
-``sf_bank`` at peak                                 47.2 mW,                             015
+``sf_slice`` at peak, banks included                226.0 mW,                            022
+                                                    358.7 mA
+``sf_slice`` at 1.25 x peak                         282.5 mW,                            022
+                                                    448.4 mA
+Mean current per bump at peak                                        8.54 mA   10.25 mA  022
+``sf_bank`` at peak                                 47.2 mW,                             022
                                                     74.9 mA
-Drop inside a partition at peak             0.6%                     0.319%    0.267%    015
-Drop, bumps to partitions and top cells     1.8%                     1.130%    1.509%    015
-Combined at peak                            2.4%                     1.449%    1.776%    015
-Combined at 1.25 x peak                     3.0%                     1.811%    2.220%    015
+Drop inside a partition at peak             0.6%                     0.319%    0.267%    022
+Drop, bumps to partitions and top cells     1.8%                     1.130%    1.509%    022
+Combined at peak                            2.4%                     1.449%    1.776%    022
+Combined at 1.25 x peak                     3.0%                     1.811%    2.220%    022
 ==========================================  ======  ===============  ========  ========  ========
 
-Of the slice's 225.8 mW, 215.8 mW is in macros, the four banks at 47.2 mW each and the four egress
+Of the slice's 226.0 mW, 215.8 mW is in macros, the four banks at 47.2 mW each and the four egress
 SRAMs. The largest top drops are 7.12 mV on VDD at bank 2 and 9.51 mV on VSS at bank 3, and the bank's
 are 2.01 mV on VDD and 1.83 mV on VSS. SRAM power rests on the macros' typical views and is an estimate,
 and it is counted high, as section 5.3 shows.
@@ -279,25 +280,25 @@ peak power of each level by source, from sign-off's power of each instance in th
 ============================================  ==========  ==========  =====
 Source                                        sf_bank     sf_slice    Run
 ============================================  ==========  ==========  =====
-Way SRAMs, kit Liberty (2.56 mW each)         20.48 mW    81.92 mW    016
-Way SRAMs, active figure (2.5 mW each)        20.00 mW    80.00 mW    016
-Egress SRAMs, kit Liberty (4.98 mW each)                  19.90 mW    016
-Egress SRAMs, active figure (1.8 mW each)                 7.20 mW     016
-Other cells                                   6.70 mW     36.74 mW    016
-Peak power as signed off                      47.18 mW    225.77 mW   016
-Peak power at the specification's figures     26.70 mW    123.94 mW   016
-Current per rail as signed off                74.9 mA     358.4 mA    016
-Current per rail, specification's figures     42.4 mA     196.7 mA    016
+Way SRAMs, kit Liberty (2.56 mW each)         20.48 mW    81.92 mW    022
+Way SRAMs, active figure (2.5 mW each)        20.00 mW    80.00 mW    022
+Egress SRAMs, kit Liberty (4.98 mW each)                  19.90 mW    022
+Egress SRAMs, active figure (1.8 mW each)                 7.20 mW     022
+Other cells                                   6.70 mW     36.98 mW    022
+Peak power as signed off                      47.18 mW    226.00 mW   022
+Peak power at the specification's figures     26.70 mW    124.18 mW   022
+Current per rail as signed off                74.9 mA     358.7 mA    022
+Current per rail, specification's figures     42.4 mA     197.1 mA    022
 ============================================  ==========  ==========  =====
 
-The slice's other cells are the four banks' logic (6.70 mW each) and the top's (9.95 mW). Run 016 is the
-release run on the layouts of run 015, and its totals equal run 015's. The signed-off power is 1.77 times
+The slice's other cells are the four banks' logic (6.70 mW each) and the top's (10.18 mW). The bank's
+figures are those of its release 1.0 layout, which run 022 rebuilt unchanged. The signed-off power is 1.77 times
 the power at the specification's figures at the bank and 1.82 times at the slice, the SRAMs' Liberty
 share being 43% and 45% of it.
 
 Static drop is linear in the currents, so the drops of section 5.2 are pessimistic by about as much.
 Scaled by the ratio of the two powers (0.566 at the bank, 0.549 at the slice), the drop inside a
-partition would be 0.180% on VDD and 0.151% on VSS, the drop from the bumps 0.620% and 0.828%, and the
+partition would be 0.180% on VDD and 0.151% on VSS, the drop from the bumps 0.621% and 0.829%, and the
 combined drop at 1.25 times peak 1.00% and 1.22%. The scaling assumes that the SRAMs' share of the drop
 at the worst point equals their share of the power. No drop analysis was run at the specification's
 figures.
@@ -351,7 +352,7 @@ Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1, and ``clk`` and ``pclk`` 
 port has 4.5 ns outside the slice in shift. In test mode the reset synchronizers' outputs are held
 inactive and the clock gates are enabled. The TAP's flops and the reset synchronizers' flops are not
 scanned. In mission mode ``test_mode`` and ``scan_en`` must be held at 0. The scan flush passed all 39
-chains in 979 shift cycles on the routed netlists (run 015).
+chains in 980 shift cycles on the routed netlists (run 022).
 
 7.2 Memory BIST
 ---------------
@@ -380,7 +381,7 @@ Abort                  ``rst_n`` only
 
 The run erases the directory. A run after traffic therefore needs a reset of the coherence domain first,
 with the host-port stacks and the memory-side neighbour reset with it (section 4). The mbist mode is
-timed at 1.111 ns at sign-off (run 015).
+timed at 1.111 ns at sign-off (run 022).
 
 7.3 TAP
 -------
@@ -609,11 +610,10 @@ SRAM views             SRAM timing and power come from the kit's typical-only vi
 SRAM power counted     Sign-off adds the specification's active figure to the kit Liberty's SRAM power,  016
 twice                  so peak power is 1.77 times the specification's basis at the bank and 1.82 times
                        at the slice, and the drops are pessimistic by about as much (section 5.3).
-Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um and favours densely     018,
-                       routed ones. Over the default draw and twelve seeds 719 windows were checked,     021
-                       832 (82.0%) with the windows inside a bank that the bank's own runs checked
-                       (run 018). Those seed runs were lost; on the runs at hand 555 are checked with
-                       the credit (run 021).
+Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um and favours densely     022
+                       routed ones. On the slice's layout the default draw and seed 1 checked 288
+                       windows, all passing, and 621 (61.2%) with the windows inside a bank that the
+                       bank's own runs checked. The seed stop rule is not judged.
 Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um. Over the default draw and  021
                        46 seeds 165 windows were checked (78.6%), all passing; five seeds in a row
                        added under 2% from seed 36 on. The 45 never drawn are sparsely routed, 20 of
@@ -633,7 +633,7 @@ Surviving mutants      One of 30 and one of 20 survive sign-off's draw at each l
                        an all-zero power-up; 15, 108 and 20 have no proof.
 Bank views for the     The slice's sign-off and flat timing read the layout flow's bank views and        017
 top                    extraction. The handed-off views come from sign-off's parasitics (section 8).
-Cells as placed        153,104 cells are placed against the plan's 122,000 (four banks at 30,934 and     015
-                       the top at 29,368), 129,000 as synthesized. Of them 3,892 are hold cells (717 in
-                       each bank and 1,024 in the top).
+Cells as placed        154,431 cells are placed against the plan's 122,000 (four banks at 30,934 and     022
+                       the top at 30,695), 129,000 as synthesized. Of them 3,739 are hold cells (717 in
+                       each bank and 871 in the top).
 =====================  ================================================================================  ========

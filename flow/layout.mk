@@ -240,11 +240,15 @@ endef
 
 $(foreach level,sf_bank sf_slice,$(foreach stage,place final,$(eval $(call layout_picture,$(level),$(stage)))))
 
-# The README's picture of each level, from its final layout
-DOC_PICTURES := doc/images/sf_bank.png doc/images/sf_slice.png
+# The README's picture of each level and the floorplan document's picture
+# of the top's grid, from the final layouts
+DOC_PICTURES := doc/images/sf_bank.png doc/images/sf_slice.png doc/images/sf_slice_grid.png
 
 .PHONY: doc-pictures
 doc-pictures: $(DOC_PICTURES)
+
+doc/images/sf_slice_grid.png: $(BUILD)/sf_slice/final_grid.png
+	magick $< -resize 600x -colors 64 $@
 
 doc/images/%.png: $(BUILD)/%/final_cells.png
 	magick $< -resize 480x -colors 64 $@
