@@ -516,20 +516,21 @@ sf_bank    shift  FF      0 of 8   -0.38 ps    ``scan_out[0]`` early fall, 182.5
 sf_bank    mbist  SS      0 of 8   -1.06 ps    ``bist_fail[0]`` early rise, 445.3 ps         019
 sf_bank    mbist  TT      0 of 8   -0.69 ps    ``bist_fail[0]`` early rise, 322.7 ps         019
 sf_bank    mbist  FF      0 of 8   -0.53 ps    ``bist_fail[0]`` early rise, 252.2 ps         019
-sf_slice   func   SS      0 of 16  -1.38 ps    ``bisnp_valid[0]`` early rise, 446.1 ps       019
-sf_slice   func   TT      0 of 16  -0.73 ps    ``bisnp_valid[0]`` early rise, 329.1 ps       019
-sf_slice   func   FF      0 of 16  -0.56 ps    ``bisnp_valid[0]`` early rise, 262.1 ps       019
-sf_slice   shift  SS      0 of 8   -0.92 ps    ``scan_out[0]`` early rise, 579.1 ps          019
-sf_slice   shift  TT      0 of 8   -0.72 ps    ``scan_out[0]`` early rise, 426.3 ps          019
-sf_slice   shift  FF      0 of 8   -0.51 ps    ``scan_out[0]`` early rise, 338.0 ps          019
-sf_slice   mbist  SS      0 of 8   -0.35 ps    ``irq`` early rise, 160.2 ps                  019
-sf_slice   mbist  TT      0 of 8   -0.23 ps    ``irq`` early rise, 113.3 ps                  019
-sf_slice   mbist  FF      0 of 8   -0.19 ps    ``irq`` early rise, 87.2 ps                   019
+sf_slice   func   SS      0 of 16  -0.93 ps    ``bisnp_valid[0]`` early rise, 464.8 ps       022
+sf_slice   func   TT      0 of 16  -0.70 ps    ``bisnp_valid[0]`` early rise, 340.9 ps       022
+sf_slice   func   FF      0 of 16  -0.52 ps    ``bisnp_valid[0]`` early rise, 270.4 ps       022
+sf_slice   shift  SS      0 of 8   -0.74 ps    ``scan_out[0]`` early fall, 647.5 ps          022
+sf_slice   shift  TT      0 of 8   -0.57 ps    ``scan_out[0]`` early fall, 476.9 ps          022
+sf_slice   shift  FF      0 of 8   -0.39 ps    ``scan_out[0]`` early fall, 377.0 ps          022
+sf_slice   mbist  SS      0 of 8   -0.31 ps    ``irq`` early rise, 155.0 ps                  022
+sf_slice   mbist  TT      0 of 8   -0.21 ps    ``irq`` early rise, 109.7 ps                  022
+sf_slice   mbist  FF      0 of 8   -0.18 ps    ``irq`` early rise, 84.5 ps                   022
 =========  =====  ======  =======  ==========  ============================================  =====
 
-All 96 figures of each level pass, so ``make check-views`` passes. The largest difference is 1.38 ps
-(0.31%) on the early clock-to-output of ``bisnp_valid[0]`` at SS. Setup and hold agree within 0.04 ps
-in the bank and within 0.19 ps in the slice.
+All 96 figures of each level pass, so ``make check-views`` passes. The largest difference is 1.06 ps
+(0.24%) on the early clock-to-output of ``bist_fail[0]`` of the bank at SS, and 0.93 ps in the slice.
+Setup and hold agree within 0.04 ps in the bank and within 0.19 ps in the slice. The bank's figures are
+those of run 019 on the same layout, and the slice's those of ``make handoff`` after run 022.
 
 In run 018 the slice failed 13 of its 96 figures, the hold of ``req_in_valid`` and ``birsp_valid[0]``
 and the falling setup of ``apb_pwdata[0]``, with the view above the session by up to 6.55 ps. The

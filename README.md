@@ -53,9 +53,8 @@ run passed all 10 steps of that time in 29 minutes (run 021, commit dd45e5d).
   south-east ports, whose hold cells for the input and for the tag's data input lie on one path.
   Sign-off's DRC draws a fifth of each die's windows and favours densely routed ones. At the bank the
   seed stop rule is met (seed 36) and 165 of 210 windows are checked; the 45 never drawn are sparsely
-  routed (run 021). On the slice's new layout the default draw and seed 1 check 288 of 1,015 windows, 621 (61.2%) with
-  the bank's credit, and the slice's stop rule is not judged (run 022). Two
-  marker kinds that sign-off does not judge are not of a stock kind: V5.M6.AUX.2 on every routed VIA56
+  routed (run 021). On the slice's new layout the default draw and seed 1 check 288 of 1,015 windows,
+  621 (61.2%) with the bank's credit, and the slice's stop rule is not judged (run 022). Two marker kinds that sign-off does not judge are not of a stock kind: V5.M6.AUX.2 on every routed VIA56
   and M4.S.2 and M4.S.3 at the kit SRAMs' own pins (run 017). The slice's DRC does not draw the kit
   SRAMs nested in the bank. SRAM timing and power rest on typical-only views, so those figures are
   estimates, and sign-off adds the specified SRAM power to the views' own, which puts peak power at 1.77
@@ -69,8 +68,8 @@ run passed all 10 steps of that time in 29 minutes (run 021, commit dd45e5d).
   a setup window, and the crossing check reads the RTL, not the netlist. The testbench runs `clk` at
   1.112 ns, not 1.111 ns, because a half period is rounded to 1 ps; its APB requester has one command
   slot and no lock, so parallel branches rely on their accesses not overlapping; two `foreach` loops
-  with a fixed first index (in the host and checker packages) are read differently by different
-  simulators; the `rst_n` rounds of `test=resets` return one credit that host 0 was never given;
+  with a fixed first index (in the host and checker packages) draw a warning from the four-state
+  simulator, and a simulator that took that index as a loop variable would run them differently; the `rst_n` rounds of `test=resets` return one credit that host 0 was never given;
   `test=mbist` ends on the bench's 250 us watchdog with `clk` slower than about 4.6 ns; and the idle
   check expects the exact rise in E+7 only in stretches where no two entries of one bank ended in one
   cycle, fewer cases than the rule gives, and otherwise a rise by E+27. No run measures the release of
