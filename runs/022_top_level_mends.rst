@@ -150,6 +150,9 @@ Seed 1 of the slice's new layout also passed (46 minutes on 5 cores). With the b
 default draw checks 557 of the slice's 1,015 windows and seed 1 raises that to 621 (61.2%). Seed 2 was
 stopped unfinished to free cores for the release run.
 
+CI (``.ci/run`` without HOME, in a fresh clone of commit 88c97fb, beside the release run) passed all 12
+steps in 25 minutes, the reset-domain crossing check and its failing case among them.
+
 5 Not run or open
 =================
 
