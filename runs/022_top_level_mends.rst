@@ -146,12 +146,33 @@ The mutant check names the same four survivors as before: 15 and 95 in the bank,
 top. The worst setup path at SS runs from ``birsp_valid[14]`` to the tag registers of port 14.
 
 Sign-off's DRC drew its default windows at both levels and passed; the records are in ``runs/drc/``.
-Seed 1 of the slice's new layout also passed (46 minutes on 5 cores). With the bank's credit the
-default draw checks 557 of the slice's 1,015 windows and seed 1 raises that to 621 (61.2%). Seed 2 was
-stopped unfinished to free cores for the release run.
+Seeds 1 and 2 of the slice's new layout also passed (46 and 43 minutes on 5 cores). ``make
+drc-windows-records`` counts 352 of the slice's 1,015 windows drawn by the three runs, and with the
+bank's credit 557 after the default draw, 621 after seed 1 and 667 (65.7%) after seed 2.
 
 CI (``.ci/run`` without HOME, in a fresh clone of commit 88c97fb, beside the release run) passed all 12
 steps in 25 minutes, the reset-domain crossing check and its failing case among them.
+
+4.1 Release run
+---------------
+
+``make signoff RELEASE=1`` ran at commit 70ea02d in a fresh clone with an empty build folder, the lock
+beside it, and nothing else running, and took 36 minutes. The rebuild gave the same GDS as the run of
+record, and every check compared its figures with runs/signoff.csv. The closing summary's verdicts:
+
+.. code-block:: text
+
+   PASS  rebuild              GDS sf_bank 0f6902aebbbf, sf_slice 2ff724220da0
+   PASS  signoff-sf_bank      SIGNOFF PASS, 29 checks passed
+   PASS  signoff-sf_slice     SIGNOFF PASS, 30 checks passed
+   PASS  flat-timing          24 passed, 0 failed; setup +9.9 ps, hold +7.9 ps, insertion up to 364.7 ps, skew up to 39.8 ps
+
+   SIGNOFF PASS sf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sf_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   Sign-off PASS: all 14 steps passed, both levels SIGNOFF PASS
+
+The lock check passed at both levels (2 of 2 items), and so did the record check (24 of 24 at the bank,
+25 of 25 at the slice). The other eleven own steps gave the figures of section 4.
 
 5 Not run or open
 =================
@@ -159,7 +180,7 @@ steps in 25 minutes, the reset-domain crossing check and its failing case among 
 * No simulation shows the second defect, because none can place an asynchronous edge in a flop's
   setup window. The crossing check reads the RTL, not the synthesized or routed netlist.
 * The slice's setup margin is +17.9 ps at sign-off, against +85.0 ps in release 1.0.
-* The slice's DRC stop rule is not judged on its new layout (two runs at hand).
+* The slice's DRC stop rule is not judged on its new layout: it needs six runs, and three are at hand.
 * The bench's ``test=mbist`` cannot run with ``clk`` slower than about 4.6 ns, because its watchdog is
   250 us of simulated time.
 * The four survivors of sign-off's mutant check still have no test or proof by the project's

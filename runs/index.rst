@@ -40,4 +40,6 @@ Run  Commit   Level     Stage         WNS     TNS  Hold    Overflow    DRC      
 022  155e3d5  sf_slice  routed        +9.0    0    +8.1    0           0          4,307     strip, hold margin, repair stage
 022  356100f  sf_bank   sign-off      +86.4   0    +10.4   0           0 (pass)   4,651     SIGNOFF PASS, release 1.0 layout
 022  356100f  sf_slice  sign-off      +17.9   0    +6.9    0           0 (pass)   4,307     SIGNOFF PASS, top-level mends
+022  70ea02d  sf_bank   release       +86.4   0    +10.4   0           0 (pass)   4,651     SIGNOFF PASS, release 1.1; lock, record
+022  70ea02d  sf_slice  release       +17.9   0    +6.9    0           0 (pass)   4,307     SIGNOFF PASS, release 1.1; lock, record
 ===  =======  ========  ============  ======  ===  ======  ==========  =========  ========  =====================================

@@ -18,8 +18,11 @@ bank's layout is release 1.0's (its netlist resynthesizes byte for byte), and th
 again. `make signoff RECORD=1` at commit 356100f, in a fresh clone with an empty build folder, rebuilt
 both levels to GDS and gave SIGNOFF PASS at `sf_bank` and at `sf_slice`, and all 14 own steps passed
 (run 022). The lock comparison had nothing to compare in that clone and was run on its own there
-(`make lock-check`: LOCK PASS). Every figure below comes from run 022 unless its row names another run.
-The runs are recorded in runs/. CI passes all 12 steps in 25 minutes (run 022, commit 88c97fb).
+(`make lock-check`: LOCK PASS). The release run, `make signoff RELEASE=1` at commit 70ea02d in a fresh
+clone with an empty build folder and the lock beside it, rebuilt the same GDS and gave SIGNOFF PASS at
+both levels with the lock and record checks passing, and all 14 own steps passed (run 022, section
+4.1). Every figure below comes from run 022 unless its row names another run. The runs are recorded in
+runs/. CI passes all 12 steps in 25 minutes (run 022, commit 88c97fb).
 
 - Closed: both levels are signed off (SIGNOFF PASS, run 022). Flat timing through the partitions
   passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes through
@@ -52,8 +55,8 @@ The runs are recorded in runs/. CI passes all 12 steps in 25 minutes (run 022, c
   south-east ports, whose hold cells for the input and for the tag's data input lie on one path.
   Sign-off's DRC draws a fifth of each die's windows and favours densely routed ones. At the bank the
   seed stop rule is met (seed 36) and 165 of 210 windows are checked; the 45 never drawn are sparsely
-  routed (run 021). On the slice's new layout the default draw and seed 1 check 288 of 1,015 windows,
-  621 (61.2%) with the bank's credit, and the slice's stop rule is not judged (run 022). Two marker kinds that sign-off does not judge are not of a stock kind: V5.M6.AUX.2 on every routed VIA56
+  routed (run 021). On the slice's new layout the default draw and seeds 1 and 2 check 352 of 1,015
+  windows, 667 (65.7%) with the bank's credit, and the slice's stop rule is not judged (run 022). Two marker kinds that sign-off does not judge are not of a stock kind: V5.M6.AUX.2 on every routed VIA56
   and M4.S.2 and M4.S.3 at the kit SRAMs' own pins (run 017). The slice's DRC does not draw the kit
   SRAMs nested in the bank. SRAM timing and power rest on typical-only views, so those figures are
   estimates, and sign-off adds the specified SRAM power to the views' own, which puts peak power at 1.77
@@ -139,8 +142,8 @@ slice's to 129,000 as synthesized. Placement then adds port buffers, repair buff
 | `make check-proof-bank`, `make check-proof-bank-fails` | sign-off's survivors 15, 108, 20 and 95 at one bank under the top's port rules, by ABC's PDR (`scripts/bank_miter.sh`); 95 is proved, 15, 108 and 20 end undecided and fail the target |
 
 Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) before the first
-run; CI starts with an empty one. `make signoff` took 85 minutes from an empty build folder on 15 cores
-shared with other runs (run 022).
+run; CI starts with an empty one. `make signoff` took 36 minutes from an empty build folder on 15 cores
+with nothing else running, and 85 minutes with other runs beside it (run 022).
 
 ## Tools
 
