@@ -612,9 +612,9 @@ SRAM power counted     Sign-off adds the specification's active figure to the ki
 twice                  so peak power is 1.77 times the specification's basis at the bank and 1.82 times
                        at the slice, and the drops are pessimistic by about as much (section 5.3).
 Slice DRC windows      Sign-off checks 203 of the slice's 1,015 windows of 10 um and favours densely     022
-                       routed ones. On the slice's layout the default draw and seeds 1 and 2 checked
-                       352 windows, all passing, and 667 (65.7%) with the windows inside a bank that
-                       the bank's own runs checked. The seed stop rule is not judged.
+                       routed ones. On the slice's layout the default draw and seeds 1 to 5 checked
+                       489 windows, all passing, and 754 (74.3%) with the windows inside a bank that
+                       the bank's own runs checked. The seed stop rule is not met.
 Bank DRC windows       Sign-off checks 42 of the bank's 210 windows of 10 um. Over the default draw and  021
                        46 seeds 165 windows were checked (78.6%), all passing; five seeds in a row
                        added under 2% from seed 36 on. The 45 never drawn are sparsely routed, 20 of

@@ -146,9 +146,11 @@ The mutant check names the same four survivors as before: 15 and 95 in the bank,
 top. The worst setup path at SS runs from ``birsp_valid[14]`` to the tag registers of port 14.
 
 Sign-off's DRC drew its default windows at both levels and passed; the records are in ``runs/drc/``.
-Seeds 1 and 2 of the slice's new layout also passed (46 and 43 minutes on 5 cores). ``make
-drc-windows-records`` counts 352 of the slice's 1,015 windows drawn by the three runs, and with the
-bank's credit 557 after the default draw, 621 after seed 1 and 667 (65.7%) after seed 2.
+Seeds 1 to 5 of the slice's new layout also passed (seeds 1 and 2 in 46 and 43 minutes on 5 cores,
+seeds 3 to 5 side by side after the release run in 27 to 28 minutes on 4 cores each). ``make
+drc-windows-records`` counts 489 of the slice's 1,015 windows drawn by the six runs, and with the
+bank's credit 557, 621, 667, 695, 728 and 754 (74.3%) after each. The stop rule is not met: the last
+five runs added 197 windows (19.4%), against 2%.
 
 CI (``.ci/run`` without HOME, in a fresh clone of commit 88c97fb, beside the release run) passed all 12
 steps in 25 minutes, the reset-domain crossing check and its failing case among them.
@@ -180,7 +182,7 @@ The lock check passed at both levels (2 of 2 items), and so did the record check
 * No simulation shows the second defect, because none can place an asynchronous edge in a flop's
   setup window. The crossing check reads the RTL, not the synthesized or routed netlist.
 * The slice's setup margin is +17.9 ps at sign-off, against +85.0 ps in release 1.0.
-* The slice's DRC stop rule is not judged on its new layout: it needs six runs, and three are at hand.
+* The slice's DRC stop rule is not met on its new layout (six runs, the last five adding 19.4%).
 * The bench's ``test=mbist`` cannot run with ``clk`` slower than about 4.6 ns, because its watchdog is
   250 us of simulated time.
 * The four survivors of sign-off's mutant check still have no test or proof by the project's

@@ -226,7 +226,7 @@ check-proof-017-fails:
 # the runs recorded in runs/drc (runs 021 and 022, the slice's on its layout of run 022)
 DRC_BANK_SEEDS  ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 \
                    24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46
-DRC_SLICE_SEEDS ?= 1 2
+DRC_SLICE_SEEDS ?= 1 2 3 4 5
 DRC_BANK_RUNS   ?= $(BUILD)/signoff/sf_bank $(foreach seed,$(DRC_BANK_SEEDS),$(BUILD)/signoff/drc-bank-seed$(seed))
 DRC_SLICE_RUNS  ?= $(BUILD)/signoff/sf_slice $(foreach seed,$(DRC_SLICE_SEEDS),$(BUILD)/signoff/drc-seed$(seed))
 DRC_BANK_LEF    ?= $(BUILD)/sf_bank/sf_bank.lef

@@ -55,8 +55,9 @@ runs/. CI passes all 12 steps in 25 minutes (run 022, commit 88c97fb).
   south-east ports, whose hold cells for the input and for the tag's data input lie on one path.
   Sign-off's DRC draws a fifth of each die's windows and favours densely routed ones. At the bank the
   seed stop rule is met (seed 36) and 165 of 210 windows are checked; the 45 never drawn are sparsely
-  routed (run 021). On the slice's new layout the default draw and seeds 1 and 2 check 352 of 1,015
-  windows, 667 (65.7%) with the bank's credit, and the slice's stop rule is not judged (run 022). Two marker kinds that sign-off does not judge are not of a stock kind: V5.M6.AUX.2 on every routed VIA56
+  routed (run 021). On the slice's new layout the default draw and seeds 1 to 5 check 489 of 1,015
+  windows, 754 (74.3%) with the bank's credit; the slice's stop rule is not met (the last five runs
+  added 197 windows, 19.4%, against 2%) (run 022). Two marker kinds that sign-off does not judge are not of a stock kind: V5.M6.AUX.2 on every routed VIA56
   and M4.S.2 and M4.S.3 at the kit SRAMs' own pins (run 017). The slice's DRC does not draw the kit
   SRAMs nested in the bank. SRAM timing and power rest on typical-only views, so those figures are
   estimates, and sign-off adds the specified SRAM power to the views' own, which puts peak power at 1.77
