@@ -418,23 +418,25 @@ initialization is refused.
 The ports behave as follows while the clk domain is in reset or initializing, and while ``prst_n`` or
 ``trst_n`` is asserted.
 
-==============================  =================================================================
+==============================  ========================================================================
 Ports                           Behaviour
-==============================  =================================================================
+==============================  ========================================================================
 req_in_ready                    0 during ``rst_n``, initialization and an MBIST run
 req_out_valid, bisnp_valid      0 during ``rst_n`` and initialization
 birsp_credit                    0 during ``rst_n`` and initialization
-birsp_valid, birsp_data         ignored during ``rst_n`` and initialization, not counted, not credited
-bisnp_credit                    ignored during ``rst_n`` and initialization
+birsp_valid, birsp_data         ignored during ``rst_n`` and initialization, not counted, not credited,
+                                and taken from the cycle before ``req_in_ready`` rises
+bisnp_credit                    ignored during ``rst_n`` and initialization, and taken from the cycle
+                                before ``req_in_ready`` rises
 idle                            0 during ``rst_n`` (section 6.3)
 APB to clk registers            ``apb_pslverr`` during ``rst_n`` and initialization (section 6.1)
 apb_pready, irq                 0 during ``prst_n``
 tdo                             0 during ``trst_n`` and outside Shift-IR and Shift-DR
-==============================  =================================================================
+==============================  ========================================================================
 
 After ``rst_n`` is released, ``req_in_ready`` rises within 300 clk cycles, and the first request may be
 offered in that cycle. The same bound applies from the end of an MBIST run. During a run no BISnp is
-outstanding, so a BIRsp or a ``bisnp_credit`` pulse is a host error. Both are ignored.
+outstanding, so a BIRsp or a ``bisnp_credit`` pulse is a host error, and its handling is free.
 
 9 TAP
 =====

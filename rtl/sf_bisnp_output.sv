@@ -2,8 +2,8 @@
 // sf_bisnp_output.sv : BISnp output and credit input registers of one port
 // -----------------------------------------------------------------------------
 
-// A credit pulse during reset, initialization or an MBIST run is not
-// registered. No BISnp is outstanding then, so no credit is owed.
+// A credit pulse during reset or initialization is not registered. No
+// BISnp is outstanding then, so no credit is owed.
 module sf_bisnp_output
   import sf_pkg::*;
 (
