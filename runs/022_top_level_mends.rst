@@ -155,6 +155,11 @@ five runs added 197 windows (19.4%), against 2%.
 CI (``.ci/run`` without HOME, in a fresh clone of commit 88c97fb, beside the release run) passed all 12
 steps in 25 minutes, the reset-domain crossing check and its failing case among them.
 
+At commit 762499d, which changes the wording of the Interface Specification, section 8.2, and one RTL
+comment, synthesis of ``sf_bank`` and ``sf_slice`` in fresh clones of 640d0ae and of 762499d gave
+byte-identical netlists (sha256 d06b66b744e7 and f3275f9d2e9d). CI (``.ci/run`` without HOME, in a
+fresh clone of 762499d, nothing else running) passed all 12 steps in 14 minutes.
+
 4.1 Release run
 ---------------
 

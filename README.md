@@ -22,7 +22,7 @@ both levels to GDS and gave SIGNOFF PASS at `sf_bank` and at `sf_slice`, and all
 clone with an empty build folder and the lock beside it, rebuilt the same GDS and gave SIGNOFF PASS at
 both levels with the lock and record checks passing, and all 14 own steps passed (run 022, section
 4.1). Every figure below comes from run 022 unless its row names another run. The runs are recorded in
-runs/. CI passes all 12 steps in 25 minutes (run 022, commit 88c97fb).
+runs/. CI passes all 12 steps in 14 minutes (run 022, commit 762499d).
 
 - Closed: both levels are signed off (SIGNOFF PASS, run 022). Flat timing through the partitions
   passes in every mode at SS and FF with insertion and skew in limits, the scan flush passes through
